@@ -157,6 +157,8 @@ $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.stamp
 export CTS_SETUP_MARGIN = 10
 export CTS_HOLD_MARGIN = 10
 export CTS_PORT_ADVANCE = 25
+# CTS_GATE_SPAN (um, width plus height) bounds the registers under one clock gate.
+export CTS_GATE_SPAN = 40
 # CTS_EXTRA adds options to clock_tree_synthesis; the stamp records it like the other settings.
 export CTS_EXTRA ?=
 BACKEND_INPUTS = flow/clock_tree.tcl flow/report.tcl flow/skew_schedule.csv $(SDC_FILE) $(COMMON_INPUTS)

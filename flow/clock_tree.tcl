@@ -108,6 +108,58 @@ proc advance_registers {insts clock target} {
   return $removed
 }
 
+# Split a list of {iterm x y} sinks in half along their longer side until each part spans at most span um
+# (width plus height)
+proc split_sinks {sinks span} {
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $span || [llength $sinks] < 2} { return [list $sinks] }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $span] [split_sinks [lrange $sorted $half end] $span]
+}
+
+# Give each part of a clock gate's registers a copy of the gate at the part's centre, and return the
+# count of copies
+# Placement puts a gate among its enable logic, and the registers of one enable can spread over the
+# block. The tree builder then builds long leaf nets under the gate, whose registers arrive late.
+proc split_gate {gate span} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm getInst] eq $gate} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  set parts [split_sinks $sinks $span]
+  set count 0
+  foreach part $parts {
+    set x [mean [lmap sink $part { lindex $sink 1 }]]
+    set y [mean [lmap sink $part { lindex $sink 2 }]]
+    if {$count == 0} {
+      set copy $gate
+    } else {
+      set name [$gate getName]_part$count
+      set copy [odb::dbInst_create [ord::get_db_block] [$gate getMaster] $name]
+      foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+      set net [odb::dbNet_create [ord::get_db_block] ${name}_clock]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach sink $part {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $net
+      }
+    }
+    $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $copy setPlacementStatus PLACED
+    incr count
+  }
+  expr {$count - 1}
+}
+
 # Return the nets reached from a root net through buffers alone, that is ahead of any clock gate
 proc trunk_nets {root} {
   set found [list $root]

@@ -50,6 +50,14 @@ foreach inst [$block getInsts] {
 }
 [lindex $scan_gate_pins 0] disconnect
 
+# Split the clock gates whose registers spread wide, and legalize the copies
+set copies 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} { incr copies [split_gate $inst $::env(CTS_GATE_SPAN)] }
+}
+detailed_placement
+puts "cts: $copies clock gate copies for registers beyond $::env(CTS_GATE_SPAN) um"
+
 # Build the trees
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_enable {*}$::env(CTS_EXTRA)
