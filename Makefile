@@ -211,9 +211,21 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.stamp
 CLOCK_REPORT_DB ?= $(BUILD_DIR)/final.odb
 CLOCK_REPORT_SPEF ?= $(BUILD_DIR)/final.spef
 CLOCK_SCHEDULE ?= flow/skew_schedule.csv
+CLOCK_REPORT_CSV ?= $(BUILD_DIR)/skew_schedule_achieved.csv
 clock-report: $(CLOCK_REPORT_DB)
 	CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) CLOCK_REPORT_SPEF=$(CLOCK_REPORT_SPEF) CLOCK_SCHEDULE=$(CLOCK_SCHEDULE) \
+	  CLOCK_REPORT_CSV=$(CLOCK_REPORT_CSV) \
 	  $(OPENROAD_RUN) -log $(BUILD_DIR)/clock_report.log scripts/clock_report.tcl
+
+# Sign-off: the flow to GDS, the sign-off command in full, and the project's own checks against the pending list
+# Both parts run before the verdict, so that one run reports every miss.
+.PHONY: signoff own-checks
+signoff: $(BUILD_DIR)/final.gds
+	status=0; signoff run signoff/ste.toml -D build=$(BUILD_DIR) || status=1; \
+	  $(PYTHON) scripts/own_checks.py --build $(BUILD_DIR) || status=1; exit $$status
+
+own-checks:
+	$(PYTHON) scripts/own_checks.py --build $(BUILD_DIR)
 
 .PHONY: cts grt route final gds clock-report
 cts: $(BUILD_DIR)/cts.odb

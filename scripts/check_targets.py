@@ -151,7 +151,7 @@ def main():
     # SLVT share of the standard cells
     slvt = [inst for inst in cells if inst.getMaster().getName().endswith("_ASAP7_75t_SL")]
     share = 100.0 * len(slvt) / max(1, len(cells))
-    rows.append(("SLVT share of cells", f"{share:.1f}% ({len(slvt)} of {len(cells)})",
+    rows.append(("slvt_share", "SLVT share of cells", f"{share:.1f}% ({len(slvt)} of {len(cells)})",
                  f"<= {SLVT_SHARE_LIMIT:.0f}%", share <= SLVT_SHARE_LIMIT))
 
     # Hold buffers and delay cells as a share of standard-cell area
@@ -160,14 +160,14 @@ def main():
             or (inst.getName().startswith("hold") and inst.getMaster().getName().startswith("BUF"))]
     cell_area = area(cells)
     hold_share = 100.0 * area(hold) / max(cell_area, 1e-9)
-    rows.append(("hold buffers and delay cells", f"{hold_share:.2f}% of area ({len(hold)} cells)",
+    rows.append(("hold_cells", "hold buffers and delay cells", f"{hold_share:.2f}% of area ({len(hold)} cells)",
                  f"< {HOLD_AREA_LIMIT:.0f}%", hold_share < HOLD_AREA_LIMIT))
 
     # Utilization: cells, taps and macros over the core
     core = block.getCoreArea()
     utilization = 100.0 * (cell_area + area(macros)) / (core.dx() * core.dy() / dbu / dbu)
     limit = place_max_utilization()
-    rows.append(("utilization", f"{utilization:.1f}%", f"<= {limit:.0f}%", utilization <= limit))
+    rows.append(("utilization", "utilization", f"{utilization:.1f}%", f"<= {limit:.0f}%", utilization <= limit))
 
     # Scan chains from each scan_in to its scan_out
     misses = []
@@ -175,20 +175,20 @@ def main():
     lengths = [len(chain) for chain in chains]
     for line in misses:
         print(f"check_targets: {line}")
-    rows.append(("scan chains traced", f"{len(chains) - len(misses)} of {len(chains)}", f"{len(chains)}",
+    rows.append(("scan_chains", "scan chains traced", f"{len(chains) - len(misses)} of {len(chains)}", f"{len(chains)}",
                  not misses))
 
     # Every scan flip-flop on exactly one chain
     scan_flops = {inst.getName() for inst in cells if inst.getMaster().getName().startswith("SDF")}
     stitched = [inst.getName() for chain in chains for inst in chain]
     on_chains = len(set(stitched) & scan_flops)
-    rows.append(("scan flip-flops on chains", f"{on_chains} of {len(scan_flops)}", "all, once",
+    rows.append(("scan_flops", "scan flip-flops on chains", f"{on_chains} of {len(scan_flops)}", "all, once",
                  bool(scan_flops) and on_chains == len(scan_flops) and len(stitched) == len(set(stitched))))
 
     # Balance of the mclk chains
     main_lengths = [length for length, domain in zip(lengths, CHAIN_DOMAINS) if domain == "mclk"]
     spread = max(main_lengths) - min(main_lengths)
-    rows.append(("mclk chain lengths", f"{min(main_lengths)} to {max(main_lengths)}",
+    rows.append(("chain_balance", "mclk chain lengths", f"{min(main_lengths)} to {max(main_lengths)}",
                  f"spread <= {BALANCE_LIMIT}", spread <= BALANCE_LIMIT and min(main_lengths) > 0))
 
     # One clock domain a chain, the functional clock behind each multiplexer
@@ -203,7 +203,7 @@ def main():
                 wrong.append(f"chain {index} holds {inst.getName()} of {sorted(reached)}, not {domain}")
     for line in wrong[:10]:
         print(f"check_targets: {line}")
-    rows.append(("chains in their domains", f"{len(wrong)} flip-flops elsewhere", "0", not wrong))
+    rows.append(("chain_domains", "chains in their domains", f"{len(wrong)} flip-flops elsewhere", "0", not wrong))
 
     # Each synchronizer stage that feeds another one is followed by it on its chain
     apart = []
@@ -215,14 +215,13 @@ def main():
                     apart.append(inst.getName())
     for name in apart:
         print(f"check_targets: synchronizer stage {name} is not followed by its next stage")
-    rows.append(("synchronizer stages apart", f"{len(apart)}", "0", not apart))
+    rows.append(("synchronizer_order", "synchronizer stages apart", f"{len(apart)}", "0", not apart))
 
     # Print the table
     print("check_targets: chain lengths " + " ".join(str(length) for length in lengths))
-    print(f"{'target':34} {'figure':36} {'limit':16} result")
-    for name, figure, limit_text, passed in rows:
-        print(f"{name:34} {figure:36} {limit_text:16} {'pass' if passed else 'MISS'}")
-    missed = [row[0] for row in rows if not row[3]]
+    for key, name, figure, limit_text, passed in rows:
+        print(f"target {key:18} | {name:30} | {figure:36} | {limit_text:16} | {'pass' if passed else 'MISS'}")
+    missed = [row[1] for row in rows if not row[4]]
     if missed:
         print(f"check_targets: {len(missed)} missed: {', '.join(missed)}")
         sys.exit(1)

@@ -41,19 +41,28 @@ foreach corner {ss ff} {
   set latest [tcl::mathfunc::max {*}$values]
   set skew [expr {$latest - [tcl::mathfunc::min {*}$values]}]
   set mean($corner) [mean $values]
-  set verdict ok
-  if {($corner eq "ss" && $latest > $insertion_limit) || $skew > $skew_limit} {
-    set verdict MISS
-    incr misses
-  }
-  puts [format "mclk at %s over %d unscheduled flip-flops: insertion %.1f ps, skew %.1f ps, mean %.1f ps  %s" \
-    [string toupper $corner] [llength $values] $latest $skew $mean($corner) $verdict]
+  set latest_of($corner) $latest
+  set skew_of($corner) $skew
+  puts [format "mclk at %s over %d unscheduled flip-flops: insertion %.1f ps, skew %.1f ps, mean %.1f ps" \
+    [string toupper $corner] [llength $values] $latest $skew $mean($corner)]
 }
-puts [format "limits: insertion %.0f ps at SS, skew %.0f ps" $insertion_limit $skew_limit]
+
+# Judge insertion at SS and skew at both corners
+set passed [expr {$latest_of(ss) <= $insertion_limit}]
+puts [format "target %-18s | %-30s | %-36s | %-16s | %s" mclk_insertion "mclk insertion delay at SS" \
+  [format "%.1f ps" $latest_of(ss)] [format "<= %.0f ps" $insertion_limit] [expr {$passed ? "pass" : "MISS"}]]
+if {!$passed} { incr misses }
+set passed [expr {$skew_of(ss) <= $skew_limit && $skew_of(ff) <= $skew_limit}]
+puts [format "target %-18s | %-30s | %-36s | %-16s | %s" mclk_skew "mclk skew at SS and FF" \
+  [format "%.1f ps SS, %.1f ps FF" $skew_of(ss) $skew_of(ff)] [format "<= %.0f ps" $skew_limit] \
+  [expr {$passed ? "pass" : "MISS"}]]
+if {!$passed} { incr misses }
+set tree_misses $misses
 
 # Compare each scheduled pin with its plan
 puts ""
 puts [format "%-66s %7s | %7s %8s %6s | %7s %8s %6s" pin offset "plan SS" "achieved" diff "plan FF" "achieved" diff]
+set csv [list "pin,offset_ps,plan_ss_ps,achieved_ss_ps,plan_ff_ps,achieved_ff_ps"]
 dict for {pin entry} $plan {
   set sta_pin [sta::find_pin $pin]
   if {$sta_pin eq "NULL" || $sta_pin eq ""} {
@@ -64,8 +73,10 @@ dict for {pin entry} $plan {
   set verdict ok
   set row [format "%-66s %7.1f |" $pin [dict get $entry offset]]
   if {abs([dict get $entry offset]) > $offset_limit} { set verdict MISS }
+  set csv_row [list $pin [dict get $entry offset]]
   foreach corner {ss ff} {
     set achieved [clock_arrival $sta_pin mclk $corner]
+    lappend csv_row [dict get $entry $corner] [expr {$achieved eq "" ? "none" : [format %.1f $achieved]}]
     if {$achieved eq ""} {
       set verdict MISS
       append row [format " %7.1f %8s %6s |" [dict get $entry $corner] none -]
@@ -77,9 +88,20 @@ dict for {pin entry} $plan {
   }
   if {$verdict ne "ok"} { incr misses }
   puts "$row $verdict"
+  lappend csv [join $csv_row ,]
 }
+
+# Write the achieved arrivals for hand-off
+set file [open $::env(CLOCK_REPORT_CSV) w]
+puts $file "# Skew schedule with achieved arrivals at SS and FF, written by scripts/clock_report.tcl from $::env(CLOCK_REPORT_DB)"
+puts $file [join $csv "\n"]
+close $file
 puts [format "limits: planned and achieved offset within %.0f ps of the mean, achieved within %.0f ps of the plan" \
   $offset_limit $tolerance]
+set missed_pins [expr {$misses - $tree_misses}]
+puts [format "target %-18s | %-30s | %-36s | %-16s | %s" skew_schedule "scheduled pins against plan" \
+  "$missed_pins of [dict size $plan] pins off" [format "within %.0f ps" $tolerance] \
+  [expr {$missed_pins == 0 ? "pass" : "MISS"}]]
 
 puts ""
 if {$misses} {
