@@ -91,11 +91,21 @@ that gives the figure was not reached.
      - ``cts_1_schedule.rst``
    * - route-1
      - b30c4f1 (flow d8f5541)
-     - detailed routing, 23, stopped in its 3rd iteration
+     - detailed routing, 23, no database written
      - -
      - -
      - -
      - 0
-     - 2,727 after iteration 2
+     - 0 after iteration 7
      - 6,644
      - ``route_1_stopped.rst``
+   * - grt-3
+     - b30c4f1 (flow 36c0e87)
+     - global route, 23
+     - +10.3
+     - 0
+     - +5.1
+     - 0
+     - -
+     - 6,825
+     - ``grt_3_gate_split.rst``
