@@ -266,10 +266,14 @@ Clock tree and skew schedule
 
 The mclk tree starts at the north centre, behind its multiplexer, with its trunk on M5 and above. At unscheduled
 flip-flops the insertion delay is at most 350 ps at SS and the skew at most 80 ps. Port registers (capture, ring,
-trace and register port) are never on the schedule. The schedule clocks the eight table macros early to give both
-loops more time; its offsets are set from the placed timing and kept in a committed schedule file, with the planned
-arrival at SS and at FF for each clock pin. No offset exceeds 150 ps, and achieved arrivals must lie within 20 ps of
-the plan at each corner.
+trace and register port) are never on the schedule. The schedule file (``flow/skew_schedule.csv``) gives each of the
+eight table macros' clock pins its offset and its planned arrival at SS and at FF. No offset may exceed 150 ps, and
+achieved arrivals must lie within 20 ps of the plan at each corner. The placed timing showed that neither loop needs
+an early macro clock, while an early clock costs the macros' write side its setup margin, so every offset is 0.
+
+Before the tree is built, the flow gives each clock gate whose registers spread over more than 40 um (width plus
+height) a copy for each part of them, placed at the part's centre. Without the copies the tree builder drew leaf
+nets across half the block under some gates, and those registers arrived up to 60 ps late.
 
 Verification
 ------------
