@@ -187,7 +187,15 @@ $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/grt.odb FORCE
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.stamp
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/route.log flow/route.tcl
 
-$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/route.odb FORCE
+# Setup ECO on the routed database, by threshold-voltage swaps with ECO_SETUP_MARGIN (ps)
+export ECO_SETUP_MARGIN = 5
+$(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/route.odb FORCE
+	@$(STAMP) $@ $< flow/eco.tcl $(BACKEND_INPUTS) $(RCX_RULES) $(call settings_of,ECO)
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp
+	$(OPENROAD_RUN) -log $(BUILD_DIR)/eco.log flow/eco.tcl
+
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/eco.odb FORCE
 	@$(STAMP) $@ $< flow/finish.tcl $(BACKEND_INPUTS) $(RCX_RULES)
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp
@@ -227,10 +235,11 @@ signoff: $(BUILD_DIR)/final.gds
 own-checks:
 	$(PYTHON) scripts/own_checks.py --build $(BUILD_DIR)
 
-.PHONY: cts grt route final gds clock-report
+.PHONY: cts grt route eco final gds clock-report
 cts: $(BUILD_DIR)/cts.odb
 grt: $(BUILD_DIR)/grt.odb
 route: $(BUILD_DIR)/route.odb
+eco: $(BUILD_DIR)/eco.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 

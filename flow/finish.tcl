@@ -3,15 +3,16 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/clock_tree.tcl
 source $::env(FLOW_DIR)/report.tcl
-load_stage route
+load_stage eco
 set ::clock_tree_built 1
 read_constraints
 unset_case_analysis [get_ports scan_en]
 set_wire_models
 
 # Fill the empty sites
-# Fill cells only, because decap cells placed after routing can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fill cells only, because decap cells placed after routing can break spacing to the wires. The placer
+# fills a gap beside an SLVT cell with SLVT fill (DPL-0050 without it).
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 
@@ -26,7 +27,7 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/final.spef
 read_spef -corner ss $build/final.spef
 read_spef -corner ff $build/final.spef
-set violations [lindex [regexp -inline {router violations: (\d+)} [read_file $build/route_report.rpt]] 1]
+set violations [lindex [regexp -inline {router violations: (\d+)} [read_file $build/eco_report.rpt]] 1]
 stage_report final [list "router violations: $violations"]
 
 # Save a picture of the routed layout
