@@ -163,11 +163,15 @@ export CTS_GATE_SPAN = 40
 export CTS_EXTRA ?=
 BACKEND_INPUTS = flow/clock_tree.tcl flow/report.tcl flow/skew_schedule.csv $(SDC_FILE) $(COMMON_INPUTS)
 
+# CTS_SHIFT_HOLD_MARGIN (ps) is the hold margin of the repair in scan shift, which runs once, after the tree.
+export CTS_SHIFT_HOLD_MARGIN = 20
+SHIFT_SDC_FILE = constraints/ste_shift.sdc
 $(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/place.odb FORCE
-	@$(STAMP) $@ $< flow/cts.tcl $(BACKEND_INPUTS) $(call settings_of,CTS)
+	@$(STAMP) $@ $< flow/cts.tcl flow/shift_hold.tcl $(SHIFT_SDC_FILE) $(BACKEND_INPUTS) $(call settings_of,CTS)
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/cts.log flow/cts.tcl
+	SDC_FILE=$(SHIFT_SDC_FILE) $(OPENROAD_RUN) -log $(BUILD_DIR)/cts_shift.log flow/shift_hold.tcl
 
 # Global route, detailed route and fill
 export ROUTE_LAYER_ADJUSTMENT = 0.25

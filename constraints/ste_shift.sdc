@@ -11,6 +11,8 @@ set_clock_uncertainty -hold 8 [get_clocks dclk]
 set_case_analysis 1 [get_ports scan_mode]
 # Hold scan_en high, so that every scan flop takes its scan input and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
+# Hold the resets released, as the tester does through every shift
+set_case_analysis 1 [get_ports {mrst_n trst_n drst_n}]
 
 # Drive every input, clocks included
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

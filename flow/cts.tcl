@@ -178,4 +178,4 @@ global_connect
 estimate_parasitics -placement
 
 stage_report cts
-write_db $build/cts.odb
+write_db $build/cts_func.odb

@@ -8,9 +8,13 @@ set_dont_use_cells
 estimate_parasitics -placement
 set block [ord::get_db_block]
 
-# Buffer the ports and repair slew, capacitance and fanout
+# Buffer the ports and repair slew, capacitance and fanout, with the scan controls free
+# Held constant, scan_mode would leave the scan_out ports without a buffer, and scan_en, which loads
+# every scan flip-flop, would keep a single unrepaired net.
+unset_case_analysis [get_ports {scan_mode scan_en}]
 buffer_ports -inputs -outputs -buffer_cell $::env(PLACE_PORT_BUFFER)
 repair_design -max_utilization $::env(PLACE_MAX_UTILIZATION)
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
 
 # Release the ring column for legalization
 # Global placement held the ring registers where the floorplan puts them. Legalization may now
