@@ -164,7 +164,7 @@ export CTS_EXTRA ?=
 BACKEND_INPUTS = flow/clock_tree.tcl flow/report.tcl flow/skew_schedule.csv $(SDC_FILE) $(COMMON_INPUTS)
 
 # CTS_SHIFT_HOLD_MARGIN (ps) is the hold margin of the repair in scan shift, which runs once, after the tree.
-export CTS_SHIFT_HOLD_MARGIN = 20
+export CTS_SHIFT_HOLD_MARGIN = 10
 SHIFT_SDC_FILE = constraints/ste_shift.sdc
 $(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/place.odb FORCE
 	@$(STAMP) $@ $< flow/cts.tcl flow/shift_hold.tcl $(SHIFT_SDC_FILE) $(BACKEND_INPUTS) $(call settings_of,CTS)
