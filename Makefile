@@ -196,11 +196,11 @@ export ECO_SETUP_MARGIN = 5
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/route.odb FORCE
 	@$(STAMP) $@ $< flow/eco.tcl $(BACKEND_INPUTS) $(RCX_RULES) $(call settings_of,ECO)
 
-$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp
+$(BUILD_DIR)/eco_swaps.tcl: $(BUILD_DIR)/eco.stamp
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/eco.log flow/eco.tcl
 
-$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/eco.odb FORCE
-	@$(STAMP) $@ $< flow/finish.tcl $(BACKEND_INPUTS) $(RCX_RULES)
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/route.odb $(BUILD_DIR)/eco_swaps.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) flow/finish.tcl $(BACKEND_INPUTS) $(RCX_RULES)
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) -log $(BUILD_DIR)/final.log flow/finish.tcl
@@ -243,7 +243,7 @@ own-checks:
 cts: $(BUILD_DIR)/cts.odb
 grt: $(BUILD_DIR)/grt.odb
 route: $(BUILD_DIR)/route.odb
-eco: $(BUILD_DIR)/eco.odb
+eco: $(BUILD_DIR)/eco_swaps.tcl
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 

@@ -81,7 +81,18 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "eco: $swapped cells swapped to another threshold voltage"
-write_db $build/eco.odb
+
+# Write the swaps for the finishing stage
+# A database written after extract_parasitics has lost the router's patches, so this stage writes none.
+set file [open $build/eco_swaps.tcl w]
+puts $file "# Threshold-voltage swaps of the setup ECO, written by flow/eco.tcl"
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[lindex $before($name) 0] ne [[$inst getMaster] getName]} {
+    puts $file [list swap_master $name [[$inst getMaster] getName]]
+  }
+}
+close $file
 
 # Report on the same parasitics
 set violations [lindex [regexp -inline {router violations: (\d+)} [read_file $build/route_report.rpt]] 1]

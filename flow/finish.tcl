@@ -3,7 +3,13 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/clock_tree.tcl
 source $::env(FLOW_DIR)/report.tcl
-load_stage eco
+load_stage route
+
+# Apply the setup ECO's threshold-voltage swaps
+proc swap_master {name master} {
+  [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
+}
+source $build/eco_swaps.tcl
 set ::clock_tree_built 1
 read_constraints
 unset_case_analysis [get_ports scan_en]
