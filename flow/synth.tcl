@@ -30,6 +30,11 @@ hierarchy -check -top $top
 techmap -map $::env(FLOW_DIR)/clock_gate_map.v
 hierarchy -check -top $top
 
+# Keep every flip-flop of the RTL
+# Yosys merges flip-flops that load the same value, which leaves RTL registers with no partner in
+# the netlist, and the RTL comparison then fails on every register that reads them.
+setattr -set keep 1 {t:$*dff*}
+
 # Generic synthesis without the stock adder cells
 synth -top $top -flatten -noabc -extra-map +/choices/kogge-stone.v
 opt -purge

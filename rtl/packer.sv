@@ -76,9 +76,9 @@ module packer (
   logic          reference_clock;
 
   logic          has_packet;
-  logic [103:0]  packet_after_previous;
+  logic [103:1]  packet_after_previous;
   logic [6:0]    length_after_previous;
-  logic [103:0]  packet_after_reference;
+  logic [103:1]  packet_after_reference;
   logic [6:0]    length_after_reference;
   limits_t       limits_after_previous;
   limits_t       limits_after_reference;
@@ -131,24 +131,26 @@ module packer (
 
   always_ff @(posedge packet_clock) begin
     if (load_convert) begin
-      packet_after_previous  <= load_miss_after_previous;
+      packet_after_previous  <= load_miss_after_previous[103:1];
       length_after_previous  <= load_miss_length_after_previous;
       limits_after_previous  <= fill_limits(load_miss_length_after_previous);
-      packet_after_reference <= load_miss_after_reference;
+      packet_after_reference <= load_miss_after_reference[103:1];
       length_after_reference <= load_miss_length_after_reference;
       limits_after_reference <= fill_limits(load_miss_length_after_reference);
     end else begin
-      packet_after_previous  <= load_packet_after_previous;
+      packet_after_previous  <= load_packet_after_previous[103:1];
       length_after_previous  <= load_length_after_previous;
       limits_after_previous  <= fill_limits(load_length_after_previous);
-      packet_after_reference <= load_packet_after_reference;
+      packet_after_reference <= load_packet_after_reference[103:1];
       length_after_reference <= load_length_after_reference;
       limits_after_reference <= fill_limits(load_length_after_reference);
     end
   end
 
-  // Take the delta from the S3 event of the last cycle if its packet was admitted
-  assign packet = previous_admitted ? packet_after_previous : packet_after_reference;
+  // Take the delta from the S3 event of the last cycle if its packet was admitted. Bit 0 of an
+  // event packet is always 1 and is not stored, because a register that only ever loads a constant
+  // loses its flip-flop in synthesis and then has no partner in the RTL comparison.
+  assign packet = {previous_admitted ? packet_after_previous : packet_after_reference, 1'b1};
   assign length = {1'b0, previous_admitted ? length_after_previous : length_after_reference};
 
   // Find the release of the trace port reset and the two cycles after it
