@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
 # An SLVT cell has the LVT cell's outline and pins, so the swap leaves every wire in place. Buffering and
 # resizing would need an incremental detailed route, which on this database rerouted every net and
 # stopped, and repair_timing's own swaps stop in the global router's callback (signal 11).
-set margin [expr {$::env(ECO_SETUP_MARGIN) / 1000.0}]
+set margin $::env(ECO_SETUP_MARGIN)
 for {set round 1} {$round <= 20} {incr round} {
   set ends [find_timing_paths -path_delay max -scenes ss -group_path_count 500 -endpoint_path_count 1 \
     -slack_max $margin]
