@@ -12,7 +12,8 @@ from pathlib import Path
 TARGET_LINE = re.compile(r"^target (\w+)\s*\| (.*?)\s*\| (.*?)\s*\| (.*?)\s*\| (pass|MISS)$")
 
 # Make target, its variables, the keys that it judges, and whether they come from its table or its exit status
-# Utilization is judged on the placed database, the rest on the final one.
+# Utilization and the floorplan rules are judged on the placed database, since fill counts as cells in the
+# final one, and the rest on the final database.
 CHECKS = [
     ("check-targets", {"CHECK_DB": "{build}/final.odb"},
      ["slvt_share", "hold_cells", "scan_chains", "scan_flops", "chain_balance", "chain_domains",
@@ -22,7 +23,7 @@ CHECKS = [
      ["mclk_insertion", "mclk_skew", "skew_schedule"], "table"),
     ("scan-sim", {"CHECK_DB": "{build}/final.odb"}, ["scan_shift"], "status"),
     ("four-state", {}, ["four_state"], "status"),
-    ("check-floorplan", {"CHECK_DB": "{build}/final.odb"}, ["floorplan"], "status"),
+    ("check-floorplan", {"CHECK_DB": "{build}/place.odb"}, ["floorplan"], "status"),
 ]
 
 
@@ -60,7 +61,9 @@ def run_check(target, variables, keys, kind, build, logs):
             if match and match.group(1) in keys:
                 found[match.group(1)] = (match.group(2), match.group(3), match.group(4), match.group(5) == "pass")
     else:
-        last = next((line.strip() for line in reversed(lines) if line.strip()), "no output")
+        verdicts = [line.strip() for line in lines if re.search(r"\b(pass|PASS|passed|fail|FAIL|failures)\b", line)
+                    and not line.startswith(("make", "grep"))]
+        last = verdicts[-1] if verdicts else next((line.strip() for line in reversed(lines) if line.strip()), "no output")
         found[keys[0]] = (target, last[:60], "exit 0", process.returncode == 0)
     for key in keys:
         if key not in found:
