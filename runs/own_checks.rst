@@ -38,3 +38,19 @@ copies outside the repository and are not kept.
    * - ``tb/ste_tb.sv``
      - one bit flipped in an expected word, in an expected register value, and in a received word
      - ``BENCH FAIL`` with the word or register that differs
+   * - ``scripts/clock_report.tcl`` (``make clock-report``)
+     - a schedule with one macro clock pin planned at 240 ps at SS instead of 289 ps, on the final database of
+       route-3
+     - that pin ``+51.8`` and ``MISS``, ``skew_schedule`` missed, ``clock report: 1 misses``, exit 2
+   * - ``scripts/own_checks.py`` (``make own-checks``)
+     - a pending list with a ``slvt_share`` row while the SLVT share passes, on route-3
+     - ``slvt_share`` judged ``STALE``, ``own checks: 1 failed``, exit 1
+   * - ``scripts/clock_report.tcl``, insertion and skew
+     - the final database of route-2, whose unsplit tree has 83.4 ps of skew at SS; and the final database of
+       route-3 read with every resistance of its SPEF multiplied by 20
+     - ``mclk_skew`` ``MISS`` (83.4 ps); ``mclk_insertion`` ``MISS`` (911.3 ps), ``mclk_skew`` and
+       ``skew_schedule`` ``MISS``, exit 2
+   * - ``scripts/check_targets.py``, SLVT, hold cells and utilization
+     - a copy of route-3's final database with every second LVT cell swapped to SLVT, every buffer renamed as a hold
+       buffer and the core halved
+     - ``slvt_share`` 47.7%, ``hold_cells`` 14.94% and ``utilization`` 124.8% each ``MISS``, exit 1

@@ -2,9 +2,8 @@ Implementation runs
 ===================
 
 Each row is one run of the flow on the RTL of the named commit, at the ``FILTER_COUNT`` in the stage column, on 8
-threads.
-Setup figures are at SS and hold figures at FF. Before the clock tree the clocks are ideal. A dash means the stage
-that gives the figure was not reached.
+threads. Setup figures are at SS and hold figures at FF, from the flow unless marked as sign-off's. Before the clock
+tree the clocks are ideal. A dash means the stage that gives the figure was not reached.
 
 .. list-table::
    :header-rows: 1
@@ -109,3 +108,23 @@ that gives the figure was not reached.
      - -
      - 6,825
      - ``grt_3_gate_split.rst``
+   * - route-2
+     - b30c4f1 (flow d8f5541, ECO 82f1db0)
+     - GDS and full sign-off, 23
+     - +9.0 (sign-off)
+     - 0
+     - -74.4 (shift removal, sign-off)
+     - 0
+     - 0 router; 12,546 deck markers (router patches lost)
+     - 6,644
+     - ``signoff_1_route2.rst``
+   * - route-3
+     - b30c4f1 (flow 9222986 with 82f1db0 and 1963dbf)
+     - make signoff from a clean checkout, 23
+     - +0.2 (sign-off)
+     - 0
+     - -0.8 (function, FF); -205.9 (shift removal)
+     - 0
+     - 0 router, 0 deck markers
+     - 6,827
+     - ``route_3_make_signoff.rst``

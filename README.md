@@ -7,33 +7,51 @@ directory changes with their requests through a table of 512 outstanding IDs, sh
 passes through it with exactly one register stage. It is implemented flat on ASAP7 with nine SRAM macros, a
 1.06 GHz mesh clock (`mclk`), an 800 MHz trace clock (`tclk`), a 100 MHz debug clock (`dclk`) and full scan.
 
-![Placed block: the macro row along the south edge, the ring column at mid-width](runs/place-5.png)
+![Routed block: the macro row along the south edge, the ring column at mid-width](runs/route-3.png)
 
-The picture is the placed design of run place-5 (commit b30c4f1): the nine macros along the south edge, the
-address cache ways west of the FIFO and the correlation banks east of it, and the ring column at mid-width.
+The picture is the routed and filled design of run route-3 (`make signoff` from a clean checkout of commit 9222986,
+with the ECO and finishing commits 82f1db0 and 1963dbf): the nine macros along the south edge, the address cache
+ways west of the FIFO and the correlation banks east of it, and the ring column at mid-width.
 
-The block is **not signed off**. The status of every target is in the table below.
+The block is **not signed off**. Run route-3 went from a clean checkout to GDS and a full sign-off report in both
+modes: `SIGNOFF FAIL` with 23 checks passed, and every failure listed in `signoff/pending` with its figure. The
+fixes that its report and that of route-2 called for are committed, and run route-4 of the committed flow had not
+finished when this page was last written.
+
+## RTL freeze
+
+The RTL is frozen at commit f5187a9. Its last change came from the sign-off rtl check of run route-2, which found
+flip-flops that synthesis had merged or folded. From here on an RTL change needs a reason from a report, a review
+or a failing test. At the freeze, the 53% starting utilization gives a die of 178.20 x 89.10 um (core 173.88 x
+84.78 um, 52.5% of it filled by the synthesized cells and macros), from the floorplan of run route-4.
 
 ## Targets and measured results
 
+Figures marked route-3 come from the sign-off command's report or the project's own checks on that run (RTL
+b30c4f1, flow 9222986 with 82f1db0 and 1963dbf).
+
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| mclk at SS (0.63 V, 100 C) | 943 ps, setup slack >= 0 | +10.6 ps at global route with the clock tree (estimated parasitics) | grt-2, d8f5541 |
-| setup uncertainty, hold uncertainty, OCV | 3% of each period, 8 ps, 5% (10% on SRAMs) | in both modes' SDC; `signoff --early` sdc check passes | CI, bdafbea |
-| hold at SS and FF | >= 0 | +9.8 ps at SS, +2.7 ps at FF at global route | grt-2, d8f5541 |
-| throughput | >= 1.0 event per mclk cycle, no drops | 1.0000, zero drops over 20,480 cycles | bench `workload`, 132a89f |
+| mclk at SS (0.63 V, 100 C) | 943 ps, setup slack >= 0 | +0.2 ps in function at SS (sign-off), after 15 SLVT swaps by the ECO | route-3 |
+| hold at SS, TT and FF | >= 0 | **missed**: -0.8 ps at FF on one scan input in function; -206 ps removal and -103 ps hold in shift | route-3 |
+| setup uncertainty, hold uncertainty, OCV | 3% of each period, 8 ps, 5% (10% on SRAMs) | in both modes' SDC; sign-off sdc, constrained and corners checks pass | route-3 |
+| throughput | >= 1.0 event per mclk cycle, no drops | 1.0000, zero drops over 20,480 cycles, also on the final netlist (gatesim) | bench `workload`, route-3 |
 | ring | exactly one mclk register stage | one register, checked by the bench | bench, 132a89f |
-| SLVT share | <= 28% of cells | 0.3% | grt-2, d8f5541 |
-| mclk insertion, skew (unscheduled flops) | <= 350 ps, <= 80 ps | **missed**: 360.9 ps, 91.8 ps at SS at global route | grt-2, d8f5541 |
-| skew schedule | offsets <= 150 ps, achieved within 20 ps at SS and FF | every table macro planned at offset 0 (280 ps SS, 163 ps FF); achieved arrivals not measured on a routed design yet | flow/skew_schedule.csv, 2ddc6cd |
-| hold buffers and delay cells | < 8% of cell area | 4.7% at global route | grt-2, d8f5541 |
-| static IR drop | <= 2.5% per rail | not measured yet | |
-| starting utilization, outline | 53%, 2:1 | 52.7%, 178.20 x 89.10 um die | place-5, b30c4f1 |
-| placed instances (estimate) | about 49,000 | 49,058 at FILTER_COUNT 23, before the clock tree | place-5, b30c4f1 |
-| testbench, coverage, mutants | pass, 90% lines and branches, 85% and 70% of mutants | pass, 100% lines, 98% branches, 29 of 30 and 19 of 20 | CI, b30c4f1 |
-| scan chains | 14 mclk, 1 tclk, 1 dclk, flushed by simulation | 16 chains, mclk chains 403 or 404 flops, shift simulation passes | place-3, c29b50d |
-| detailed routing | no violations | not finished: 2,727 router violations after the 2nd optimization pass when stopped | route-1, d8f5541 |
-| sign-off | SIGNOFF PASS | not run in full yet | |
+| SLVT share | <= 28% of cells | 0.3% | route-3 |
+| mclk insertion, skew (unscheduled flops) | <= 350 ps, <= 80 ps | 318.2 ps, 76.1 ps at SS; 46.4 ps skew at FF | route-3, `scripts/clock_report.tcl` |
+| skew schedule | offsets <= 150 ps, achieved within 20 ps at SS and FF | all 16 macro clock pins planned at offset 0 and achieved within 7.0 ps at SS and 5.9 ps at FF | route-3, `runs/skew_schedule_achieved.csv` |
+| hold buffers and delay cells | < 8% of cell area | 3.78% | route-3 |
+| static IR drop | <= 2.5% per rail | **missed**: 2.62% VDD, 2.66% VSS, at the address cache macros | route-3 |
+| clock slew | <= 60 ps | **missed**: 175.5 ps at TT on the two debug reset synchronizer flip-flops | route-3 |
+| electrical | slew, capacitance, port buffers | **missed**: unbuffered scan_en (fixed in f420ef3), one driver at 65.2 fF against 46.1 fF | route-3 |
+| RTL against netlist | every register proved | **missed** on route-3's RTL: 516 registers; passes on a trial synthesis of f5187a9 | route-3 |
+| starting utilization, outline | 53%, 2:1 | 52.5%, 178.20 x 89.10 um die at freeze | route-4 floorplan, c4481ed |
+| placed instances (estimate) | about 49,000 | 52,260 after the tree and repair, 49,058 before the tree | route-3; place-5 |
+| testbench, coverage, mutants | pass, 90% lines and branches, 85% and 70% of mutants | pass, 100% lines, 98% branches, 29 of 30 and 19 of 20 | CI, f5187a9 |
+| scan chains | 14 mclk, 1 tclk, 1 dclk, flushed by simulation | 16 chains, mclk chains 450 or 451 flops, shift simulation of the final netlist passes | route-3 |
+| detailed routing, DRC, LVS | no violations | 0 router violations, sign-off routing, drc and lvs pass | route-3 |
+| power | reported | 81.7 mW with the workload's activity, 65 mW of it the macros' Liberty power | route-3 |
+| sign-off | SIGNOFF PASS | **not met**: SIGNOFF FAIL, failures listed in `signoff/pending` | route-3 |
 
 ## Documents
 
@@ -54,7 +72,11 @@ make ci
 runs the model's unit tests, checks that the generated bench cases are current, runs `signoff run
 signoff/ste.toml --only lock,design,bench,coverage,mutants`, the four-state reset simulation in Icarus, the flow
 through global placement with its checks, the floorplan rules, and `signoff run --early` on the placed database.
-`make signoff` rebuilds everything from a clean checkout and runs the whole sign-off.
+`make signoff` rebuilds everything from a clean checkout to GDS, runs the whole sign-off and then
+`scripts/own_checks.py`, which runs the project's own checks of the targets that sign-off does not measure (SLVT
+share, hold cells, utilization at placement, mclk insertion and skew, the skew schedule, scan chains and their
+shift simulation, the four-state simulation, the floorplan rules) and fails on any miss that `signoff/pending`
+does not list. A run takes about three and a half hours on 8 threads.
 
 Required tools: the `signoff` command (the project's sign-off), OpenROAD, Yosys with read_slang, Verilator, Icarus
 Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
