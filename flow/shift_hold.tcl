@@ -5,6 +5,11 @@ source $::env(FLOW_DIR)/report.tcl
 load_stage cts_func
 set ::clock_tree_built 1
 read_constraints
+
+# Leave scan_en free
+# The kit's scan flip-flops have an unconditional hold check at D beside the ones qualified by SE. With
+# scan_en held at 1 this session drops all of them, while sign-off times the unconditional one in shift.
+unset_case_analysis [get_ports scan_en]
 set_wire_models
 set_dont_use_cells
 estimate_parasitics -placement
