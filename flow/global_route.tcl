@@ -34,6 +34,15 @@ set overflow [overflow_of [list global_route -congestion_iterations 100 -allow_c
   -congestion_report_file $build/grt_congestion.rpt]]
 estimate_parasitics -global_routing
 
+# Repair slew and capacitance on the routed estimate, and route the changed nets again
+# Route-3 read 65 fF against 46 fF on one inverter whose 26 loads the routed wires had spread.
+global_route -start_incremental
+repair_design -max_utilization $::env(PLACE_MAX_UTILIZATION)
+detailed_placement
+set overflow [overflow_of [list global_route -end_incremental -verbose -congestion_report_file $build/grt_congestion.rpt]]
+global_connect
+estimate_parasitics -global_routing
+
 # Repair what the routed wires moved, route the changed nets again, and repeat while anything fails
 set ss [sta::find_scene ss]
 set ff [sta::find_scene ff]
