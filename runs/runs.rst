@@ -128,3 +128,13 @@ tree the clocks are ideal. A dash means the stage that gives the figure was not 
      - 0 router, 0 deck markers
      - 6,827
      - ``route_3_make_signoff.rst``
+   * - route-4
+     - f5187a9 (flow c4481ed with 2bf2b8f)
+     - make signoff from a clean checkout, 23
+     - +12.2 (sign-off)
+     - 0
+     - +1.9 (function); -17.8 (shift hold, SS)
+     - 0
+     - 0 router, 0 deck markers
+     - 6,905
+     - ``route_4_make_signoff.rst``

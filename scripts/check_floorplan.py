@@ -296,7 +296,8 @@ def main():
         fail(f"{len(plain)} flip-flops are not scan flip-flops, such as {plain[0]}")
     scan = [inst for inst in cells if inst.getMaster().getName().startswith("SDF")]
     enable = block.findBTerm(config["PLACE_SCAN_ENABLE"])
-    enabled = {inst.getName() for inst, pin in loads_through_buffers(enable.getNet(), depth=12) if pin == "SE"}
+    # The repaired enable net is a chain of buffers, 12 deep on route-4, so the search goes deeper than that.
+    enabled = {inst.getName() for inst, pin in loads_through_buffers(enable.getNet(), depth=40) if pin == "SE"}
     off_enable = [inst.getName() for inst in scan if inst.getName() not in enabled]
     if off_enable:
         fail(f"{len(off_enable)} scan flip-flops have SE off {config['PLACE_SCAN_ENABLE']}, such as {off_enable[0]}")

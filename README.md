@@ -7,16 +7,17 @@ directory changes with their requests through a table of 512 outstanding IDs, sh
 passes through it with exactly one register stage. It is implemented flat on ASAP7 with nine SRAM macros, a
 1.06 GHz mesh clock (`mclk`), an 800 MHz trace clock (`tclk`), a 100 MHz debug clock (`dclk`) and full scan.
 
-![Routed block: the macro row along the south edge, the ring column at mid-width](runs/route-3.png)
+![Routed block: the macro row along the south edge, the ring column at mid-width](runs/route-4.png)
 
-The picture is the routed and filled design of run route-3 (`make signoff` from a clean checkout of commit 9222986,
-with the ECO and finishing commits 82f1db0 and 1963dbf): the nine macros along the south edge, the address cache
-ways west of the FIFO and the correlation banks east of it, and the ring column at mid-width.
+The picture is the routed and filled design of run route-4 (`make signoff` from a clean checkout of the frozen RTL):
+the nine macros along the south edge, the address cache ways west of the FIFO and the correlation banks east of it,
+and the ring column at mid-width.
 
-The block is **not signed off**. Run route-3 went from a clean checkout to GDS and a full sign-off report in both
-modes: `SIGNOFF FAIL` with 23 checks passed, and every failure listed in `signoff/pending` with its figure. The
-fixes that its report and that of route-2 called for are committed, and run route-4 of the committed flow had not
-finished when this page was last written.
+The block is **not signed off**. Run route-4 went from a clean checkout to GDS and a full sign-off report in both
+modes: `SIGNOFF FAIL` with 26 checks passed, among them rtl, routing, drc, lvs, ir and clocks. Its failures are
+shift-mode hold on 11 to 15 endpoints (at most 17.8 ps), slew at the enable pins of the split clock gates and one
+driver's capacitance, each listed in `signoff/pending` with its figure. Commits 2defce4 and e3662c2 address them
+and were tried up to global route only. Run route-3 before it is recorded in `runs/route_3_make_signoff.rst`.
 
 ## RTL freeze
 
@@ -27,31 +28,31 @@ or a failing test. At the freeze, the 53% starting utilization gives a die of 17
 
 ## Targets and measured results
 
-Figures marked route-3 come from the sign-off command's report or the project's own checks on that run (RTL
-b30c4f1, flow 9222986 with 82f1db0 and 1963dbf).
+Figures marked route-4 come from the sign-off command's report or the project's own checks on that run (RTL
+f5187a9, flow c4481ed with 2bf2b8f).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| mclk at SS (0.63 V, 100 C) | 943 ps, setup slack >= 0 | +0.2 ps in function at SS (sign-off), after 15 SLVT swaps by the ECO | route-3 |
-| hold at SS, TT and FF | >= 0 | **missed**: -0.8 ps at FF on one scan input in function; -206 ps removal and -103 ps hold in shift | route-3 |
-| setup uncertainty, hold uncertainty, OCV | 3% of each period, 8 ps, 5% (10% on SRAMs) | in both modes' SDC; sign-off sdc, constrained and corners checks pass | route-3 |
-| throughput | >= 1.0 event per mclk cycle, no drops | 1.0000, zero drops over 20,480 cycles, also on the final netlist (gatesim) | bench `workload`, route-3 |
+| mclk at SS (0.63 V, 100 C) | 943 ps, setup slack >= 0 | +12.2 ps in function at SS (sign-off), after 106 SLVT swaps by the ECO | route-4 |
+| hold at SS, TT and FF | >= 0 | +1.9 ps at FF in function; **missed** in shift: -17.8 ps at SS on 11 endpoints | route-4 |
+| setup uncertainty, hold uncertainty, OCV | 3% of each period, 8 ps, 5% (10% on SRAMs) | in both modes' SDC; sign-off sdc, constrained and corners checks pass | route-4 |
+| throughput | >= 1.0 event per mclk cycle, no drops | 1.0000, zero drops over 20,480 cycles, also on the final netlist (gatesim) | bench `workload`, route-4 |
 | ring | exactly one mclk register stage | one register, checked by the bench | bench, 132a89f |
-| SLVT share | <= 28% of cells | 0.3% | route-3 |
-| mclk insertion, skew (unscheduled flops) | <= 350 ps, <= 80 ps | 318.2 ps, 76.1 ps at SS; 46.4 ps skew at FF | route-3, `scripts/clock_report.tcl` |
-| skew schedule | offsets <= 150 ps, achieved within 20 ps at SS and FF | all 16 macro clock pins planned at offset 0 and achieved within 7.0 ps at SS and 5.9 ps at FF | route-3, `runs/skew_schedule_achieved.csv` |
-| hold buffers and delay cells | < 8% of cell area | 3.78% | route-3 |
-| static IR drop | <= 2.5% per rail | **missed**: 2.62% VDD, 2.66% VSS, at the address cache macros | route-3 |
-| clock slew | <= 60 ps | **missed**: 175.5 ps at TT on the two debug reset synchronizer flip-flops | route-3 |
-| electrical | slew, capacitance, port buffers | **missed**: unbuffered scan_en (fixed in f420ef3), one driver at 65.2 fF against 46.1 fF | route-3 |
-| RTL against netlist | every register proved | **missed** on route-3's RTL: 516 registers; passes on a trial synthesis of f5187a9 | route-3 |
-| starting utilization, outline | 53%, 2:1 | 52.5%, 178.20 x 89.10 um die at freeze | route-4 floorplan, c4481ed |
-| placed instances (estimate) | about 49,000 | 52,260 after the tree and repair, 49,058 before the tree | route-3; place-5 |
-| testbench, coverage, mutants | pass, 90% lines and branches, 85% and 70% of mutants | pass, 100% lines, 98% branches, 29 of 30 and 19 of 20 | CI, f5187a9 |
-| scan chains | 14 mclk, 1 tclk, 1 dclk, flushed by simulation | 16 chains, mclk chains 450 or 451 flops, shift simulation of the final netlist passes | route-3 |
-| detailed routing, DRC, LVS | no violations | 0 router violations, sign-off routing, drc and lvs pass | route-3 |
-| power | reported | 81.7 mW with the workload's activity, 65 mW of it the macros' Liberty power | route-3 |
-| sign-off | SIGNOFF PASS | **not met**: SIGNOFF FAIL, failures listed in `signoff/pending` | route-3 |
+| SLVT share | <= 28% of cells | 0.4% | route-4 |
+| mclk insertion, skew (unscheduled flops) | <= 350 ps, <= 80 ps | 334.1 ps; **missed**: 83.3 ps skew at SS (47.6 ps at FF) | route-4, `scripts/clock_report.tcl` |
+| skew schedule | offsets <= 150 ps, achieved within 20 ps at SS and FF | all 16 macro clock pins planned at offset 0, achieved within 13.3 ps at SS and 8.1 ps at FF | route-4, `runs/skew_schedule_achieved.csv` |
+| hold buffers and delay cells | < 8% of cell area | 3.59% | route-4 |
+| static IR drop | <= 2.5% per rail | 1.93% VDD, 1.98% VSS at the integration notes' feed points | route-4 |
+| clock slew | <= 60 ps | 40.9 ps | route-4 |
+| electrical | slew, capacitance, port buffers | **missed**: 438 gate enable pins over the slew limit, one driver at 53.1 fF against 46.1 fF | route-4 |
+| RTL against netlist | every register proved | rtl and equiv pass | route-4 |
+| starting utilization, outline | 53%, 2:1 | 52.5%, 178.20 x 89.10 um die at freeze | route-4 |
+| placed instances (estimate) | about 49,000 | 52,307 after the tree and repair, 49,058 before the tree | route-4; place-5 |
+| testbench, coverage, mutants | pass, 90% lines and branches, 85% and 70% of mutants | pass, 100% lines, 98% branches, 29 of 30 and 19 of 20 | route-4 |
+| scan chains | 14 mclk, 1 tclk, 1 dclk, flushed by simulation | 16 chains, mclk chains 451 or 452 flops, shift simulation of the final netlist passes | route-4 |
+| detailed routing, DRC, LVS | no violations | 0 router violations, sign-off routing, drc and lvs pass | route-4 |
+| power | reported | 82.2 mW with the workload's activity, 65 mW of it the macros' Liberty power | route-4 |
+| sign-off | SIGNOFF PASS | **not met**: SIGNOFF FAIL on slack (shift) and electrical, listed in `signoff/pending` | route-4 |
 
 ## Documents
 
