@@ -56,7 +56,6 @@ All of the project's own checks passed on this run (``scripts/own_checks.py``): 
 every scheduled macro clock pin within 20 ps of its plan at SS and FF, the scan shift through all 16 chains, the
 four-state simulation, and the floorplan rules.
 
-``runs/signoff.csv`` holds the main figures of this run. It was written by ``signoff run signoff/ste.toml --record``
-on the same build, which repeated the verdict above with the record check passing, and later runs are held to it.
-``runs/skew_schedule_achieved.csv`` is the skew schedule with the arrivals achieved in this run, written by
-``make clock-report``.
+``signoff run signoff/ste.toml --record`` on the same build repeated the verdict above with the record check passing
+and wrote the run's main figures to ``runs/signoff.csv``, and ``make clock-report`` wrote the skew schedule with its
+achieved arrivals to ``runs/skew_schedule_achieved.csv``. Run route-4 has since replaced both files.

@@ -37,3 +37,7 @@ The project's own checks passed except two. ``mclk_skew`` read 83.3 ps at SS aga
 most 12 buffers from ``scan_en``, while the repaired enable net is a chain 12 deep before its last loads; with a
 deeper search it passes, and every scan flip-flop's SE is on ``scan_en``. Every scheduled macro clock pin came within
 13.3 ps of its plan at SS and 8.1 ps at FF.
+
+``runs/signoff.csv`` holds this run's main figures, written by ``signoff run signoff/ste.toml --record`` on the same
+build, which repeated the verdict above with the record check passing. ``runs/skew_schedule_achieved.csv`` is the
+skew schedule with the arrivals achieved in this run, written by ``make clock-report``.
