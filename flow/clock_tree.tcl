@@ -288,3 +288,106 @@ proc trunk_arrivals {root clock} {
   }
   return $found
 }
+
+# Bring the registers behind each clock gate into a window around the mean arrival of a clock at its
+# flip-flops at SS, and return the count of changes
+# The tree builder balances gated branches against free ones coarsely: some gates sit on a leaf net
+# and their registers arrive well before the others, some sit behind its delay buffers and arrive
+# well after. A gate whose earliest register is more than early ps before the mean gets buffers
+# ahead of its clock pin; one whose latest register is more than late ps after the mean takes its
+# clock from ahead of the buffer that drives it. A change that leaves the gate's registers further
+# from the window is taken back.
+proc balance_gates {clock early late cell} {
+  set block [ord::get_db_block]
+  search_clocks
+  set arrivals [flop_arrivals $clock ss]
+  set centre [mean [dict values $arrivals]]
+  set low [expr {$centre - $early}]
+  set high [expr {$centre + $late}]
+  set groups {}
+  dict for {pin arrival} $arrivals {
+    foreach cell_on_path [clock_path [sta::sta_to_db_inst [$pin instance]]] {
+      if {[string match ICG* [[$cell_on_path getMaster] getName]]} {
+        dict lappend groups [$cell_on_path getName] $pin
+        break
+      }
+    }
+  }
+  set changes 0
+  dict for {name pins} $groups {
+    set gate [$block findInst $name]
+    set range [gate_range $pins $clock]
+    lassign $range first last
+    set before [window_error $range $low $high]
+    if {$before == 0.0} continue
+    if {$first < $low} {
+      # Delay the gate's clock, one buffer at a time
+      set added 0
+      while {$added < 4} {
+        set net [[$gate findITerm CLK] getNet]
+        set buffer_name clkbuf_balance_[regsub -all {[^A-Za-z0-9]+} $name _]_$added
+        lassign [$gate getLocation] x y
+        set dbu [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $cell -net [$net getName] -load_pins [list [sta_pin [$gate findITerm CLK]]] \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name $buffer_name -net_name ${buffer_name}_net
+        estimate_parasitics -placement
+        set range [gate_range $pins $clock]
+        set error [window_error $range $low $high]
+        if {$error >= $before} {
+          remove_chain_buffer [$block findInst $buffer_name]
+          estimate_parasitics -placement
+          set range [gate_range $pins $clock]
+          break
+        }
+        incr added
+        incr changes
+        set before $error
+        if {$error == 0.0} break
+      }
+      puts [format "cts: %s %d buffers ahead, registers %.1f to %.1f ps against %.1f to %.1f" \
+        $name $added {*}$range $low $high]
+    } elseif {$last > $high} {
+      # Take the gate's clock from ahead of its driving buffer, one stage at a time
+      set skipped 0
+      while {$skipped < 2} {
+        set net [[$gate findITerm CLK] getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        set upstream [[[$driver getInst] findITerm A] getNet]
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $upstream
+        estimate_parasitics -placement
+        set range [gate_range $pins $clock]
+        set error [window_error $range $low $high]
+        if {$error >= $before} {
+          [$gate findITerm CLK] disconnect
+          [$gate findITerm CLK] connect $net
+          estimate_parasitics -placement
+          set range [gate_range $pins $clock]
+          break
+        }
+        incr skipped
+        incr changes
+        set before $error
+        if {$error == 0.0} break
+      }
+      puts [format "cts: %s %d buffers skipped, registers %.1f to %.1f ps against %.1f to %.1f" \
+        $name $skipped {*}$range $low $high]
+    }
+  }
+  return $changes
+}
+
+# Return the earliest and latest arrival of a clock at some register clock pins at SS
+proc gate_range {pins clock} {
+  search_clocks
+  set values [lmap pin $pins { clock_arrival $pin $clock ss }]
+  list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+
+# Return how far a range of arrivals reaches outside a window, in ps
+proc window_error {range low high} {
+  lassign $range first last
+  expr {max(0.0, $low - $first) + max(0.0, $last - $high)}
+}
