@@ -159,11 +159,6 @@ export CTS_HOLD_MARGIN = 10
 export CTS_PORT_ADVANCE = 25
 # CTS_GATE_SPAN (um, width plus height) bounds the registers under one clock gate.
 export CTS_GATE_SPAN = 40
-# CTS_BALANCE_WINDOW (ps, before and after) is the window around the mean mclk arrival at SS into which the
-# registers behind each clock gate are brought after the tree is built. It leaves room within the 80 ps skew
-# limit for the registers at ports, 25 ps early by CTS_PORT_ADVANCE, and for placement's estimate, which put
-# single gates up to 14 ps from their routed arrival in run route-4.
-export CTS_BALANCE_WINDOW = 25 22
 # CTS_EXTRA adds options to clock_tree_synthesis; the stamp records it like the other settings.
 export CTS_EXTRA ?=
 BACKEND_INPUTS = flow/clock_tree.tcl flow/report.tcl flow/skew_schedule.csv $(SDC_FILE) $(COMMON_INPUTS)

@@ -87,12 +87,6 @@ dict for {gate insts} $groups {
   puts "cts: [llength $insts] registers at ports behind $gate, $removed buffers taken out"
 }
 
-# Balance the gated registers of mclk against the mean arrival of its flip-flops
-lassign $::env(CTS_BALANCE_WINDOW) early late
-set changes [balance_gates mclk $early $late BUFx2_ASAP7_75t_L]
-estimate_parasitics -placement
-puts "cts: $changes changes to balance the mclk clock gates"
-
 # Measure each tree's root and mean arrival at SS, in function and in scan shift
 set mux_pin(mclk) [sta_pin [$mux(mclk) findITerm Y]]
 set mux_pin(tclk) [sta_pin [$mux(tclk) findITerm Y]]
