@@ -177,6 +177,13 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp
 export ROUTE_LAYER_ADJUSTMENT = 0.25
 export ROUTE_SETUP_MARGIN = 10
 export ROUTE_HOLD_MARGIN = 5
+# ROUTE_BALANCE_WINDOW (ps, before and after) is the window around the mean mclk arrival at SS into which the
+# registers behind each clock gate are brought at global route. Within the 80 ps skew limit it leaves room
+# for the ungated registers at ports, which CTS_PORT_ADVANCE puts about 30 ps early, and for the 8 ps by
+# which global route's estimate missed single registers' routed arrivals in run route-4.
+# ROUTE_BALANCE_BUFFER_DELAY (ps) is the delay that one BUFx2 adds ahead of a gate at SS.
+export ROUTE_BALANCE_WINDOW = 28 28
+export ROUTE_BALANCE_BUFFER_DELAY = 22
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 $(BUILD_DIR)/grt.stamp: $(BUILD_DIR)/cts.odb FORCE
