@@ -275,6 +275,12 @@ Before the tree is built, the flow gives each clock gate whose registers spread 
 height) a copy for each part of them, placed at the part's centre. Without the copies the tree builder drew leaf
 nets across half the block under some gates, and those registers arrived up to 60 ps late.
 
+After the first global route the flow balances the gated registers of mclk against the mean arrival at SS. A gate
+whose registers arrive more than 28 ps after the mean takes its clock from ahead of the buffer that drives it, and
+one whose registers arrive more than 28 ps before it gets BUFx2 stages ahead of its clock pin. The tree builder
+leaves a few gates 35 to 45 ps off the mean, and global route's estimate is close enough to the routed arrivals
+(within 8 ps at every register) to move them there.
+
 Verification
 ------------
 
@@ -283,3 +289,19 @@ of the exact testbench runs, and its decoder rebuilds the address cache and the 
 The self-checking testbench (``tb/``) drives the taps from generated cases (``tests/cases/``), compares with the
 model, and decodes every word itself. Its sustained workload offers one event in every mclk cycle and prints
 ``FIGURE events_per_cycle``, which counts only traced and untraced events and requires zero drops.
+
+Two mutants of the sign-off command's mutant check survive, and no test can catch them, because neither changes a
+port in any input sequence that the interface allows.
+
+* With the register file's read gate held open, the read-select registers decode the access address in every
+  cycle. Only the read-data register samples them, in the cycle after a read, and the address cannot change
+  between the two cycles, so they hold the same value when used. The difference reaches ``reg_rdata`` only
+  when ``scan_en`` rises in function, which the interface forbids.
+* With the address cache's read enable held at the selected-request condition alone, the way memories also read
+  on cycles without a request. Their read data feeds only the hit-update register, which loads when stage S1 holds
+  a selected request, and then the memories read the same set at the edge before.
+
+For each, a one-off equivalence proof of the original against the mutant (a Yosys miter with ABC's ``dprove``,
+``scan_en`` held at 0, and for the cache with mclk running in every step) ended equal, and the port traces of
+all twelve bench runs were identical to the original's. These proofs are not
+kept in the repository and do not run in CI.
