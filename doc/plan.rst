@@ -303,5 +303,5 @@ port in any input sequence that the interface allows.
 
 For each, a one-off equivalence proof of the original against the mutant (a Yosys miter with ABC's ``dprove``,
 ``scan_en`` held at 0, and for the cache with mclk running in every step) ended equal, and the port traces of
-all twelve bench runs were identical to the original's. These proofs are not
-kept in the repository and do not run in CI.
+all twelve bench runs were identical to the original's. These proofs are not kept in the repository and do not
+run in CI.
