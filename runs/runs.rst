@@ -138,3 +138,53 @@ tree the clocks are ideal. A dash means the stage that gives the figure was not 
      - 0 router, 0 deck markers
      - 6,905
      - ``route_4_make_signoff.rst``
+   * - cts-2
+     - f5187a9 (flow 85d7869), placement of route-4
+     - clock tree, 23, gates balanced at the tree
+     - +23.6
+     - 0
+     - +5.5
+     - -
+     - -
+     - 6,891
+     - ``grt_4_gate_balance.rst``
+   * - route-5
+     - f5187a9 (flow 4b1c8c6)
+     - make signoff from a clean checkout, 23
+     - +9.5 (sign-off)
+     - 0
+     - +2.6 (function); -0.5 (shift hold, FF)
+     - 0
+     - 0 router, 5 routing markers, 0 deck markers
+     - 6,952
+     - ``route_5_make_signoff.rst``
+   * - grt-4
+     - f5187a9 (flow 2d452af), tree of route-5
+     - global route, 23, gates balanced
+     - +17.0
+     - 0
+     - +5.1
+     - 0
+     - -
+     - 6,953
+     - ``grt_4_gate_balance.rst``
+   * - route-6
+     - f5187a9 (flow 2d452af), tree of route-5
+     - make signoff, 23
+     - +6.3 (sign-off)
+     - 0
+     - +3.0 (function); -5.9 (shift hold, FF)
+     - 0
+     - 0 router, 0 routing markers, 0 deck markers
+     - 6,953
+     - ``route_6_make_signoff.rst``
+   * - grt-5
+     - f5187a9 (flow 2d452af with ``ROUTE_MAX_FANOUT`` 64), tree of route-5
+     - global route, 23
+     - +12.6
+     - 0
+     - +5.1
+     - 0
+     - -
+     - 6,987
+     - ``grt_4_gate_balance.rst``

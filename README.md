@@ -7,17 +7,19 @@ directory changes with their requests through a table of 512 outstanding IDs, sh
 passes through it with exactly one register stage. It is implemented flat on ASAP7 with nine SRAM macros, a
 1.06 GHz mesh clock (`mclk`), an 800 MHz trace clock (`tclk`), a 100 MHz debug clock (`dclk`) and full scan.
 
-![Routed block: the macro row along the south edge, the ring column at mid-width](runs/route-4.png)
+![Routed block: the macro row along the south edge, the ring column at mid-width](runs/route-6.png)
 
-The picture is the routed and filled design of run route-4 (`make signoff` from a clean checkout of the frozen RTL):
-the nine macros along the south edge, the address cache ways west of the FIFO and the correlation banks east of it,
-and the ring column at mid-width.
+The picture is the routed and filled design of run route-6: the nine macros along the south edge, the address
+cache ways west of the FIFO and the correlation banks east of it, and the ring column at mid-width.
 
-The block is **not signed off**. Run route-4 went from a clean checkout to GDS and a full sign-off report in both
-modes: `SIGNOFF FAIL` with 26 checks passed, among them rtl, routing, drc, lvs, ir and clocks. Its failures are
-shift-mode hold on 11 to 15 endpoints (at most 17.8 ps), slew at the enable pins of the split clock gates and one
-driver's capacitance, each listed in `signoff/pending` with its figure. Commits 2defce4 and e3662c2 address them
-and were tried up to global route only. Run route-3 before it is recorded in `runs/route_3_make_signoff.rst`.
+The block is **not signed off**. Run route-5 went from a clean checkout of commit 4b1c8c6 to GDS and a full
+sign-off report in both modes, and run route-6 took its tree through the clock gate balancing of commit 2d452af to
+the same point. Route-6 ends `SIGNOFF FAIL` with 27 checks passed, among them rtl, routing, drc, lvs, ir and
+clocks, and every project check within its limit. Two checks still fail, each listed in `signoff/pending` with
+its figure. Hold in scan shift misses by at most 5.9 ps at 21 register bridge capture registers, which the
+balancing delayed after the shift hold repair. Slew misses on 92 pins of the `scan_en` nets, which global route's
+estimate keeps under the limit. The records are `runs/route_5_make_signoff.rst` and
+`runs/route_6_make_signoff.rst`.
 
 ## RTL freeze
 
@@ -28,31 +30,31 @@ or a failing test. At the freeze, the 53% starting utilization gives a die of 17
 
 ## Targets and measured results
 
-Figures marked route-4 come from the sign-off command's report or the project's own checks on that run (RTL
-f5187a9, flow c4481ed with 2bf2b8f).
+Figures marked route-6 come from the sign-off command's report or the project's own checks on that run (RTL
+f5187a9, flow 2d452af, tree from run route-5). Figures marked route-5 come from that clean checkout of 4b1c8c6.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| mclk at SS (0.63 V, 100 C) | 943 ps, setup slack >= 0 | +12.2 ps in function at SS (sign-off), after 106 SLVT swaps by the ECO | route-4 |
-| hold at SS, TT and FF | >= 0 | +1.9 ps at FF in function; **missed** in shift: -17.8 ps at SS on 11 endpoints | route-4 |
-| setup uncertainty, hold uncertainty, OCV | 3% of each period, 8 ps, 5% (10% on SRAMs) | in both modes' SDC; sign-off sdc, constrained and corners checks pass | route-4 |
-| throughput | >= 1.0 event per mclk cycle, no drops | 1.0000, zero drops over 20,480 cycles, also on the final netlist (gatesim) | bench `workload`, route-4 |
+| mclk at SS (0.63 V, 100 C) | 943 ps, setup slack >= 0 | +6.3 ps in function at SS (sign-off), after 69 SLVT swaps by the ECO | route-6 |
+| hold at SS, TT and FF | >= 0 | +3.0 ps at FF in function; **missed** in shift: -2.8 ps at SS, -5.9 ps at FF on 21 endpoints | route-6 |
+| setup uncertainty, hold uncertainty, OCV | 3% of each period, 8 ps, 5% (10% on SRAMs) | in both modes' SDC; sign-off sdc, constrained and corners checks pass | route-6 |
+| throughput | >= 1.0 event per mclk cycle, no drops | 1.0000, zero drops over 20,480 cycles, also on the final netlist (gatesim) | bench `workload`, route-6 |
 | ring | exactly one mclk register stage | one register, checked by the bench | bench, 132a89f |
-| SLVT share | <= 28% of cells | 0.4% | route-4 |
-| mclk insertion, skew (unscheduled flops) | <= 350 ps, <= 80 ps | 334.1 ps; **missed**: 83.3 ps skew at SS (47.6 ps at FF) | route-4, `scripts/clock_report.tcl` |
-| skew schedule | offsets <= 150 ps, achieved within 20 ps at SS and FF | all 16 macro clock pins planned at offset 0, achieved within 13.3 ps at SS and 8.1 ps at FF | route-4, `runs/skew_schedule_achieved.csv` |
-| hold buffers and delay cells | < 8% of cell area | 3.59% | route-4 |
-| static IR drop | <= 2.5% per rail | 1.93% VDD, 1.98% VSS at the integration notes' feed points | route-4 |
-| clock slew | <= 60 ps | 40.9 ps | route-4 |
-| electrical | slew, capacitance, port buffers | **missed**: 438 gate enable pins over the slew limit, one driver at 53.1 fF against 46.1 fF | route-4 |
-| RTL against netlist | every register proved | rtl and equiv pass | route-4 |
+| SLVT share | <= 28% of cells | 0.4% | route-6 |
+| mclk insertion, skew (unscheduled flops) | <= 350 ps, <= 80 ps | 318.7 ps, 64.5 ps at SS (37.7 ps at FF) | route-6, `scripts/clock_report.tcl` |
+| skew schedule | offsets <= 150 ps, achieved within 20 ps at SS and FF | all 16 macro clock pins planned at offset 0, achieved within 13.6 ps at SS and 10.1 ps at FF | route-6, `runs/skew_schedule_achieved.csv` |
+| hold buffers and delay cells | < 8% of cell area | 4.12% | route-6 |
+| static IR drop | <= 2.5% per rail | 1.98% on the worse rail at the integration notes' feed points | route-6 |
+| clock slew | <= 60 ps | 26.1 ps | route-6 |
+| electrical | slew, capacitance, port buffers | capacitance passes; **missed**: 92 pins over the slew limit on `scan_en` nets | route-6 |
+| RTL against netlist | every register proved | rtl and equiv pass | route-6 |
 | starting utilization, outline | 53%, 2:1 | 52.5%, 178.20 x 89.10 um die at freeze | route-4 |
-| placed instances (estimate) | about 49,000 | 52,307 after the tree and repair, 49,058 before the tree | route-4; place-5 |
-| testbench, coverage, mutants | pass, 90% lines and branches, 85% and 70% of mutants | pass, 100% lines, 98% branches, 29 of 30 and 19 of 20 | route-4 |
-| scan chains | 14 mclk, 1 tclk, 1 dclk, flushed by simulation | 16 chains, mclk chains 451 or 452 flops, shift simulation of the final netlist passes | route-4 |
-| detailed routing, DRC, LVS | no violations | 0 router violations, sign-off routing, drc and lvs pass | route-4 |
-| power | reported | 82.2 mW with the workload's activity, 65 mW of it the macros' Liberty power | route-4 |
-| sign-off | SIGNOFF PASS | **not met**: SIGNOFF FAIL on slack (shift) and electrical, listed in `signoff/pending` | route-4 |
+| placed instances (estimate) | about 49,000 | 52,891 after the tree and repair, 49,058 before the tree | route-6; place-5 |
+| testbench, coverage, mutants | pass, 90% lines and branches, 85% and 70% of mutants | pass, 100% lines, 98% branches, 29 of 30 and 19 of 20 | route-6 |
+| scan chains | 14 mclk, 1 tclk, 1 dclk, flushed by simulation | 16 chains, mclk chains 451 or 452 flops, shift simulation of the final netlist passes | route-6 |
+| detailed routing, DRC, LVS | no violations | 0 router violations, sign-off routing, drc and lvs pass (route-5 had 5 routing markers at one place) | route-6 |
+| power | reported | 82.2 mW with the workload's activity, 65 mW of it the macros' Liberty power | route-6 |
+| sign-off | SIGNOFF PASS | **not met**: SIGNOFF FAIL on slack (shift hold) and electrical (slew), listed in `signoff/pending` | route-6 |
 
 ## Documents
 
@@ -77,7 +79,7 @@ through global placement with its checks, the floorplan rules, and `signoff run 
 `scripts/own_checks.py`, which runs the project's own checks of the targets that sign-off does not measure (SLVT
 share, hold cells, utilization at placement, mclk insertion and skew, the skew schedule, scan chains and their
 shift simulation, the four-state simulation, the floorplan rules) and fails on any miss that `signoff/pending`
-does not list. A run takes about three and a half hours on 8 threads.
+does not list. A run takes about three and three quarter hours on 8 threads beside another run.
 
 Required tools: the `signoff` command (the project's sign-off), OpenROAD, Yosys with read_slang, Verilator, Icarus
 Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
