@@ -104,3 +104,15 @@ repair.
 
 The bound of 64 splits the ``scan_en`` nets at the cost of 4.4 ps of setup at global route, and 32 cost 11 ps on
 data nets. Neither has been routed, so its effect on the routed slew is not yet measured.
+
+Early gates at the tree
+-----------------------
+
+Route-6 missed hold in scan shift at the register bridge's capture registers, which the balancing delayed at global
+route, after the shift hold repair of the tree stage. Two trials from route-5's placement therefore delayed early
+gates at the tree, before both hold repairs, and kept only the move of late gates upstream at global route. With
+a limit of 28 ps before the mean the tree stage delayed one gate (skew 74.3 ps in its report); with 20 ps, and the
+gates of registers at ports left out, it delayed seven, and the tree stage's skew was 62.7 ps at SS (route-5: 76.8
+ps). Both trials then stopped at global route in the first timing repair with ``EST-0104`` (inconsistent parasitics
+state), also after ``detailed_placement`` and ``global_connect`` were restored around the incremental route. The
+cause was not found, and neither change is in the flow.

@@ -21,6 +21,11 @@ balancing delayed after the shift hold repair. Slew misses on 92 pins of the `sc
 estimate keeps under the limit. The records are `runs/route_5_make_signoff.rst` and
 `runs/route_6_make_signoff.rst`.
 
+Since route-6 the repair after global route also bounds fanout at 64 (commit 264c827), which splits those `scan_en`
+nets; it was tried to global route only (run grt-5, setup +12.6 ps). Moving the delay of early clock gates from
+global route to the tree stage, ahead of the shift hold repair, stopped in global route's timing repair in two
+trials and is not in the flow (`runs/grt_4_gate_balance.rst`).
+
 ## RTL freeze
 
 The RTL is frozen at commit f5187a9. Its last change came from the sign-off rtl check of run route-2, which found
