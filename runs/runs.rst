@@ -179,7 +179,7 @@ tree the clocks are ideal. A dash means the stage that gives the figure was not 
      - 6,953
      - ``route_6_make_signoff.rst``
    * - grt-5
-     - f5187a9 (flow 2d452af with ``ROUTE_MAX_FANOUT`` 64), tree of route-5
+     - f5187a9 (flow 264c827), tree of route-5
      - global route, 23
      - +12.6
      - 0
@@ -187,4 +187,24 @@ tree the clocks are ideal. A dash means the stage that gives the figure was not 
      - 0
      - -
      - 6,987
+     - ``grt_4_gate_balance.rst``
+   * - grt-6
+     - f5187a9 (flow 264c827 with early gates delayed at the tree, limit 28 ps, not committed)
+     - global route, 23, stopped in timing repair (EST-0104)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - ``grt_4_gate_balance.rst``
+   * - grt-7
+     - f5187a9 (as grt-6, limit 20 ps)
+     - global route, 23, stopped in timing repair (EST-0104)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
      - ``grt_4_gate_balance.rst``
