@@ -55,7 +55,7 @@ f5187a9, flow 2d452af, tree from run route-5). Figures marked route-5 come from 
 | RTL against netlist | every register proved | rtl and equiv pass | route-6 |
 | starting utilization, outline | 53%, 2:1 | 52.5%, 178.20 x 89.10 um die at freeze | route-4 |
 | placed instances (estimate) | about 49,000 | 52,891 after the tree and repair, 49,058 before the tree | route-6; place-5 |
-| testbench, coverage, mutants | pass, 90% lines and branches, 85% and 70% of mutants | pass, 100% lines, 98% branches, 29 of 30 and 19 of 20 | route-6 |
+| testbench, coverage, mutants | pass, 90% lines and branches, 85% and 70% of mutants | pass, 100% lines, 98% branches, 29 of 30 and 19 of 20; neither survivor changes a port (plan, Verification) | route-6 |
 | scan chains | 14 mclk, 1 tclk, 1 dclk, flushed by simulation | 16 chains, mclk chains 451 or 452 flops, shift simulation of the final netlist passes | route-6 |
 | detailed routing, DRC, LVS | no violations | 0 router violations, sign-off routing, drc and lvs pass (route-5 had 5 routing markers at one place) | route-6 |
 | power | reported | 82.2 mW with the workload's activity, 65 mW of it the macros' Liberty power | route-6 |
