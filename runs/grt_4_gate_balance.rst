@@ -114,5 +114,7 @@ gates at the tree, before both hold repairs, and kept only the move of late gate
 a limit of 28 ps before the mean the tree stage delayed one gate (skew 74.3 ps in its report); with 20 ps, and the
 gates of registers at ports left out, it delayed seven, and the tree stage's skew was 62.7 ps at SS (route-5: 76.8
 ps). Both trials then stopped at global route in the first timing repair with ``EST-0104`` (inconsistent parasitics
-state), also after ``detailed_placement`` and ``global_connect`` were restored around the incremental route. The
-cause was not found, and neither change is in the flow.
+state), also after ``detailed_placement`` and ``global_connect`` were restored around the incremental route. A third
+trial made the moves inside the incremental route of the repair after global route; it had not left that step 10
+minutes after the repair's last message and was stopped. The cause was not found, and none of these changes is in
+the flow.

@@ -208,3 +208,13 @@ tree the clocks are ideal. A dash means the stage that gives the figure was not 
      - -
      - -
      - ``grt_4_gate_balance.rst``
+   * - grt-8
+     - f5187a9 (as grt-7, the moves inside the repair's incremental route)
+     - global route, 23, stopped by hand after no progress
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - ``grt_4_gate_balance.rst``

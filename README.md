@@ -23,8 +23,8 @@ estimate keeps under the limit. The records are `runs/route_5_make_signoff.rst` 
 
 Since route-6 the repair after global route also bounds fanout at 64 (commit 264c827), which splits those `scan_en`
 nets; it was tried to global route only (run grt-5, setup +12.6 ps). Moving the delay of early clock gates from
-global route to the tree stage, ahead of the shift hold repair, stopped in global route's timing repair in two
-trials and is not in the flow (`runs/grt_4_gate_balance.rst`).
+global route to the tree stage, ahead of the shift hold repair, did not get through global route in three trials
+and is not in the flow (`runs/grt_4_gate_balance.rst`).
 
 ## RTL freeze
 
