@@ -146,7 +146,8 @@ $(BUILD_DIR)/checks.rpt: $(BUILD_DIR)/checks.stamp
 
 # Repair, detailed placement and reports
 $(BUILD_DIR)/place.stamp: $(BUILD_DIR)/global_place.odb $(BUILD_DIR)/checks.rpt FORCE
-	@$(STAMP) $@ $< flow/place.tcl $(SDC_FILE) $(COMMON_INPUTS) $(call settings_of,PLACE)
+	@$(STAMP) $@ $< flow/place.tcl flow/scan_enable.tcl flow/clock_tree.tcl $(SDC_FILE) $(COMMON_INPUTS) $(call settings_of,PLACE) \
+	  $(call settings_of,SCAN_TREE)
 
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.stamp
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) -log $(BUILD_DIR)/place.log flow/place.tcl
@@ -175,7 +176,10 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp
 
 # Global route, detailed route and fill
 export ROUTE_LAYER_ADJUSTMENT = 0.25
-export ROUTE_SETUP_MARGIN = 10
+# ROUTE_SETUP_MARGIN (ps) is the setup margin of the repairs at global route. In run route-6 setup at SS
+# fell from +17.0 ps at global route to -38.7 ps once routed and extracted, on long nets whose routed
+# wires came out slower than the estimate, so the repair leaves room for that gap here.
+export ROUTE_SETUP_MARGIN = 30
 export ROUTE_HOLD_MARGIN = 5
 # ROUTE_BALANCE_WINDOW (ps, before and after) is the window around the mean mclk arrival at SS into which the
 # registers behind each clock gate are brought at global route. Within the 80 ps skew limit it leaves room
@@ -188,11 +192,20 @@ export ROUTE_BALANCE_BUFFER_DELAY = 22
 export ROUTE_MAX_FANOUT = 64
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
+# ROUTE_SHIFT_HOLD_MARGIN (ps) is the hold margin of the repair in scan shift at global route, which comes
+# after the clock gate balancing, the last change to any clock tree.
+export ROUTE_SHIFT_HOLD_MARGIN = 10
 $(BUILD_DIR)/grt.stamp: $(BUILD_DIR)/cts.odb FORCE
-	@$(STAMP) $@ $< flow/global_route.tcl $(BACKEND_INPUTS) $(call settings_of,ROUTE)
+	@$(STAMP) $@ $< flow/global_route.tcl flow/grt_mode.tcl $(SHIFT_SDC_FILE) $(BACKEND_INPUTS) $(call settings_of,ROUTE)
 
+# Route, balance the clock gates and repair in function; repair hold in scan shift; check and repair
+# function again, with the stage report
 $(BUILD_DIR)/grt.odb: $(BUILD_DIR)/grt.stamp
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/grt.log flow/global_route.tcl
+	GRT_MODE=shift GRT_IN=$(BUILD_DIR)/grt_balanced.odb GRT_OUT=$(BUILD_DIR)/grt_shift.odb SDC_FILE=$(SHIFT_SDC_FILE) \
+	  $(OPENROAD_RUN) -log $(BUILD_DIR)/grt_shift.log flow/grt_mode.tcl
+	GRT_MODE=func GRT_IN=$(BUILD_DIR)/grt_shift.odb GRT_OUT=$@ GRT_REPORT=1 \
+	  $(OPENROAD_RUN) -log $(BUILD_DIR)/grt_func.log flow/grt_mode.tcl
 
 $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/grt.odb FORCE
 	@$(STAMP) $@ $< flow/route.tcl $(BACKEND_INPUTS) $(RCX_RULES) $(call settings_of,ROUTE)

@@ -160,10 +160,6 @@ for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -global_routing
 }
 
-# Check antennas on the global route
-# The kit's technology LEF has no antenna rules, so a clean result is expected and repair has no diode
-# cell to use.
-set antennas [check_antennas -report_file $build/grt_antennas.rpt]
-
-stage_report grt [list "overflow: $overflow" "antenna violations: $antennas"]
-write_db $build/grt.odb
+# Save for the repairs in scan shift and function that follow (flow/grt_mode.tcl)
+puts "grt: overflow $overflow"
+write_db $build/grt_balanced.odb

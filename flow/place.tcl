@@ -1,6 +1,8 @@
 # Placement repair, detailed placement and reports
 
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/clock_tree.tcl
+source $::env(FLOW_DIR)/scan_enable.tcl
 load_stage global_place
 read_constraints
 set_wire_models
@@ -13,6 +15,9 @@ set block [ord::get_db_block]
 # every scan flip-flop, would keep a single unrepaired net.
 unset_case_analysis [get_ports {scan_mode scan_en}]
 buffer_ports -inputs -outputs -buffer_cell $::env(PLACE_PORT_BUFFER)
+set count [build_scan_enable_tree $::env(PLACE_SCAN_ENABLE) $::env(SCAN_TREE_LEAF) \
+  $::env(SCAN_TREE_FANOUT) BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L]
+puts "place: $count buffers in the scan_en tree"
 repair_design -max_utilization $::env(PLACE_MAX_UTILIZATION)
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
 

@@ -1,0 +1,79 @@
+# Timing repair at global route in one mode, after the last change to the clock trees
+#
+# GRT_IN and GRT_OUT name the databases, SDC_FILE the mode's constraints, and GRT_MODE the mode: func
+# repairs setup at SS and hold at SS and FF, shift repairs hold at SS and FF. OpenSTA holds one mode's
+# constraints a session, so each mode is repaired in a session of its own: func, then shift, then func
+# again for what the shift repair changed. The clock trees are not changed here.
+
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/clock_tree.tcl
+source $::env(FLOW_DIR)/report.tcl
+read_db $::env(GRT_IN)
+set ::clock_tree_built 1
+read_constraints
+# scan_en stays free in both modes: held at 1 in shift it would drop the scan flip-flops' unconditional
+# hold check at D, which sign-off times, and held at 0 in func it would leave the scan paths untimed.
+unset_case_analysis [get_ports scan_en]
+set_wire_models
+set_dont_use_cells
+set_routing_layers -clock M5-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_LAYER_ADJUSTMENT)
+estimate_parasitics -global_routing
+set mode $::env(GRT_MODE)
+set ss [sta::find_scene ss]
+set ff [sta::find_scene ff]
+
+# Worst setup at SS (func only) and worst hold at SS and FF
+proc worst {mode} {
+  set hold [expr {min([sta::time_sta_ui [sta::worst_slack_scene $::ss min]], \
+    [sta::time_sta_ui [sta::worst_slack_scene $::ff min]])}]
+  # Shift is not repaired for setup: its scan paths have the 10 ns dclk period
+  set setup [expr {$mode eq "func" ? [sta::time_sta_ui [sta::worst_slack_scene $::ss max]] : 1e6}]
+  return [list $setup $hold]
+}
+
+# Route the changed nets again, and stop on any overflow
+proc route_changes {} {
+  detailed_placement
+  tee -variable messages [list global_route -end_incremental -verbose \
+    -congestion_report_file $::build/grt_congestion.rpt]
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+(\d+)\s*/} $messages -> overflow]} {
+    puts "Error: no total overflow in the global router's summary"
+    exit 1
+  }
+  if {$overflow > 0} {
+    write_db $::build/grt_overflow.odb
+    puts "Error: global route overflows in $overflow places after the $::mode repair"
+    exit 1
+  }
+  global_connect
+  estimate_parasitics -global_routing
+}
+
+# Repair and route again while anything is under its margin, up to two rounds
+set hold_margin [expr {$mode eq "shift" ? $::env(ROUTE_SHIFT_HOLD_MARGIN) : $::env(ROUTE_HOLD_MARGIN)}]
+for {set round 1} {$round <= 2} {incr round} {
+  lassign [worst $mode] setup hold
+  puts [format "grt %s: round %d, worst setup %.1f ps, worst hold %.1f ps" $mode $round $setup $hold]
+  if {$setup >= $::env(ROUTE_SETUP_MARGIN) && $hold >= $hold_margin} break
+  global_route -start_incremental
+  if {$mode eq "func"} {
+    repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -max_utilization $::env(PLACE_MAX_UTILIZATION)
+  }
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $::env(PLACE_MAX_UTILIZATION)
+  route_changes
+}
+lassign [worst $mode] setup hold
+puts [format "grt %s: worst setup %.1f ps, worst hold %.1f ps" $mode $setup $hold]
+
+# The worst hold paths of the mode at FF
+report_checks -path_delay min -scenes ff -group_path_count 10 -format end > $build/grt_${mode}_hold.rpt
+
+if {[info exists ::env(GRT_REPORT)]} {
+  # Check antennas on the global route
+  # The kit's technology LEF has no antenna rules, so a clean result is expected and repair has no diode
+  # cell to use.
+  set antennas [check_antennas -report_file $build/grt_antennas.rpt]
+  stage_report grt [list "antenna violations: $antennas"]
+}
+write_db $::env(GRT_OUT)
