@@ -153,11 +153,10 @@ $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.stamp
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) -log $(BUILD_DIR)/place.log flow/place.tcl
 
 # Clock tree, skew schedule and timing repair
-# CTS_SETUP_MARGIN and CTS_HOLD_MARGIN (ps) are left for routing. CTS_PORT_ADVANCE (ps) places the mclk
+# CTS_SETUP_MARGIN and CTS_HOLD_MARGIN (ps) are left for routing. The skew schedule places the mclk
 # registers at ports ahead of the mean arrival, because their budgets count from it.
 export CTS_SETUP_MARGIN = 10
 export CTS_HOLD_MARGIN = 10
-export CTS_PORT_ADVANCE = 25
 # CTS_GATE_SPAN (um, width plus height) bounds the registers under one clock gate.
 export CTS_GATE_SPAN = 40
 # CTS_EXTRA adds options to clock_tree_synthesis; the stamp records it like the other settings.
@@ -183,7 +182,7 @@ export ROUTE_SETUP_MARGIN = 30
 export ROUTE_HOLD_MARGIN = 5
 # ROUTE_BALANCE_WINDOW (ps, before and after) is the window around the mean mclk arrival at SS into which the
 # registers behind each clock gate are brought at global route. Within the 80 ps skew limit it leaves room
-# for the ungated registers at ports, which CTS_PORT_ADVANCE puts about 30 ps early, and for the 8 ps by
+# for the registers at ports, which the skew schedule puts 25 ps early, and for the 8 ps by
 # which global route's estimate missed single registers' routed arrivals in run route-4.
 # ROUTE_BALANCE_BUFFER_DELAY (ps) is the delay that one BUFx2 adds ahead of a gate at SS.
 export ROUTE_BALANCE_WINDOW = 28 28
@@ -213,15 +212,21 @@ $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/grt.odb FORCE
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.stamp
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/route.log flow/route.tcl
 
-# Setup ECO on the routed database, by threshold-voltage swaps with ECO_SETUP_MARGIN (ps)
+# ECO on the routed database: setup by threshold-voltage swaps with ECO_SETUP_MARGIN (ps), then hold in
+# scan shift and in function with hold buffers and an incremental route, to ECO_HOLD_MARGIN (ps)
 export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 3
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/route.odb FORCE
-	@$(STAMP) $@ $< flow/eco.tcl $(BACKEND_INPUTS) $(RCX_RULES) $(call settings_of,ECO)
+	@$(STAMP) $@ $< flow/eco.tcl flow/eco_hold.tcl $(SHIFT_SDC_FILE) $(BACKEND_INPUTS) $(RCX_RULES) $(call settings_of,ECO)
 
-$(BUILD_DIR)/eco_swaps.tcl: $(BUILD_DIR)/eco.stamp
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/eco.log flow/eco.tcl
+	ECO_MODE=shift ECO_IN=$(BUILD_DIR)/route.odb ECO_OUT=$(BUILD_DIR)/eco_shift.odb SDC_FILE=$(SHIFT_SDC_FILE) \
+	  $(OPENROAD_RUN) -log $(BUILD_DIR)/eco_shift.log flow/eco_hold.tcl
+	ECO_MODE=func ECO_IN=$(BUILD_DIR)/eco_shift.odb ECO_OUT=$@ \
+	  $(OPENROAD_RUN) -log $(BUILD_DIR)/eco_func.log flow/eco_hold.tcl
 
-$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/route.odb $(BUILD_DIR)/eco_swaps.tcl FORCE
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/eco.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) flow/finish.tcl $(BACKEND_INPUTS) $(RCX_RULES)
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp
@@ -265,7 +270,7 @@ own-checks:
 cts: $(BUILD_DIR)/cts.odb
 grt: $(BUILD_DIR)/grt.odb
 route: $(BUILD_DIR)/route.odb
-eco: $(BUILD_DIR)/eco_swaps.tcl
+eco: $(BUILD_DIR)/eco.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 

@@ -288,3 +288,47 @@ proc trunk_arrivals {root clock} {
   }
   return $found
 }
+
+# Read the skew schedule: a dict from each row's pin to {offset ss ff} in ps
+# A pin is a macro's clock pin, or 'ports:PATTERN' for the registers at the ports that PATTERN names:
+# those that an input port reaches, or that reach an output port, through logic alone.
+proc read_schedule {path} {
+  set file [open $path]
+  set header [gets $file]
+  if {$header ne "pin,offset_ps,arrival_ss_ps,arrival_ff_ps"} {
+    puts "Error: $path does not begin with pin,offset_ps,arrival_ss_ps,arrival_ff_ps"
+    exit 1
+  }
+  set plan {}
+  while {[gets $file line] >= 0} {
+    if {[string trim $line] eq ""} continue
+    lassign [split $line ,] pin offset arrival_ss arrival_ff
+    dict set plan $pin [dict create offset $offset ss $arrival_ss ff $arrival_ff]
+  }
+  close $file
+  return $plan
+}
+
+# The flip-flops at the ports that a pattern names, as database instances
+proc port_registers {pattern} {
+  set ports [get_ports $pattern]
+  if {![llength $ports]} {
+    puts "Error: the skew schedule's ports:$pattern names no port"
+    exit 1
+  }
+  set pins {}
+  foreach port $ports {
+    if {[get_property $port direction] eq "input"} {
+      set pins [concat $pins [get_fanout -from $port -endpoints_only -flat]]
+    } else {
+      set pins [concat $pins [get_fanin -to $port -startpoints_only -flat]]
+    }
+  }
+  set insts {}
+  foreach pin $pins {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || $inst eq "" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    lappend insts $inst
+  }
+  return [lsort -unique $insts]
+}

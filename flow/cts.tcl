@@ -65,26 +65,28 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Move the mclk registers at ports to the flip-flops' mean arrival, less a margin for hold
+# Move the mclk registers at ports to their offset from the flip-flops' mean arrival in the skew schedule
 # Their budgets count from the mean arrival, so a register later than the mean needs hold buffers on
-# every input bit. The registers are grouped by the clock gate that they share.
-set port_registers [concat [get_fanout -from [get_ports {ring_in* tap_*}] -endpoints_only -flat] \
-  [get_fanin -to [get_ports ring_out*] -startpoints_only -flat]]
-set groups {}
-foreach pin $port_registers {
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
-  set gate ungated
-  foreach cell [clock_path $inst] {
-    if {[string match ICG* [[$cell getMaster] getName]]} { set gate [$cell getName]; break }
-  }
-  if {![dict exists $groups $gate] || $inst ni [dict get $groups $gate]} { dict lappend groups $gate $inst }
-}
+# every input bit; the schedule puts them ahead of it by a margin for hold. Each schedule row's registers
+# are grouped by the clock gate that they share.
+set schedule [read_schedule $::env(FLOW_DIR)/skew_schedule.csv]
 search_clocks
-set target [expr {[mean [dict values [flop_arrivals mclk ss]]] - $::env(CTS_PORT_ADVANCE)}]
-dict for {gate insts} $groups {
-  set removed [advance_registers $insts mclk $target]
-  puts "cts: [llength $insts] registers at ports behind $gate, $removed buffers taken out"
+set flop_mean_ss [mean [dict values [flop_arrivals mclk ss]]]
+dict for {row entry} $schedule {
+  if {![string match ports:* $row]} continue
+  set groups {}
+  foreach inst [port_registers [string range $row 6 end]] {
+    set gate ungated
+    foreach cell [clock_path $inst] {
+      if {[string match ICG* [[$cell getMaster] getName]]} { set gate [$cell getName]; break }
+    }
+    dict lappend groups $gate $inst
+  }
+  set target [expr {$flop_mean_ss + [dict get $entry offset]}]
+  dict for {gate insts} $groups {
+    set removed [advance_registers $insts mclk $target]
+    puts "cts: [llength $insts] registers at $row behind $gate, $removed buffers taken out"
+  }
 }
 
 # Measure each tree's root and mean arrival at SS, in function and in scan shift
@@ -131,9 +133,9 @@ puts [format "cts: in scan shift at SS, mclk tree %.1f ps, tclk tree %.1f ps, dc
 # The table macros take the planned arrival of the skew schedule. The trace FIFO's write and read
 # clocks take the mean arrival of their trees.
 set plan {}
-foreach row [lrange [split [string trim [read_file $::env(FLOW_DIR)/skew_schedule.csv]] "\n"] 1 end] {
-  lassign [split $row ,] pin offset arrival_ss arrival_ff
-  dict lappend plan [file dirname $pin] [list [file tail $pin] $arrival_ss]
+dict for {pin entry} $schedule {
+  if {[string match ports:* $pin]} continue
+  dict lappend plan [file dirname $pin] [list [file tail $pin] [dict get $entry ss]]
 }
 set trunk(mclk) [trunk_arrivals [[$mux(mclk) findITerm Y] getNet] mclk]
 set trunk(tclk) [trunk_arrivals $tclk_net tclk]

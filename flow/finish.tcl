@@ -3,13 +3,8 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/clock_tree.tcl
 source $::env(FLOW_DIR)/report.tcl
-load_stage route
-
-# Apply the setup ECO's threshold-voltage swaps
-proc swap_master {name master} {
-  [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
-}
-source $build/eco_swaps.tcl
+# The ECO's database holds its threshold-voltage swaps and hold buffers
+load_stage eco
 set ::clock_tree_built 1
 read_constraints
 unset_case_analysis [get_ports scan_en]
@@ -34,7 +29,8 @@ write_spef $build/final.spef
 read_spef -corner ss $build/final.spef
 read_spef -corner ff $build/final.spef
 set violations [lindex [regexp -inline {router violations: (\d+)} [read_file $build/eco_report.rpt]] 1]
-stage_report final [list "router violations: $violations"]
+set scan_enable_slew [scan_enable_report final_scan_en_slew.rpt]
+stage_report final [list "router violations: $violations" [format "scan_en: worst slew %.1f ps at SS" $scan_enable_slew]]
 
 # Save a picture of the routed layout
 save_image -resolution 0.17 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/final.png

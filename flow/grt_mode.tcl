@@ -74,6 +74,7 @@ if {[info exists ::env(GRT_REPORT)]} {
   # The kit's technology LEF has no antenna rules, so a clean result is expected and repair has no diode
   # cell to use.
   set antennas [check_antennas -report_file $build/grt_antennas.rpt]
-  stage_report grt [list "antenna violations: $antennas"]
+  set scan_enable_slew [scan_enable_report grt_scan_en_slew.rpt]
+  stage_report grt [list "antenna violations: $antennas" [format "scan_en: worst slew %.1f ps at SS" $scan_enable_slew]]
 }
 write_db $::env(GRT_OUT)

@@ -55,10 +55,13 @@ proc stage_report {stage {extra {}}} {
   lappend lines [format "SLVT: %d cells, %.1f%% of cells" $count(SLVT) $slvt_share]
 
   # Insertion delay and skew of mclk at the unscheduled flip-flops
+  # The schedule names the macros' clock pins and the registers at ports, which are left out.
   set scheduled {}
-  if {[file exists $::env(FLOW_DIR)/skew_schedule.csv]} {
-    foreach row [lrange [split [string trim [read_file $::env(FLOW_DIR)/skew_schedule.csv]] "\n"] 1 end] {
-      lappend scheduled [file dirname [lindex [split $row ,] 0]]
+  dict for {pin entry} [read_schedule $::env(FLOW_DIR)/skew_schedule.csv] {
+    if {[string match ports:* $pin]} {
+      set scheduled [concat $scheduled [lmap inst [port_registers [string range $pin 6 end]] { $inst getName }]]
+    } else {
+      lappend scheduled [file dirname $pin]
     }
   }
   search_clocks
@@ -89,4 +92,43 @@ proc read_file {path} {
   set text [read $file]
   close $file
   return $text
+}
+
+# Write the slew of every scan_en net at SS to BUILD_DIR/NAME, and return the worst slew in ps
+# The nets are those that scan_en reaches through buffers and inverters: the tree that placement built
+# and every buffer that a repair added to it. Each line gives the net, its driver, its load count and the
+# worst slew at its loads.
+proc scan_enable_report {name} {
+  set block [ord::get_db_block]
+  set nets [list [[$block findBTerm $::env(PLACE_SCAN_ENABLE)] getNet]]
+  set lines {}
+  set worst 0.0
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    set net [lindex $nets $index]
+    set driver port
+    set loads 0
+    set slew 0.0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver [[$inst getMaster] getName]
+        continue
+      }
+      incr loads
+      set pin [sta_pin $iterm]
+      # The property is the worst over the session's corners, which is SS, in the session's ps
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+    set worst [expr {max($worst, $slew)}]
+    lappend lines [format "%-40s %-22s %4d loads  %6.1f ps" [$net getName] $driver $loads $slew]
+  }
+  set file [open $::build/$name w]
+  puts $file "# Slew at SS of every scan_en net, at its worst load: [llength $nets] nets, worst [format %.1f $worst] ps"
+  puts $file [join [lsort -real -decreasing -index end-1 $lines] "\n"]
+  close $file
+  return $worst
 }

@@ -16,20 +16,22 @@ read_spef -corner ss $::env(CLOCK_REPORT_SPEF)
 read_spef -corner ff $::env(CLOCK_REPORT_SPEF)
 puts "clock report: $::env(CLOCK_REPORT_DB) with $::env(CLOCK_REPORT_SPEF), schedule $schedule"
 
-# Read the schedule
-set file [open $schedule]
-set header [gets $file]
-if {$header ne "pin,offset_ps,arrival_ss_ps,arrival_ff_ps"} {
-  puts "Error: $schedule does not begin with pin,offset_ps,arrival_ss_ps,arrival_ff_ps"
-  exit 1
-}
+# Read the schedule, with each row of registers at ports expanded to their clock pins
 set plan {}
-while {[gets $file line] >= 0} {
-  if {[string trim $line] eq ""} continue
-  lassign [split $line ,] pin offset arrival_ss arrival_ff
-  dict set plan $pin [dict create offset $offset ss $arrival_ss ff $arrival_ff]
+set groups {}
+dict for {pin entry} [read_schedule $schedule] {
+  if {[string match ports:* $pin]} {
+    set insts [port_registers [string range $pin 6 end]]
+    foreach inst $insts {
+      set name "[$inst getName]/CLK"
+      dict set plan $name [dict merge $entry [dict create group $pin]]
+    }
+    dict set groups $pin [llength $insts]
+  } else {
+    dict set plan $pin [dict merge $entry [dict create group macro]]
+  }
 }
-close $file
+dict for {group count} $groups { puts "schedule: $group, $count registers" }
 set scheduled [lsort -unique [lmap pin [dict keys $plan] { file dirname $pin }]]
 
 # Measure mclk at the unscheduled flip-flops
@@ -62,7 +64,7 @@ set tree_misses $misses
 # Compare each scheduled pin with its plan
 puts ""
 puts [format "%-66s %7s | %7s %8s %6s | %7s %8s %6s" pin offset "plan SS" "achieved" diff "plan FF" "achieved" diff]
-set csv [list "pin,offset_ps,plan_ss_ps,achieved_ss_ps,plan_ff_ps,achieved_ff_ps"]
+set csv [list "pin,group,offset_ps,plan_ss_ps,achieved_ss_ps,difference_ss_ps,plan_ff_ps,achieved_ff_ps,difference_ff_ps"]
 dict for {pin entry} $plan {
   set sta_pin [sta::find_pin $pin]
   if {$sta_pin eq "NULL" || $sta_pin eq ""} {
@@ -73,16 +75,17 @@ dict for {pin entry} $plan {
   set verdict ok
   set row [format "%-66s %7.1f |" $pin [dict get $entry offset]]
   if {abs([dict get $entry offset]) > $offset_limit} { set verdict MISS }
-  set csv_row [list $pin [dict get $entry offset]]
+  set csv_row [list $pin [dict get $entry group] [dict get $entry offset]]
   foreach corner {ss ff} {
     set achieved [clock_arrival $sta_pin mclk $corner]
-    lappend csv_row [dict get $entry $corner] [expr {$achieved eq "" ? "none" : [format %.1f $achieved]}]
     if {$achieved eq ""} {
       set verdict MISS
+      lappend csv_row [dict get $entry $corner] none none
       append row [format " %7.1f %8s %6s |" [dict get $entry $corner] none -]
       continue
     }
     set difference [expr {$achieved - [dict get $entry $corner]}]
+    lappend csv_row [dict get $entry $corner] [format %.1f $achieved] [format %+.1f $difference]
     if {abs($difference) > $tolerance || abs($achieved - $mean($corner)) > $offset_limit} { set verdict MISS }
     append row [format " %7.1f %8.1f %+6.1f |" [dict get $entry $corner] $achieved $difference]
   }

@@ -1,0 +1,122 @@
+# Hold ECO on the routed database in one mode
+#
+# ECO_IN and ECO_OUT name the databases, SDC_FILE the mode's constraints and ECO_MODE the mode. The
+# session reads the routed parasitics that flow/eco.tcl extracted, applies that stage's threshold-voltage
+# swaps, and repairs any hold path at SS or FF under ECO_HOLD_MARGIN (ps) with hold buffers. Only the nets
+# whose pins changed lose their wires, and the global and detailed routers route them again; every
+# other cell stays where it is. Shift runs first, then func, each in a session of its own.
+# This is the last repair of hold: every change to a clock tree comes before it.
+
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/clock_tree.tcl
+source $::env(FLOW_DIR)/report.tcl
+read_db $::env(ECO_IN)
+set mode $::env(ECO_MODE)
+set block [ord::get_db_block]
+
+# Apply the setup ECO's threshold-voltage swaps, which keep every outline and pin
+proc swap_master {name master} {
+  [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
+}
+source $build/eco_swaps.tcl
+
+set ::clock_tree_built 1
+read_constraints
+unset_case_analysis [get_ports scan_en]
+set_wire_models
+set_dont_use_cells
+set_routing_layers -clock M5-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_LAYER_ADJUSTMENT)
+read_spef -corner ss $build/eco.spef
+read_spef -corner ff $build/eco.spef
+
+set ss [sta::find_scene ss]
+set ff [sta::find_scene ff]
+proc worst_hold {} {
+  return [expr {min([sta::time_sta_ui [sta::worst_slack_scene $::ss min]], \
+    [sta::time_sta_ui [sta::worst_slack_scene $::ff min]])}]
+}
+
+# The hold endpoints under the margin before the repair
+set margin $::env(ECO_HOLD_MARGIN)
+set report $build/eco_${mode}_hold.rpt
+set file [open $report w]
+puts $file "# Hold at SS and FF in $mode on the routed parasitics, before and after the hold ECO (flow/eco_hold.tcl)"
+close $file
+proc list_ends {title} {
+  set file [open $::report a]
+  puts $file "\n$title"
+  foreach scene {ss ff} {
+    foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 100 -endpoint_path_count 1 \
+      -slack_max $::margin] {
+      puts $file [format "  %s %8.1f ps  %s" [string toupper $scene] [sta::time_sta_ui [$end slack]] \
+        [get_full_name [$end pin]]]
+    }
+  }
+  close $file
+}
+set before [worst_hold]
+puts [format "eco %s: worst hold %.1f ps before the hold ECO" $mode $before]
+list_ends [format "before: worst %.1f ps, endpoints under %.1f ps" $before $margin]
+
+set added 0
+if {$before < $margin} {
+  # Note every cell and its place, and lock them, so that only the new buffers move
+  foreach inst [$block getInsts] {
+    set old([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+  set nets_before {}
+  foreach net [$block getNets] { dict set nets_before [$net getName] [llength [$net getITerms]] }
+
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $margin -max_utilization $::env(PLACE_MAX_UTILIZATION)
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+
+  # Check that only buffers were added, and that no old cell moved or changed
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists old($name)]} {
+      incr added
+      continue
+    }
+    if {$old($name) ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      puts "Error: the hold ECO changed or moved $name"
+      exit 1
+    }
+  }
+
+  # Take the wires off every net whose pins changed, and route those nets again
+  set changed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $nets_before $name] && [dict get $nets_before $name] == [llength [$net getITerms]]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr changed
+  }
+  puts "eco $mode: $added hold buffers, $changed nets to route again"
+  global_route -end_incremental -verbose
+  global_connect
+  detailed_route -output_drc $build/eco_${mode}_drc.rpt -verbose 1
+  set violations [detailed_route_num_drvs]
+  if {$violations > 0} {
+    write_db $build/eco_${mode}_violations.odb
+    puts "Error: the hold ECO's detailed route left $violations violations, see $build/eco_${mode}_drc.rpt"
+    exit 1
+  }
+  # The figure after the repair is read on the extracted parasitics of the old nets: the new buffers' nets
+  # have none here, and the finishing stage extracts the whole routed design again
+  set after [worst_hold]
+  puts [format "eco %s: worst hold %.1f ps after the hold ECO" $mode $after]
+  list_ends [format "after %d hold buffers: worst %.1f ps, endpoints under %.1f ps" $added $after $margin]
+} else {
+  set file [open $report a]
+  puts $file "\nno endpoint under the margin: nothing changed"
+  close $file
+}
+puts "eco $mode: $added hold buffers"
+write_db $::env(ECO_OUT)
