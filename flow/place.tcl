@@ -15,9 +15,9 @@ set block [ord::get_db_block]
 # every scan flip-flop, would keep a single unrepaired net.
 unset_case_analysis [get_ports {scan_mode scan_en}]
 buffer_ports -inputs -outputs -buffer_cell $::env(PLACE_PORT_BUFFER)
-set count [build_scan_enable_tree $::env(PLACE_SCAN_ENABLE) $::env(SCAN_TREE_LEAF) \
+set scan_buffers [build_scan_enable_tree $::env(PLACE_SCAN_ENABLE) $::env(SCAN_TREE_LEAF) \
   $::env(SCAN_TREE_FANOUT) BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L]
-puts "place: $count buffers in the scan_en tree"
+puts "place: $scan_buffers buffers in the scan_en tree"
 repair_design -max_utilization $::env(PLACE_MAX_UTILIZATION)
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
 
