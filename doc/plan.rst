@@ -123,8 +123,8 @@ With the 10% derate that a typical-only view takes, 240 ps is used at SS.
      - 83
      - 668
 
-Each fits in 943 ps under a balanced tree, with scan flip-flops and OCV. The skew schedule below gives the two loops
-more room by clocking the eight table macros early.
+Each fits in 943 ps under a balanced tree, with scan flip-flops and OCV, so the skew schedule below clocks the eight
+table macros at the mean arrival, with no offset.
 
 Packets and bandwidth
 ~~~~~~~~~~~~~~~~~~~~~
@@ -265,11 +265,54 @@ Clock tree and skew schedule
 ----------------------------
 
 The mclk tree starts at the north centre, behind its multiplexer, with its trunk on M5 and above. At unscheduled
-flip-flops the insertion delay is at most 350 ps at SS and the skew at most 80 ps. Port registers (capture, ring,
-trace and register port) are never on the schedule. The schedule file (``flow/skew_schedule.csv``) gives each of the
-eight table macros' clock pins its offset and its planned arrival at SS and at FF. No offset may exceed 150 ps, and
-achieved arrivals must lie within 20 ps of the plan at each corner. The placed timing showed that neither loop needs
-an early macro clock, while an early clock costs the macros' write side its setup margin, so every offset is 0.
+flip-flops the insertion delay is at most 350 ps at SS and the skew at most 80 ps. The schedule file
+(``flow/skew_schedule.csv``) gives each scheduled clock pin its offset from the mean arrival at SS and its planned
+arrival at SS and at FF. No offset may exceed 150 ps, and achieved arrivals must lie within 20 ps of the plan at each
+corner. The clock report (``scripts/clock_report.tcl``) checks both and leaves every scheduled pin out of the
+insertion delay and skew.
+
+The eight table macros' clock pins are scheduled at offset 0. The placed timing showed that neither loop needs an
+early macro clock, while an early clock costs the macros' write side its setup margin.
+
+The registers at the ring and tap ports are scheduled by port group, in rows of the form ``ports:PATTERN`` that
+stand for every register which the named input ports reach through logic alone. Their budgets count from the mean
+arrival, so a port register that is clocked after the mean needs hold buffers on every input bit. The tree stage
+therefore takes buffers out of each group's clock path until the group is within half a buffer of its offset. The
+offsets and FF arrivals in the table are those that the tree stage gave each group at commit a369b79, because the FF
+arrival follows from the buffers removed at SS. The directory and valid tap registers had no buffer left to remove
+and stay at the mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Offset at SS (ps)
+     - Planned arrival SS, FF (ps)
+   * - table macros (``wclk``, ``rclk``)
+     - 8 macros
+     - 0
+     - 289, 167
+   * - ``ring_in``
+     - 576
+     - -17
+     - 278, 174
+   * - ``tap_req_data``
+     - 64
+     - -23
+     - 272, 164
+   * - ``tap_rsp_data``
+     - 24
+     - -25
+     - 270, 162
+   * - ``tap_dir_data``
+     - 32
+     - +2
+     - 297, 178
+   * - ``tap_*_valid``
+     - 3
+     - -3
+     - 292, 174
 
 Before the tree is built, the flow gives each clock gate whose registers spread over more than 40 um (width plus
 height) a copy for each part of them, placed at the part's centre. Without the copies the tree builder drew leaf
@@ -280,6 +323,26 @@ whose registers arrive more than 28 ps after the mean takes its clock from ahead
 one whose registers arrive more than 28 ps before it gets BUFx2 stages ahead of its clock pin. The tree builder
 leaves a few gates 35 to 45 ps off the mean, and global route's estimate is close enough to the routed arrivals
 (within 8 ps at every register) to move them there.
+
+Hold is repaired after the last change to any clock tree. Global route repairs function first, then hold in scan
+shift at SS and FF with a 10 ps margin, and then function again, each mode in a session of its own because OpenSTA
+holds one mode's constraints at a time. In scan shift dclk clocks both sides of the register bridge, so its held
+address and data paths into the mclk-side access registers are timed there although they are a qualified crossing
+in function. The ECO stage then reads the routed parasitics, swaps threshold voltages on failing setup paths, and
+repairs any hold path left under 3 ps in shift and then in function with hold buffers, routing only the changed
+nets again.
+
+Scan enable tree
+----------------
+
+``scan_en`` reaches about 6,560 SE pins of scan flip-flops and clock gates. A single repaired net of up to 135 loads
+was estimated at 0.28 ns of slew at global route and extracted at 0.51 ns once routed, against the 0.32 ns limit.
+Placement therefore builds the tree before repair. Recursive bisection along the longer side splits the loads into
+compact clusters of at most 24 pins (512 clusters, 13 pins on average), each driven by a BUFx4 at its centre, and
+the leaf buffers are clustered again in groups of at most 12 under BUFx8 buffers until the port buffer drives at
+most 12. On the estimate a leaf net is then near a fifth of the limit, which leaves room for the 1.8 times that
+routing added in the single nets. The flow writes the slew of every ``scan_en`` net at global route and after
+routing.
 
 Verification
 ------------

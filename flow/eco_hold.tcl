@@ -1,12 +1,7 @@
-# Hold ECO on the routed database in one mode
-#
-# ECO_IN and ECO_OUT name the databases, SDC_FILE the mode's constraints and ECO_MODE the mode. The
-# session reads the routed parasitics that flow/eco.tcl extracted, applies that stage's threshold-voltage
-# swaps, and repairs any hold path at SS or FF under ECO_HOLD_MARGIN (ps) with hold buffers. Only the nets
-# whose pins changed lose their wires, and the global and detailed routers route them again; every
-# other cell stays where it is. Shift runs first, then func, each in a session of its own.
-# This is the last repair of hold: every change to a clock tree comes before it.
+# Hold ECO on the routed database
 
+# ECO_MODE is shift or func, with SDC_FILE the mode's constraints, run in that order after the setup
+# swaps of flow/eco.tcl. Only the nets whose pins change lose their wires.
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/clock_tree.tcl
 source $::env(FLOW_DIR)/report.tcl

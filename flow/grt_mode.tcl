@@ -1,10 +1,7 @@
-# Timing repair at global route in one mode, after the last change to the clock trees
-#
-# GRT_IN and GRT_OUT name the databases, SDC_FILE the mode's constraints, and GRT_MODE the mode: func
-# repairs setup at SS and hold at SS and FF, shift repairs hold at SS and FF. OpenSTA holds one mode's
-# constraints a session, so each mode is repaired in a session of its own: func, then shift, then func
-# again for what the shift repair changed. The clock trees are not changed here.
+# Timing repair at global route in one mode
 
+# GRT_MODE is func or shift, with SDC_FILE the mode's constraints. OpenSTA holds one mode a session, so
+# the Makefile runs func, then shift, then func again. No clock tree changes here.
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/clock_tree.tcl
 source $::env(FLOW_DIR)/report.tcl
