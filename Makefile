@@ -187,8 +187,6 @@ export ROUTE_HOLD_MARGIN = 5
 # ROUTE_BALANCE_BUFFER_DELAY (ps) is the delay that one BUFx2 adds ahead of a gate at SS.
 export ROUTE_BALANCE_WINDOW = 28 28
 export ROUTE_BALANCE_BUFFER_DELAY = 22
-# ROUTE_MAX_FANOUT bounds the loads of a net in the repair after global route.
-export ROUTE_MAX_FANOUT = 64
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # ROUTE_SHIFT_HOLD_MARGIN (ps) is the hold margin of the repair in scan shift at global route, which comes

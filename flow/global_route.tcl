@@ -36,11 +36,10 @@ set overflow [overflow_of [list global_route -congestion_iterations 100 -allow_c
 estimate_parasitics -global_routing
 
 # Repair slew and capacitance on the routed estimate, and route the changed nets again
-# Route-3 read 65 fF against 46 fF on one inverter whose 26 loads the routed wires had spread.
-# Route-5 read 0.51 ns of slew at SS on a scan_en net of 135 loads that global route's estimate put at 0.28 ns,
-# so nets are also held to ROUTE_MAX_FANOUT loads here.
+# Route-3 read 65 fF against 46 fF on one inverter whose 26 loads the routed wires had spread. No fanout
+# bound is set: repair_design splits a net over the bound under BUFx2 drivers of 64 loads each, which read
+# 460 ps of slew and cost one packer path 370 ps until the timing repair upsized them.
 global_route -start_incremental
-set_max_fanout $::env(ROUTE_MAX_FANOUT) [current_design]
 repair_design -max_utilization $::env(PLACE_MAX_UTILIZATION)
 detailed_placement
 set overflow [overflow_of [list global_route -end_incremental -verbose -congestion_report_file $build/grt_congestion.rpt]]
