@@ -167,7 +167,8 @@ BACKEND_INPUTS = flow/clock_tree.tcl flow/report.tcl flow/skew_schedule.csv $(SD
 export CTS_SHIFT_HOLD_MARGIN = 10
 SHIFT_SDC_FILE = constraints/ste_shift.sdc
 $(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/place.odb FORCE
-	@$(STAMP) $@ $< flow/cts.tcl flow/shift_hold.tcl $(SHIFT_SDC_FILE) $(BACKEND_INPUTS) $(call settings_of,CTS)
+	@$(STAMP) $@ $< flow/cts.tcl flow/shift_hold.tcl flow/scan_enable.tcl $(SHIFT_SDC_FILE) $(BACKEND_INPUTS) \
+	  $(call settings_of,CTS) $(call settings_of,SCAN_TREE)
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/cts.log flow/cts.tcl

@@ -72,7 +72,7 @@ export PDN_M6_M7_CUT_PITCH = 0.078 0.078
 export PLACE_DENSITY = 0.65
 export PLACE_MAX_UTILIZATION = 75
 export PLACE_SCAN_ENABLE = scan_en
-# The scan_en tree (flow/scan_enable.tcl), read by the placement stage alone: at most SCAN_TREE_LEAF
+# The scan_en tree (flow/scan_enable.tcl), read by the placement and tree stages: at most SCAN_TREE_LEAF
 # SE pins on a leaf buffer, and at most SCAN_TREE_FANOUT buffers on each net above
 export SCAN_TREE_LEAF = 24
 export SCAN_TREE_FANOUT = 12

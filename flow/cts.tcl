@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/clock_tree.tcl
 source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/scan_enable.tcl
 load_stage place
 read_constraints
 set_wire_models
@@ -55,8 +56,38 @@ set copies 0
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} { incr copies [split_gate $inst $::env(CTS_GATE_SPAN)] }
 }
+
+# Split the scan_en nets that the gate copies pushed over the tree's leaf size
+# Each copy takes its SE pin from the original gate's scan_en net. In run route-8 one leaf net gained
+# 68 copies and six leaf nets read 0.25 to 0.31 ns of slew at global route.
+set nets [list [[$block findBTerm $::env(PLACE_SCAN_ENABLE)] getNet]]
+set splits 0
+for {set index 0} {$index < [llength $nets]} {incr index} {
+  set net [lindex $nets $index]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      lappend nets [[$inst findITerm Y] getNet]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= $::env(SCAN_TREE_LEAF)} continue
+  foreach cluster [bisect [lmap iterm $loads { concat [iterm_location $iterm] [list $iterm] }] $::env(SCAN_TREE_LEAF)] {
+    set xs [lmap point $cluster { lindex $point 0 }]
+    set ys [lmap point $cluster { lindex $point 1 }]
+    set location [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
+      [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
+    set name scan_en_split_$splits
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -load_pins [lmap point $cluster { sta_pin [lindex $point 2] }] \
+      -location $location -buffer_name $name -net_name ${name}_net
+    incr splits
+  }
+}
 detailed_placement
-puts "cts: $copies clock gate copies for registers beyond $::env(CTS_GATE_SPAN) um"
+puts "cts: $copies clock gate copies for registers beyond $::env(CTS_GATE_SPAN) um, $splits scan_en buffers for them"
 
 # Build the trees
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
