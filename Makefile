@@ -161,12 +161,20 @@ export CTS_HOLD_MARGIN = 10
 export CTS_GATE_SPAN = 40
 # CTS_EXTRA adds options to clock_tree_synthesis; the stamp records it like the other settings.
 export CTS_EXTRA ?=
-BACKEND_INPUTS = flow/clock_tree.tcl flow/report.tcl flow/skew_schedule.csv $(SDC_FILE) $(COMMON_INPUTS)
+BACKEND_INPUTS = flow/clock_tree.tcl flow/report.tcl $(SCHEDULE_TARGETS) $(SDC_FILE) $(COMMON_INPUTS)
+
+# The flow's part of the skew schedule
+# The stages read each row's pin and offset, and the macros' planned arrival at SS, which the tree stage
+# hangs them at. The registers' planned arrivals at ports and every FF arrival are only checked, by the
+# clock report, so they are blanked here and a change to them reruns no stage.
+export SCHEDULE_TARGETS = $(BUILD_DIR)/schedule_targets.csv
+$(SCHEDULE_TARGETS): flow/skew_schedule.csv | $(BUILD_DIR)
+	awk -F, -v OFS=, 'NR > 1 { if ($$1 ~ /^ports:/) $$3 = "-"; $$4 = "-" } { print }' $< >$@
 
 # CTS_SHIFT_HOLD_MARGIN (ps) is the hold margin of the repair in scan shift, which runs once, after the tree.
 export CTS_SHIFT_HOLD_MARGIN = 10
 SHIFT_SDC_FILE = constraints/ste_shift.sdc
-$(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/place.odb FORCE
+$(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/place.odb $(SCHEDULE_TARGETS) FORCE
 	@$(STAMP) $@ $< flow/cts.tcl flow/shift_hold.tcl flow/scan_enable.tcl $(SHIFT_SDC_FILE) $(BACKEND_INPUTS) \
 	  $(call settings_of,CTS) $(call settings_of,SCAN_TREE)
 

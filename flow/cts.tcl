@@ -100,7 +100,7 @@ estimate_parasitics -placement
 # Their budgets count from the mean arrival, so a register later than the mean needs hold buffers on
 # every input bit; the schedule puts them ahead of it by a margin for hold. Each schedule row's registers
 # are grouped by the clock gate that they share.
-set schedule [read_schedule $::env(FLOW_DIR)/skew_schedule.csv]
+set schedule [read_schedule $::env(SCHEDULE_TARGETS)]
 search_clocks
 set flop_mean_ss [mean [dict values [flop_arrivals mclk ss]]]
 dict for {row entry} $schedule {

@@ -57,7 +57,7 @@ proc stage_report {stage {extra {}}} {
   # Insertion delay and skew of mclk at the unscheduled flip-flops
   # The schedule names the macros' clock pins and the registers at ports, which are left out.
   set scheduled {}
-  dict for {pin entry} [read_schedule $::env(FLOW_DIR)/skew_schedule.csv] {
+  dict for {pin entry} [read_schedule $::env(SCHEDULE_TARGETS)] {
     if {[string match ports:* $pin]} {
       set scheduled [concat $scheduled [lmap inst [port_registers [string range $pin 6 end]] { $inst getName }]]
     } else {
