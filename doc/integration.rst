@@ -1,92 +1,396 @@
 Integration notes
 =================
 
-These notes list what the chip top must provide to each ``ste`` instance and what it gets back. The ports and their
-behaviour are in the interface specification, and the block's structure and budgets in the plan.
+``ste`` is a flat ASAP7 block of 178.20 x 89.10 um that you place beside a mesh stop, with the mesh stop abutting
+its north edge. The mesh's 576-bit data ring passes through it from west to east with one mclk register stage. The
+three tap channels enter from the north, and the trace port, the register port and the test port sit on the south
+edge. These notes give what the top must provide to each instance and what you get back. The ports and their
+behaviour are specified in "Interface of the snoop trace encoder" (the interface specification), and the structure
+and budgets in "Snoop trace encoder: specification and implementation plan" (the plan).
 
-Clocks and resets
------------------
+The block is not signed off. In run route-6, function closed at SS and FF (setup +6.3 ps at SS, hold +3.0 ps at
+FF), while hold in scan shift missed by up to 5.9 ps at FF on 21 register bridge capture registers and 92 pins of
+the ``scan_en`` nets were over the slew limit.
+
+Outline and pins
+----------------
+
+The die is 178.20 x 89.10 um with its origin at the south-west corner, and the core sits 2.16 um inside it on every
+side (173.88 x 84.78 um). The floorplan sizes the die from the synthesized area at 53% starting utilization and a
+2:1 aspect ratio, and the specification holds its area to at most 15,878 um2. This outline is the one of run route-4
+at RTL freeze, and run route-6 has the same. The nine macros stand in one row along the south edge of the core, and
+the south pins sit in the mouths of the channels between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Placement
+   * - west
+     - ``ring_in[575:0]``
+     - M4 for even bits, M6 for odd bits
+     - Bit *i* on the track nearest 2.16 + (*i* + 0.5) x 0.1472 um from the south edge
+   * - east
+     - ``ring_out[575:0]``
+     - M4 for even bits, M6 for odd bits
+     - Bit *i* at the height of ``ring_in[i]``, so that abutted encoders line up
+   * - north
+     - ``mclk``
+     - M5
+     - At the centre, x = 89.10 um
+   * - north
+     - ``tap_req_valid``, ``tap_req_data[63:0]``
+     - M5
+     - West of ``mclk`` from about x = 62.6 um at a 0.384 um pitch, in that order and from bit 0 up
+   * - north
+     - ``tap_rsp_valid``, ``tap_rsp_data[23:0]``, ``tap_dir_valid``, ``tap_dir_data[31:0]``
+     - M5
+     - East of ``mclk`` from about x = 90.6 um at a 0.384 um pitch, in that order
+   * - south
+     - ``trace_valid``, ``trace_ready``, ``trace_data[63:0]``, ``tclk``, ``trst_n``
+     - M5
+     - In the mouth of the channel west of the trace FIFO, at the centre of the macro row
+   * - south
+     - ``reg_req``, ``reg_write``, ``reg_ack``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``, ``reg_rdata[31:0]``,
+       ``dclk``, ``drst_n``, ``mrst_n``, ``scan_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - M5
+     - Spread evenly over the other channel mouths from west to east, in that order
+
+The exact pin shapes are in the abstract (``ste.lef``, below).
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
    * - Input
-     - What the top provides
+     - Pin
+     - What you provide
    * - ``mclk``
-     - The mesh stop's clock at the north centre pin, 943 ps. The block's insertion delay to unscheduled flip-flops
-       is at most 350 ps at SS, to match the mesh stop.
+     - north centre
+     - The mesh stop's clock, 943 ps (1.06 GHz). Balance the mesh stop's registers to the block's mclk arrival
+       below, because the tap and ring budgets count from it.
    * - ``tclk``
-     - The trace funnel's clock, 1,250 ps, asynchronous to mclk.
+     - south, with the trace port
+     - The trace funnel's clock, 1,250 ps (800 MHz), asynchronous to mclk.
    * - ``dclk``
-     - The debug register network's clock, 10 ns, asynchronous to both. It is also the scan shift clock.
-   * - ``mrst_n``, ``trst_n``, ``drst_n``
-     - Active-low resets, asserted asynchronously. Each may be asserted alone, and the interface specification
-       states what each does to the others' ports.
+     - south, with the register port
+     - The debug register network's clock, 10 ns (100 MHz), asynchronous to both. It is also the scan shift clock.
 
-Port budgets
-------------
+In function, hold ``scan_mode`` and ``scan_en`` at 0. ``scan_mode`` drives the clock multiplexers at the roots of the
+mclk and tclk trees, and at 0 they pass mclk and tclk.
 
-Every budget counts from the mean clock arrival at the block's registers. Inputs are assumed driven by
-``BUFx4_ASAP7_75t_L`` and outputs loaded with 5 fF, because no other figures were given.
+The mesh stop must match the block's mclk insertion delay at both corners. The specification limits it to 350 ps at
+SS at every flip-flop that is not on the skew schedule, with at most 80 ps of skew among them.
+
+.. list-table:: Clock arrival at the registers, from the clock pin
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - mclk insertion delay (latest arrival at an unscheduled flip-flop)
+     - 318.7 ps (route-6)
+     - |TBD-closing-run|
+   * - mclk skew among unscheduled flip-flops
+     - 64.5 ps (route-6)
+     - 37.7 ps (route-6)
+   * - mclk mean arrival, from which the mclk budgets count
+     - |TBD-closing-run|
+     - |TBD-closing-run|
+   * - tclk insertion delay
+     - |TBD-closing-run|
+     - |TBD-closing-run|
+   * - dclk insertion delay
+     - |TBD-closing-run|
+     - |TBD-closing-run|
+
+Run route-6 was built before the ring and tap registers went onto the skew schedule, and its mclk figures count them
+among the unscheduled flip-flops. In scan shift, dclk reaches the mclk and tclk trees through their multiplexers, and
+the flow delays the dclk and tclk trees to the mclk tree's mean arrival in shift. The dclk tree keeps that delay in
+function.
+
+Resets
+------
+
+``mrst_n``, ``trst_n`` and ``drst_n`` are active low and asserted asynchronously. Each is released through a two-flop
+synchronizer in every domain that it reaches, and you may drive them from any clock or from none. A domain leaves
+reset at the second rising edge of its clock after the reset input rises. Every other flip-flop with a reset takes it
+synchronously. Keep each clock that a reset reaches running while the reset is asserted and through its release.
+
+The resets need no order. At power-on, assert all three with the clocks running and release them in any order. The
+testbench holds them for 50 ns at power-on and releases ``mrst_n``, ``trst_n`` and ``drst_n`` in that order, each at
+a falling edge of its clock. Its runs of each reset alone in mid-traffic hold ``mrst_n`` for 60 ns, ``trst_n`` for
+1,000 ns and ``drst_n`` for 35 ns. No port accepts a transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
 
+   * - Reset alone
+     - Synchronized in
+     - What it does
+   * - ``mrst_n``
+     - mclk, tclk, dclk
+     - Clears the capture, queue, pipeline, packer, registers and counters, and invalidates the address cache and
+       the correlation table. The taps are ignored until the first cycle after the reset. The words in the trace
+       FIFO are lost, but a word that the trace port already offers stays offered until it is taken. The first word
+       after the reset carries the restart flag. The register port does not acknowledge while mclk is in reset and
+       performs a pending request once afterwards. The ring stage has no reset and keeps forwarding.
+   * - ``trst_n``
+     - tclk, mclk
+     - Empties the trace FIFO and lowers ``trace_valid`` at once, without waiting for a tclk edge. mclk drops and
+       counts packets while the reset lasts. The stream then restarts on a word boundary with the restart flag, a
+       count packet if anything was dropped, and an absolute timestamp.
+   * - ``drst_n``
+     - dclk
+     - Lowers ``reg_ack`` at once and abandons the dclk side of a register transfer. An access that mclk has
+       already seen finishes without a second one. The port takes a new request once the mclk side is idle.
+
+The exact outcomes are in the interface specification, section Resets.
+
+Port budgets
+------------
+
+Every budget counts from the mean arrival of the port's clock at the block's registers. The minimum delay of every
+port is 0 ps. An input may therefore change from the mean arrival on, and an output changes no earlier than the
+mean arrival. Inputs are assumed driven by ``BUFx4_ASAP7_75t_L`` and outputs loaded with 5 fF, because no other figures
+were given.
+
+.. list-table:: Budgets in function
+   :header-rows: 1
+
    * - Ports
      - Clock
-     - Edge
      - Budget
+     - Registers at the ports
    * - ``ring_in``
      - mclk
-     - west
      - input delay 470 ps
+     - ``ring_stage.ring_out``, the 576 ring registers
    * - ``ring_out``
      - mclk
-     - east
      - output delay 470 ps
-   * - ``tap_*``
+     - the same ring registers
+   * - ``tap_*_valid``
      - mclk
-     - north
      - input delay 380 ps
-   * - ``trace_*``
+     - ``tap_capture.request_valid``, ``response_valid`` and ``directory_valid``, and the enables of the capture
+       clock gates
+   * - ``tap_req_data``, ``tap_rsp_data``, ``tap_dir_data``
+     - mclk
+     - input delay 380 ps
+     - ``tap_capture.request_data``, ``response_data`` and ``directory_data``
+   * - ``trace_ready``
      - tclk
-     - south
-     - input and output delay 560 ps
-   * - ``reg_*``
+     - input delay 560 ps
+     - ``trace_fifo.offered`` and ``buffer_valid``, the read side's clock gates and the FIFO macro's read enable
+   * - ``trace_valid``, ``trace_data``
+     - tclk
+     - output delay 560 ps
+     - ``trace_fifo.offered`` (gated by the tclk reset) and ``trace_fifo.trace_data``
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - dclk
-     - south
-     - input and output delay 5 ns
-   * - every port in scan shift
+     - input delay 5 ns
+     - ``register_bridge.request_level``, ``acknowledge``, ``held_write``, ``held_address`` and
+       ``held_write_data``
+   * - ``reg_ack``, ``reg_rdata``
      - dclk
-     -
+     - output delay 5 ns
+     - ``register_bridge.acknowledge`` (gated by the dclk reset) and ``register_bridge.reg_rdata``
+   * - ``scan_in``, ``scan_out``
+     - dclk
      - input and output delay 5 ns
+     - the first and last flip-flop of each chain, through the ``scan_mode`` gates
 
-The ring has exactly one mclk register stage between ``ring_in`` and ``ring_out``, because the ring counts hops. The
-ring flip-flops sit at mid-width and cannot absorb skew, so the neighbours' budgets above are the whole story. Bit
-*i* of ``ring_in`` and of ``ring_out`` sit at the same height on the west and east edges, so that abutted encoders
-line up.
+In scan shift every port, the resets included, has an input and output delay of 5 ns against dclk.
+
+The mclk registers at ports are on the skew schedule, one row for each port group, with their offset from the mean
+mclk arrival at SS and their planned arrival at SS and FF. A register ahead of the mean gives its input that much
+more hold margin and takes as much from its setup, and at an output it works the other way. The tclk and dclk
+registers at ports are not scheduled.
+
+.. list-table:: Registers at ports on the skew schedule
+   :header-rows: 1
+
+   * - Schedule row
+     - Registers
+     - Offset at SS (ps)
+     - Planned arrival at SS (ps)
+     - Planned arrival at FF (ps)
+   * - ``ports:ring_in*``
+     - ``ring_stage.ring_out``
+     - -17
+     - 278
+     - 174
+   * - ``ports:tap_req_data*``
+     - ``tap_capture.request_data``
+     - -23
+     - 272
+     - 164
+   * - ``ports:tap_rsp_data*``
+     - ``tap_capture.response_data``
+     - -25
+     - 270
+     - 162
+   * - ``ports:tap_dir_data*``
+     - ``tap_capture.directory_data``
+     - +2
+     - 297
+     - 178
+   * - ``ports:tap_*_valid``
+     - ``tap_capture.request_valid``, ``response_valid``, ``directory_valid``
+     - -3
+     - 292
+     - 174
+
+The ring
+~~~~~~~~
+
+The ring has exactly one mclk register stage between ``ring_in`` and ``ring_out``, because the ring counts hops.
+``ring_out[i]`` carries ``ring_in[i]`` one mclk cycle later. The ring registers have no reset, and the ring keeps
+forwarding through ``mrst_n``. They stand in a column at mid-width, and the ring bits in the macro band cross the
+macro row on M6. Because they sit mid-block, they cannot absorb skew, and the neighbours' budgets above are the whole
+of the ring's timing. The budgets count from each block's mean mclk arrival, so any skew that the top leaves between
+abutted encoders, or between an encoder and the mesh stop, comes out of them.
+
+In scan shift the ring registers are on mclk chains, and ``ring_out`` carries scan data while you shift.
 
 Power
 -----
 
-The block's supply pins are VDD and VSS straps on M7. The top must drop a VDD and VSS pair of M8 straps onto them
-at most 40 um apart, with one pair over the macro row along the south edge. The block's static drop limit of 2.5% is
-checked with the feed points where such straps cross the M7 pins, at the worst alignment. At a wider pitch the
-macros alone would drop about 3%. In a hierarchy the drop limit is shared out between the levels, since their drops
-add, so the top's own grid drop from the bumps to these straps comes on top of the block's figure.
+The block's supply pins are its VDD and VSS straps on M7, which run north-south. Both sets below are pins. Nothing of
+the block is drawn on M8 or M9, and its signal routing stays on M1 to M7.
 
-Nothing of the block is drawn on M8 or M9, and its signal routing stays on M1 to M7.
+.. list-table::
+   :header-rows: 1
 
-Test
+   * - M7 straps
+     - Width
+     - Pitch of each net
+     - VDD to VSS
+   * - over the logic
+     - 0.416 um
+     - 10.8 um
+     - 5.4 um
+   * - over each macro and its 1.08 um halo
+     - 0.544 um
+     - 2.16 um
+     - 1.08 um
+
+The top must drop a VDD and VSS pair of M8 straps onto these pins with the pairs at most 40 um apart, and with one
+pair over the macro row along the south edge. The block's static drop was analysed with feed points wherever such
+straps cross an M7 pin of their net, at the worst alignment that this allows. That alignment puts the pair over the
+macro row just under the top of the shortest macros (y = 30.16 um), with VDD at y = 27.16 um and VSS at 29.16 um,
+and the next pair 40 um north, which gives 59 feed points on each net. With this feed, run route-6 (commit 2d452af)
+gave 1.98% on the worse rail against the specification's 2.5% (15.8 mV at 0.63 V).
+
+The drop analysis takes each macro at the specification's 1.5 mW at full rate. Run route-6 reported 82.2 mW for the
+block in function with the sustained workload's activity, 65 mW of it the macros' Liberty power. Drops add across the
+levels of a hierarchy, so count the block's figure together with your grid's drop from the bumps to the M8 straps
+against the chip's limit.
+
+Scan
 ----
 
-In scan shift mode, drive ``scan_mode`` and ``scan_en`` to 1 and shift on dclk. The sixteen chains run from
-``scan_in[i]`` to ``scan_out[i]``. Their lengths are in the hand-off's chain report. In functional mode hold
-``scan_mode`` and ``scan_en`` at 0. ``scan_out`` is then 0.
+To shift, drive ``scan_mode`` and ``scan_en`` to 1, hold the three resets at 1, and clock dclk at up to 100 MHz. The
+multiplexers at the roots of the mclk and tclk trees (``main_clock_mux``, ``trace_clock_mux``) then pass dclk, so
+every chain shifts on dclk. ``scan_en`` also holds every clock gate open. Chain *i* runs from ``scan_in[i]`` to
+``scan_out[i]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Clock in shift
+     - Flip-flops a chain
+   * - 0 to 13
+     - mclk
+     - dclk through ``main_clock_mux``
+     - 451 or 452 (route-6)
+   * - 14
+     - tclk
+     - dclk through ``trace_clock_mux``
+     - |TBD-closing-run|
+   * - 15
+     - dclk
+     - dclk
+     - |TBD-closing-run|
+
+The mclk flip-flops are cut into fourteen strips of equal count from west to east, with chain 0 westmost. Each chain
+runs up the west half of its strip and back down the east half, which brings both ends near the south pins. The
+chains are stitched by location after global placement, and their lengths depend on the build. The flow writes them to
+``build/ste/scan_chains.rpt`` with each chain's domain, length, wire length and first and last flip-flop. The shift
+simulation of the final netlist passed through all 16 chains in run route-6.
+
+SDFH passes each bit inverted, so a chain of odd length inverts its data. The reset synchronizers and the FIFO flag
+synchronizers are on no chain. ``scan_in`` and ``scan_out`` pass through AND gates with ``scan_mode``. In function
+``scan_in`` is therefore ignored and ``scan_out`` is 0. In shift, ``ring_out``, ``trace_valid``, ``trace_data``,
+``reg_ack`` and ``reg_rdata`` follow the scan data in their registers.
+
+The specification's modes are function and scan shift. A capture cycle (``scan_en`` at 0 with ``scan_mode`` at 1)
+is timed by neither set of constraints.
+
+Registers
+---------
+
+The register port is a four-phase request and acknowledge on dclk with a 16-bit word address and 32-bit data. The
+handshake, the register map and the outcome of an access that meets a reset are in the interface specification,
+section Register port. A read of ``ID`` at address 0 needs no configuration and makes a good first check of the
+connection.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS, the LEF abstract, Liberty views at SS and FF (each written in a session with one
-corner loaded), the final netlist, SPEF, the constraints of both modes, and the skew schedule with its achieved
-arrivals.
+``make views`` builds the hand-off views into ``build/ste/views/``. ``make check-views``
+reads every view back and fails if one is missing or does not read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+     - Use
+     - Limits
+   * - ``ste.gds``
+     - The sign-off layout, streamed by the flow with the kit's standard-cell layout merged in
+     - Top-level DRC, LVS and the final merge
+     - The kit has no layout for the fakeregfile macros, and their cells are empty.
+   * - ``ste.lef``
+     - Abstract with the size, the signal pins on their layers and edges, the M7 supply pins and obstructions on
+       M1 to M7
+     - Floorplan, placement and routing of the top
+     - Nothing is drawn on M8 or M9, which are left free for your grid.
+   * - ``ste_func_ss.lib``, ``ste_func_ff.lib``
+     - Timing model in function at SS and FF, with arcs from ports to registers and from registers to ports, and
+       the clock insertion
+     - Top-level timing with the block as one cell
+     - There is no model of scan shift. An arc that ends at a macro pin (``trace_ready`` into the FIFO's read
+       enable) rests on the macros' typical-only Liberty with a 10% derate and is an estimate.
+   * - ``ste.v``, ``ste_pg.v``
+     - Final netlist, and the same with VDD and VSS pins
+     - ``ste.v`` for timing and simulation, ``ste_pg.v`` for the top's LVS
+     - Simulation needs models of the macros. The project's behavioural models are in ``tb/macros/``.
+   * - SPEF, one file for each corner
+     - Parasitics extracted from the routed wires
+     - Flat timing of the top with ``ste.v``
+     - The kit has one set of extraction rules, so the SS and FF files hold the same parasitics.
+   * - ``ste_func.sdc``, ``ste_shift.sdc``
+     - The constraints of both modes as signed off, resolved to plain SDC
+     - The block's clocks, budgets and exceptions, and flat timing of the top
+     - The budgets are resolved against the clock arrivals of the build. Use them with the netlist of the same
+       build.
+
+The skew schedule with its achieved arrivals is ``runs/skew_schedule_achieved.csv``. ``scripts/clock_report.tcl``
+(``make clock-report``) writes it from the final database and its parasitics to ``build/ste/``, and the hand-off copy is
+kept in ``runs/``. It has one row for every scheduled clock pin, which covers the sixteen clock pins of the table macros
+and the clock pin of every register in a ``ports:`` row. Each row gives the schedule row, the offset and, at SS and at
+FF, the planned arrival, the achieved arrival and their difference. The specification allows at most 20 ps between plan
+and achieved arrival at each corner, and at most 150 ps of offset. In run route-6 every macro clock pin came within 13.6
+ps of its plan at SS and 10.1 ps at FF. That run predates the rows of the registers at ports, and the copy that it left
+lists the macro clock pins alone, without the schedule row and the differences.
+
+.. |TBD-closing-run| replace:: TBD (closing run)
