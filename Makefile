@@ -263,6 +263,13 @@ clock-report: $(CLOCK_REPORT_DB)
 	  CLOCK_REPORT_CSV=$(CLOCK_REPORT_CSV) \
 	  $(OPENROAD_RUN) -log $(BUILD_DIR)/clock_report.log scripts/clock_report.tcl
 
+# Worst setup paths at SS in function and hold paths at FF in both modes, on the final database
+.PHONY: worst-paths
+worst-paths: $(BUILD_DIR)/final.odb
+	WORST_PATHS_MODE=func $(OPENROAD_RUN) -log $(BUILD_DIR)/worst_paths_func.log scripts/worst_paths.tcl
+	WORST_PATHS_MODE=shift SDC_FILE=$(SHIFT_SDC_FILE) $(OPENROAD_RUN) -log $(BUILD_DIR)/worst_paths_shift.log \
+	  scripts/worst_paths.tcl
+
 # Sign-off: the flow to GDS, the sign-off command in full, and the project's own checks against the pending list
 # Both parts run before the verdict, so that one run reports every miss.
 .PHONY: signoff own-checks

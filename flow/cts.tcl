@@ -57,22 +57,52 @@ foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} { incr copies [split_gate $inst $::env(CTS_GATE_SPAN)] }
 }
 
-# Split the scan_en nets that the gate copies pushed over the tree's leaf size
-# Each copy takes its SE pin from the original gate's scan_en net. In run route-8 one leaf net gained
-# 68 copies and six leaf nets read 0.25 to 0.31 ns of slew at global route.
-set nets [list [[$block findBTerm $::env(PLACE_SCAN_ENABLE)] getNet]]
+# Give each clock gate the scan_en leaf nearest to it
+# A gate copy takes its SE pin from the original gate's leaf, and the original moves to its registers'
+# centre. In run route-8 one leaf of 24 loads then spanned 131 um and read 0.25 ns of slew at global route.
+proc scan_enable_nets {block} {
+  set nets [list [[$block findBTerm $::env(PLACE_SCAN_ENABLE)] getNet]]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $nets
+}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match scan_en_tree_0_* [$inst getName]]} {
+    lappend leaves [concat [iterm_location [$inst findITerm Y]] [list [[$inst findITerm Y] getNet]]]
+  }
+}
+set tree_nets [scan_enable_nets $block]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set pin [$inst findITerm SE]
+  if {[$pin getNet] eq "NULL" || [$pin getNet] ni $tree_nets} continue
+  lassign [iterm_location $pin] x y
+  set best {}
+  foreach leaf $leaves {
+    set distance [expr {abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $y)}]
+    if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance [lindex $leaf 2]] }
+  }
+  if {[lindex $best 1] ne [$pin getNet]} {
+    $pin disconnect
+    $pin connect [lindex $best 1]
+    incr moved
+  }
+}
+
+# Split the scan_en nets over the tree's leaf size
 set splits 0
-for {set index 0} {$index < [llength $nets]} {incr index} {
-  set net [lindex $nets $index]
+foreach net [scan_enable_nets $block] {
   set loads {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      lappend nets [[$inst findITerm Y] getNet]
-    } else {
-      lappend loads $iterm
-    }
+    if {[$iterm isInputSignal] && ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { lappend loads $iterm }
   }
   if {[llength $loads] <= $::env(SCAN_TREE_LEAF)} continue
   foreach cluster [bisect [lmap iterm $loads { concat [iterm_location $iterm] [list $iterm] }] $::env(SCAN_TREE_LEAF)] {
@@ -86,8 +116,9 @@ for {set index 0} {$index < [llength $nets]} {incr index} {
     incr splits
   }
 }
+puts "cts: $moved clock gates moved to their nearest scan_en leaf, $splits scan_en buffers for leaves over $::env(SCAN_TREE_LEAF)"
 detailed_placement
-puts "cts: $copies clock gate copies for registers beyond $::env(CTS_GATE_SPAN) um, $splits scan_en buffers for them"
+puts "cts: $copies clock gate copies for registers beyond $::env(CTS_GATE_SPAN) um"
 
 # Build the trees
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
