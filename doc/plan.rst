@@ -277,17 +277,19 @@ early macro clock, while an early clock costs the macros' write side its setup m
 The registers at the ring and tap ports are scheduled by port group, in rows of the form ``ports:PATTERN`` that
 stand for every register which the named input ports reach through logic alone. Their budgets count from the mean
 arrival, so a port register that is clocked after the mean needs hold buffers on every input bit. The tree stage
-therefore takes buffers out of each group's clock path until the group is within half a buffer of its offset. The
-offsets and FF arrivals in the table are those that the tree stage gave each group at commit a369b79, because the FF
-arrival follows from the buffers removed at SS. The directory and valid tap registers had no buffer left to remove
-and stay at the mean.
+therefore takes buffers out of each group's clock path until the group is within half a buffer of 25 ps ahead of
+the mean, which is the offset column. The directory and valid tap registers have no buffer left to remove and stay
+at the mean. The planned arrivals are the centres of each group's spread at global route in run route-8, because a
+group's arrival at SS moves in whole buffers and its FF arrival follows from the buffers removed. The flow's stages
+read only the pins, the offsets and the macros' SS arrival (``build/ste/schedule_targets.csv``), so the planned
+arrivals of the groups are checked and never fed back.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
      - Registers
-     - Offset at SS (ps)
+     - Target offset at SS (ps)
      - Planned arrival SS, FF (ps)
    * - table macros (``wclk``, ``rclk``)
      - 8 macros
@@ -295,34 +297,24 @@ and stay at the mean.
      - 289, 167
    * - ``ring_in``
      - 576
-     - -17
-     - 278, 174
+     - -25
+     - 276, 165
    * - ``tap_req_data``
      - 64
-     - -23
-     - 272, 164
+     - -25
+     - 274, 160
    * - ``tap_rsp_data``
      - 24
      - -25
-     - 270, 162
+     - 271, 157
    * - ``tap_dir_data``
      - 32
-     - +2
-     - 297, 178
+     - -25
+     - 301, 175
    * - ``tap_*_valid``
      - 3
-     - -3
-     - 292, 174
-
-Before the tree is built, the flow gives each clock gate whose registers spread over more than 40 um (width plus
-height) a copy for each part of them, placed at the part's centre. Without the copies the tree builder drew leaf
-nets across half the block under some gates, and those registers arrived up to 60 ps late.
-
-After the first global route the flow balances the gated registers of mclk against the mean arrival at SS. A gate
-whose registers arrive more than 28 ps after the mean takes its clock from ahead of the buffer that drives it, and
-one whose registers arrive more than 28 ps before it gets BUFx2 stages ahead of its clock pin. The tree builder
-leaves a few gates 35 to 45 ps off the mean, and global route's estimate is close enough to the routed arrivals
-(within 8 ps at every register) to move them there.
+     - -25
+     - 296, 172
 
 Hold is repaired after the last change to any clock tree. Global route repairs function first, then hold in scan
 shift at SS and FF with a 10 ps margin, and then function again, each mode in a session of its own because OpenSTA
