@@ -54,6 +54,11 @@ set before [worst_hold]
 puts [format "eco %s: worst hold %.1f ps before the hold ECO" $mode $before]
 list_ends [format "before: worst %.1f ps, endpoints under %.1f ps" $before $margin]
 
+# The pins of a net, which a buffer at a load changes without changing their count
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+
 set added 0
 if {$before < $margin} {
   # Note every cell and its place, and lock them, so that only the new buffers move
@@ -62,7 +67,7 @@ if {$before < $margin} {
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
   }
   set nets_before {}
-  foreach net [$block getNets] { dict set nets_before [$net getName] [llength [$net getITerms]] }
+  foreach net [$block getNets] { dict set nets_before [$net getName] [net_pins $net] }
 
   global_route -start_incremental
   repair_timing -hold -hold_margin $margin -max_utilization $::env(PLACE_MAX_UTILIZATION)
@@ -88,7 +93,7 @@ if {$before < $margin} {
   set changed 0
   foreach net [$block getNets] {
     set name [$net getName]
-    if {[dict exists $nets_before $name] && [dict get $nets_before $name] == [llength [$net getITerms]]} continue
+    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_pins $net]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     incr changed
