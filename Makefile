@@ -275,7 +275,8 @@ worst-paths: $(BUILD_DIR)/final.odb
 .PHONY: signoff own-checks
 signoff: $(BUILD_DIR)/final.gds
 	status=0; signoff run signoff/ste.toml -D build=$(BUILD_DIR) || status=1; \
-	  $(PYTHON) scripts/own_checks.py --build $(BUILD_DIR) || status=1; exit $$status
+	  $(PYTHON) scripts/own_checks.py --build $(BUILD_DIR) || status=1; \
+	  $(MAKE) check-views || status=1; exit $$status
 
 own-checks:
 	$(PYTHON) scripts/own_checks.py --build $(BUILD_DIR)
@@ -292,3 +293,6 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+
+# Hand-off views and their read-back check
+include flow/views.mk
