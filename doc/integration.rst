@@ -368,8 +368,11 @@ reads every view back and fails if one is missing or does not read.
      - Timing model in function at SS and FF, with arcs from ports to registers and from registers to ports, and
        the clock insertion
      - Top-level timing with the block as one cell
-     - There is no model of scan shift. An arc that ends at a macro pin (``trace_ready`` into the FIFO's read
-       enable) rests on the macros' typical-only Liberty with a 10% derate and is an estimate.
+     - There is no model of scan shift, and the model carries no derates. An arc that ends at a macro pin
+       (``trace_ready`` into the FIFO's read enable) rests on the macros' typical-only Liberty and is an estimate.
+       Each clock-to-output arc is the latest path only, while the earliest output of the flat block came up
+       to 102.6 ps sooner at SS (``reg_ack``, route-6), so time hold at the block's outputs flat, with
+       ``ste.v`` and the SPEF.
    * - ``ste.v``, ``ste_pg.v``
      - Final netlist, and the same with VDD and VSS pins
      - ``ste.v`` for timing and simulation, ``ste_pg.v`` for the top's LVS
