@@ -54,3 +54,9 @@ copies outside the repository and are not kept.
      - a copy of route-3's final database with every second LVT cell swapped to SLVT, every buffer renamed as a hold
        buffer and the core halved
      - ``slvt_share`` 47.7%, ``hold_cells`` 14.94% and ``utilization`` 124.8% each ``MISS``, exit 1
+   * - ``scripts/check_views.py`` (``make check-views``)
+     - copies of the views of route-6's final database with ``PIN tap_req_valid`` taken out of ``ste.lef`` and the
+       setup constraint of ``ring_in[5]`` in ``ste_func_ss.lib`` scaled by 1.25
+     - ``FAIL abstract pins`` (1463 signal pins against 1464 ports), ``FAIL abstract obstructions``, ``FAIL gds
+       pins`` and ``FAIL liberty SS port arcs`` (34.9 ps at ``ring_in[5]``, limit 10 ps), ``VIEWS FAIL: 4 of 23
+       checks failed``, exit 1
