@@ -218,3 +218,43 @@ tree the clocks are ideal. A dash means the stage that gives the figure was not 
      - -
      - -
      - ``grt_4_gate_balance.rst``
+   * - route-7
+     - f5187a9 (flow a369b79), clean checkout
+     - global route, 23, then detailed route stopped by hand
+     - +12.6
+     - 0
+     - +5.1
+     - 0
+     - -
+     - 6,987
+     - ``grt_9_scan_tree.rst``
+   * - grt-9
+     - f5187a9 (flow 15b72f1), stages to global placement of route-7
+     - global route, 23, scan_en tree and shift hold repair
+     - +30.6
+     - 0
+     - +5.0
+     - 0
+     - -
+     - 7,000
+     - ``grt_9_scan_tree.rst``
+   * - grt-10
+     - f5187a9 (flow c73f6e0), placement of grt-9
+     - global route, 23, overloaded scan_en leaves split
+     - +30.7
+     - 0
+     - +10.0
+     - 0
+     - -
+     - 7,002
+     - ``grt_9_scan_tree.rst``
+   * - route-8
+     - f5187a9 (flow 59a33a1), placement of grt-9
+     - make signoff, 23; hold ECO in shift running when recorded
+     - +7.9 (flow, after 125 SLVT swaps; -11.1 routed)
+     - 0
+     - +6.1 (function, routed); -1.8 (shift, routed, before the hold ECO)
+     - 0
+     - 0 router
+     - 6,997
+     - ``route_8_make_signoff.rst``

@@ -12,19 +12,24 @@ passes through it with exactly one register stage. It is implemented flat on ASA
 The picture is the routed and filled design of run route-6: the nine macros along the south edge, the address
 cache ways west of the FIFO and the correlation banks east of it, and the ring column at mid-width.
 
-The block is **not signed off**. Run route-5 went from a clean checkout of commit 4b1c8c6 to GDS and a full
-sign-off report in both modes, and run route-6 took its tree through the clock gate balancing of commit 2d452af to
-the same point. Route-6 ends `SIGNOFF FAIL` with 27 checks passed, among them rtl, routing, drc, lvs, ir and
-clocks, and every project check within its limit. Two checks still fail, each listed in `signoff/pending` with
-its figure. Hold in scan shift misses by at most 5.9 ps at 21 register bridge capture registers, which the
-balancing delayed after the shift hold repair. Slew misses on 92 pins of the `scan_en` nets, which global route's
-estimate keeps under the limit. The records are `runs/route_5_make_signoff.rst` and
-`runs/route_6_make_signoff.rst`.
+The block is **not signed off**, and release 1.0 has not been made. Run route-6 (flow 2d452af) is the last full
+sign-off: `SIGNOFF FAIL` with 27 checks passed, failing on hold in scan shift and on slew at the `scan_en` nets
+(`runs/route_6_make_signoff.rst`). Run route-8 (flow 59a33a1) carries the fixes of both causes and was still in its
+hold ECO when this was written (`runs/route_8_make_signoff.rst`):
 
-Since route-6 the repair after global route also bounds fanout at 64 (commit 264c827), which splits those `scan_en`
-nets; it was tried to global route only (run grt-5, setup +12.6 ps). Moving the delay of early clock gates from
-global route to the tree stage, ahead of the shift hold repair, did not get through global route in three trials
-and is not in the flow (`runs/grt_4_gate_balance.rst`).
+- Placement now builds a `scan_en` tree of 24-pin leaves, and the tree stage gives every clock gate its nearest
+  leaf. Once routed, every `scan_en` net of route-8 is at most 0.105 ns, against 0.40 ns in route-6.
+- Hold in scan shift is repaired at global route after the clock gate balancing, the last change to any tree, and
+  again by a hold ECO on the routed database. Routing still took the register bridge's capture paths from +10.0 ps
+  to -1.8 ps at FF, so route-8's ECO added 11 hold buffers.
+- Route-8's routed parasitics show a new slew miss that global route's estimate did not: 81 pins over 0.32 ns on 7
+  nets (worst 0.369 ns), among them the packer's select nets.
+- Setup fell 42.7 ps from global route to extraction (55.7 ps in route-6), and 125 threshold-voltage swaps brought
+  it to +7.9 ps. Global route's estimate was read against extraction and found 36.5 ps optimistic on average at the
+  worst endpoints, and it is not corrected yet.
+
+The views for chip integration are built by `make views` and read back by `make check-views`, which passed 23
+of 23 checks on route-6's final database. `doc/integration.rst` is the user guide for the chip team.
 
 ## RTL freeze
 
@@ -53,7 +58,7 @@ f5187a9, flow 2d452af, tree from run route-5). Figures marked route-5 come from 
 | clock slew | <= 60 ps | 26.1 ps | route-6 |
 | electrical | slew, capacitance, port buffers | capacitance passes; **missed**: 92 pins over the slew limit on `scan_en` nets | route-6 |
 | RTL against netlist | every register proved | rtl and equiv pass | route-6 |
-| starting utilization, outline | 53%, 2:1 | 52.5%, 178.20 x 89.10 um die at freeze | route-4 |
+| starting utilization, outline | 53%, 2:1; die at most 15,878 um2 (goal) | 52.5%, 178.20 x 89.10 um die (15,877.6 um2) at freeze, the same in route-6 and route-8 | route-4, route-8 |
 | placed instances (estimate) | about 49,000 | 52,891 after the tree and repair, 49,058 before the tree | route-6; place-5 |
 | testbench, coverage, mutants | pass, 90% lines and branches, 85% and 70% of mutants | pass, 100% lines, 98% branches, 29 of 30 and 19 of 20; neither survivor changes a port (plan, Verification) | route-6 |
 | scan chains | 14 mclk, 1 tclk, 1 dclk, flushed by simulation | 16 chains, mclk chains 451 or 452 flops, shift simulation of the final netlist passes | route-6 |
@@ -84,7 +89,14 @@ through global placement with its checks, the floorplan rules, and `signoff run 
 `scripts/own_checks.py`, which runs the project's own checks of the targets that sign-off does not measure (SLVT
 share, hold cells, utilization at placement, mclk insertion and skew, the skew schedule, scan chains and their
 shift simulation, the four-state simulation, the floorplan rules) and fails on any miss that `signoff/pending`
-does not list. A run takes about three and three quarter hours on 8 threads beside another run.
+does not list, and then `make check-views`. A run takes about three and three quarter hours on 8 threads beside
+another run.
+
+`make views` builds the views for chip integration from the final database into `build/ste/views/`: the GDS, an
+abstract LEF, timing models in function at SS and FF, the netlist with and without supply pins, the SPEF, and
+the constraints of both modes resolved to plain SDC. `make check-views` reads each back (`scripts/check_views.py`),
+and `make worst-paths` writes the worst setup and hold paths of both modes. `doc/integration.rst` explains their
+use.
 
 Required tools: the `signoff` command (the project's sign-off), OpenROAD, Yosys with read_slang, Verilator, Icarus
 Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
