@@ -229,8 +229,8 @@ $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/route.odb FORCE
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/eco.log flow/eco.tcl
 	ECO_MODE=shift ECO_IN=$(BUILD_DIR)/route.odb ECO_OUT=$(BUILD_DIR)/eco_shift.odb SDC_FILE=$(SHIFT_SDC_FILE) \
-	  $(OPENROAD_RUN) -log $(BUILD_DIR)/eco_shift.log flow/eco_hold.tcl
-	ECO_MODE=func ECO_IN=$(BUILD_DIR)/eco_shift.odb ECO_OUT=$@ \
+	  ECO_LOG=$(BUILD_DIR)/eco_shift.log $(OPENROAD_RUN) -log $(BUILD_DIR)/eco_shift.log flow/eco_hold.tcl
+	ECO_MODE=func ECO_IN=$(BUILD_DIR)/eco_shift.odb ECO_OUT=$@ ECO_LOG=$(BUILD_DIR)/eco_func.log \
 	  $(OPENROAD_RUN) -log $(BUILD_DIR)/eco_func.log flow/eco_hold.tcl
 
 $(BUILD_DIR)/final.stamp: $(BUILD_DIR)/eco.odb FORCE

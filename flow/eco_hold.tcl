@@ -98,10 +98,64 @@ if {$before < $margin} {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     incr changed
   }
-  puts "eco $mode: $added hold buffers, $changed nets to route again"
+  # Take the wires off the signal nets of the new buffers' neighbours too
+  # Their pins can be left without an access point beside the new cells (DRT-1231).
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round(1.5 * $dbu)}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![info exists old([$inst getName])]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+  }
+  set neighbours 0
+  foreach inst [$block getInsts] {
+    if {![info exists old([$inst getName])] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set near 0
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} { set near 1; break }
+    }
+    if {!$near} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set wire [$net getWire]
+      if {$wire eq "NULL"} continue
+      odb::dbWire_destroy $wire
+      incr neighbours
+    }
+  }
+  puts "eco $mode: $added hold buffers, $changed nets to route again, and $neighbours nets of their neighbours"
   global_route -end_incremental -verbose
   global_connect
-  detailed_route -output_drc $build/eco_${mode}_drc.rpt -verbose 1
+
+  # Route, and take the wires off the nets of any pin left without an access point
+  # The router can stop with DRT-1231 on pins of nets that the ECO did not touch, beside the new buffers.
+  for {set attempt 1} {1} {incr attempt} {
+    set start [string length [read_file $::env(ECO_LOG)]]
+    if {![catch {detailed_route -output_drc $build/eco_${mode}_drc.rpt -verbose 1} message]} break
+    set text [string range [read_file $::env(ECO_LOG)] $start end]
+    set names [lsort -unique [lmap {line name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+      string map {\\ {}} $name
+    }]]
+    if {$attempt == 3 || ![llength $names]} {
+      puts "Error: the hold ECO's detailed route stopped: $message"
+      exit 1
+    }
+    foreach name $names {
+      set inst [$block findInst [file dirname $name]]
+      if {$inst eq "NULL"} continue
+      set iterm [$inst findITerm [file tail $name]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set wire [[$iterm getNet] getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      puts "eco $mode: wires of [[$iterm getNet] getName] taken off for $name"
+    }
+  }
   set violations [detailed_route_num_drvs]
   if {$violations > 0} {
     write_db $build/eco_${mode}_violations.odb
