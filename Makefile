@@ -226,12 +226,20 @@ export ECO_HOLD_MARGIN = 3
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/route.odb FORCE
 	@$(STAMP) $@ $< flow/eco.tcl flow/eco_hold.tcl $(SHIFT_SDC_FILE) $(BACKEND_INPUTS) $(RCX_RULES) $(call settings_of,ECO)
 
+# Run the hold ECO of one mode: mode, input, output, constraints
+# The router can stop with DRT-1231 on a pin beside the new cells, so the ECO is run again, up to three times,
+# with the wires of every pin that it named taken off too.
+eco_hold = pins=; for attempt in 1 2 3; do \
+	  ECO_MODE=$(1) ECO_IN=$(2) ECO_OUT=$(3) SDC_FILE=$(4) ECO_RETRY_PINS="$$pins" \
+	    $(OPENROAD_RUN) -log $(BUILD_DIR)/eco_$(1).log flow/eco_hold.tcl && break; \
+	  found=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(BUILD_DIR)/eco_$(1).log); \
+	  if [ -z "$$found" ] || [ $$attempt = 3 ]; then exit 1; fi; \
+	  echo "eco $(1): attempt $$attempt stopped on pins without access: $$found"; pins="$$pins $$found"; done
+
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/eco.log flow/eco.tcl
-	ECO_MODE=shift ECO_IN=$(BUILD_DIR)/route.odb ECO_OUT=$(BUILD_DIR)/eco_shift.odb SDC_FILE=$(SHIFT_SDC_FILE) \
-	  ECO_LOG=$(BUILD_DIR)/eco_shift.log $(OPENROAD_RUN) -log $(BUILD_DIR)/eco_shift.log flow/eco_hold.tcl
-	ECO_MODE=func ECO_IN=$(BUILD_DIR)/eco_shift.odb ECO_OUT=$@ ECO_LOG=$(BUILD_DIR)/eco_func.log \
-	  $(OPENROAD_RUN) -log $(BUILD_DIR)/eco_func.log flow/eco_hold.tcl
+	$(call eco_hold,shift,$(BUILD_DIR)/route.odb,$(BUILD_DIR)/eco_shift.odb,$(SHIFT_SDC_FILE))
+	$(call eco_hold,func,$(BUILD_DIR)/eco_shift.odb,$@,$(SDC_FILE))
 
 $(BUILD_DIR)/final.stamp: $(BUILD_DIR)/eco.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) flow/finish.tcl $(BACKEND_INPUTS) $(RCX_RULES)

@@ -129,33 +129,22 @@ if {$before < $margin} {
       incr neighbours
     }
   }
+
+  # Take the wires off the nets of the pins that an earlier attempt's router left without an access point
+  foreach name [expr {[info exists ::env(ECO_RETRY_PINS)] ? $::env(ECO_RETRY_PINS) : {}}] {
+    set name [string map {\\ {}} $name]
+    set inst [$block findInst [file dirname $name]]
+    if {$inst eq "NULL" || [$inst findITerm [file tail $name]] eq "NULL"} continue
+    set net [[$inst findITerm [file tail $name]] getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    puts "eco $mode: wires of [$net getName] taken off for $name"
+  }
   puts "eco $mode: $added hold buffers, $changed nets to route again, and $neighbours nets of their neighbours"
   global_route -end_incremental -verbose
   global_connect
 
-  # Route, and take the wires off the nets of any pin left without an access point
-  # The router can stop with DRT-1231 on pins of nets that the ECO did not touch, beside the new buffers.
-  for {set attempt 1} {1} {incr attempt} {
-    set start [string length [read_file $::env(ECO_LOG)]]
-    if {![catch {detailed_route -output_drc $build/eco_${mode}_drc.rpt -verbose 1} message]} break
-    set text [string range [read_file $::env(ECO_LOG)] $start end]
-    set names [lsort -unique [lmap {line name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-      string map {\\ {}} $name
-    }]]
-    if {$attempt == 3 || ![llength $names]} {
-      puts "Error: the hold ECO's detailed route stopped: $message"
-      exit 1
-    }
-    foreach name $names {
-      set inst [$block findInst [file dirname $name]]
-      if {$inst eq "NULL"} continue
-      set iterm [$inst findITerm [file tail $name]]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-      set wire [[$iterm getNet] getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-      puts "eco $mode: wires of [[$iterm getNet] getName] taken off for $name"
-    }
-  }
+  detailed_route -output_drc $build/eco_${mode}_drc.rpt -verbose 1
   set violations [detailed_route_num_drvs]
   if {$violations > 0} {
     write_db $build/eco_${mode}_violations.odb
