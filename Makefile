@@ -231,8 +231,9 @@ $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/route.odb FORCE
 # with the wires of every pin that it named taken off too.
 eco_hold = pins=; for attempt in 1 2 3; do \
 	  ECO_MODE=$(1) ECO_IN=$(2) ECO_OUT=$(3) SDC_FILE=$(4) ECO_RETRY_PINS="$$pins" \
-	    $(OPENROAD_RUN) -log $(BUILD_DIR)/eco_$(1).log flow/eco_hold.tcl && break; \
-	  found=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(BUILD_DIR)/eco_$(1).log); \
+	    $(OPENROAD_RUN) -log $(BUILD_DIR)/eco_$(1).log flow/eco_hold.tcl >$(BUILD_DIR)/eco_$(1).out 2>&1; \
+	  status=$$?; cat $(BUILD_DIR)/eco_$(1).out; [ $$status = 0 ] && break; \
+	  found=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(BUILD_DIR)/eco_$(1).out); \
 	  if [ -z "$$found" ] || [ $$attempt = 3 ]; then exit 1; fi; \
 	  echo "eco $(1): attempt $$attempt stopped on pins without access: $$found"; pins="$$pins $$found"; done
 

@@ -131,8 +131,8 @@ if {$before < $margin} {
   }
 
   # Take the wires off the nets of the pins that an earlier attempt's router left without an access point
-  foreach name [expr {[info exists ::env(ECO_RETRY_PINS)] ? $::env(ECO_RETRY_PINS) : {}}] {
-    set name [string map {\\ {}} $name]
+  # The router names pins as the database does, with escaped brackets, so the names are not read as a Tcl list.
+  foreach name [regexp -all -inline {\S+} [expr {[info exists ::env(ECO_RETRY_PINS)] ? $::env(ECO_RETRY_PINS) : ""}]] {
     set inst [$block findInst [file dirname $name]]
     if {$inst eq "NULL" || [$inst findITerm [file tail $name]] eq "NULL"} continue
     set net [[$inst findITerm [file tail $name]] getNet]
