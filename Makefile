@@ -189,6 +189,9 @@ export ROUTE_LAYER_ADJUSTMENT = 0.25
 # wires came out slower than the estimate, so the repair leaves room for that gap here.
 export ROUTE_SETUP_MARGIN = 30
 export ROUTE_HOLD_MARGIN = 5
+# ROUTE_SLEW_MARGIN (%) holds slew this far under the limit in the repair after global route. In run route-8,
+# nets that the estimate put at 242 to 306 ps read 320 to 369 ps once extracted.
+export ROUTE_SLEW_MARGIN = 30
 # ROUTE_BALANCE_WINDOW (ps, before and after) is the window around the mean mclk arrival at SS into which the
 # registers behind each clock gate are brought at global route. Within the 80 ps skew limit it leaves room
 # for the registers at ports, which the skew schedule puts 25 ps early, and for the 8 ps by

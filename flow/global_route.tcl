@@ -36,11 +36,13 @@ set overflow [overflow_of [list global_route -congestion_iterations 100 -allow_c
 estimate_parasitics -global_routing
 
 # Repair slew and capacitance on the routed estimate, and route the changed nets again
-# Route-3 read 65 fF against 46 fF on one inverter whose 26 loads the routed wires had spread. No fanout
+# Slew is held ROUTE_SLEW_MARGIN under the limit, because route-8's extraction read 320 to 369 ps on seven nets
+# that the estimate put at 242 to 306 ps. Route-3 read 65 fF against 46 fF on one inverter whose 26 loads
+# the routed wires had spread. No fanout
 # bound is set: repair_design splits a net over the bound under BUFx2 drivers of 64 loads each, which read
 # 460 ps of slew and cost one packer path 370 ps until the timing repair upsized them.
 global_route -start_incremental
-repair_design -max_utilization $::env(PLACE_MAX_UTILIZATION)
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -max_utilization $::env(PLACE_MAX_UTILIZATION)
 detailed_placement
 set overflow [overflow_of [list global_route -end_incremental -verbose -congestion_report_file $build/grt_congestion.rpt]]
 global_connect

@@ -76,3 +76,33 @@ The ring and tap registers are on the skew schedule from this run on. At route-8
 over 267.7 to 284.6 ps at SS (ring), and the directory and valid tap registers, which have no clock buffer left to
 remove, stayed within 5 ps of the mean. The planned arrivals in ``flow/skew_schedule.csv`` are the centres of those
 spreads.
+
+Global route 11: slew held under the limit by a margin
+------------------------------------------------------
+
+Route-8's extracted parasitics read 81 pins over the 0.32 ns slew limit on 7 nets that its global route's estimate
+put at 242 to 306 ps: the packer's select nets of 59 and 71 loads under BUFx10, an SDFHx1 driving 14 loads, and
+small gates driving 6 to 10. The repair after global route now holds slew 30% under the limit
+(``ROUTE_SLEW_MARGIN``). Run grt-11 took route-8's tree through global route with it, on 6 threads beside route-8's
+ECO, so its figures are not an exact repeat at 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at global route
+     - route-8
+     - grt-11
+   * - setup at SS
+     - +31.6 ps
+     - +31.9 ps
+   * - hold at FF, function and shift
+     - +10.0, +10.0 ps
+     - +10.0, +10.0 ps
+   * - cells, area
+     - 53,741, 6,996.9 um2
+     - 53,795, 7,006.5 um2
+   * - hold buffers
+     - 4.53% of cell area
+     - 4.52% of cell area
+
+Grt-11 has not been routed, so its routed slew is not measured.
