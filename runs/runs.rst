@@ -258,3 +258,13 @@ tree the clocks are ideal. A dash means the stage that gives the figure was not 
      - 0 router
      - 6,997
      - ``route_8_make_signoff.rst``
+   * - grt-11
+     - f5187a9 (flow 211d2d6, 6 threads), tree of route-8
+     - global route, 23, slew held 30% under the limit
+     - +31.9
+     - 0
+     - +10.0
+     - 0
+     - -
+     - 7,007
+     - ``grt_9_scan_tree.rst``
