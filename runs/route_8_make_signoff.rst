@@ -4,7 +4,7 @@ Route 8: the scan_en tree, hold repaired after the last tree change, and the hol
 Run route-8 is ``make signoff`` on 8 threads with an empty home, in a clone whose stages came from the trials of
 ``runs/grt_9_scan_tree.rst``: synthesis to global placement from route-7 (a369b79), placement from 7bf2797, and the
 tree and global route from 59a33a1. The clone was brought to later commits before the stages that read the changed
-files, so every stage's stamp equals that of a clean checkout of the recorded commit. Its first detailed route was
+files, so every stage's stamp equals that of a clean checkout of c082702, whose ECO it runs. Its first detailed route was
 stopped after 50 minutes by a mistaken kill and started again from the same global route; the second took 2 h 55 min
 beside other work.
 
@@ -69,3 +69,14 @@ sign-off did, and added 36 hold buffers on the 36 endpoints under 3 ps. Its deta
 took 36 minutes for the first pass, which ended with 1,108 violations, and the second pass still had 1,105 at its
 half when the trial reached its one-hour limit. The trial found one fault in the ECO, since fixed in 70ae005: a
 hold buffer at a load leaves the old net's pin count unchanged, so those nets kept their wires.
+
+Hold ECO in route-8
+-------------------
+
+Route-8's hold ECO in scan shift stopped three times before it was fixed, each time with DRT-1231 on the SE pins
+of ``register_file.counter[113]`` and ``correlation_table.valid_bits[139]``, two flip-flops whose nets the ECO had
+not changed. Taking off the wires of the 331 signal nets within 1.5 um of the new buffers (0907538) did not help.
+The Makefile now runs the ECO of a mode again, up to three times, with the wires of every pin that the router
+named taken off as well (63292e5). The first such retry found no wire to take off, because the session's log held
+only the first of the two lines when it stopped and the names, read as a Tcl list, lost the escapes of the
+database's names; c082702 reads the session's output instead and keeps the names as they are.

@@ -250,7 +250,7 @@ tree the clocks are ideal. A dash means the stage that gives the figure was not 
      - ``grt_9_scan_tree.rst``
    * - route-8
      - f5187a9 (flow 59a33a1), placement of grt-9
-     - make signoff, 23; hold ECO in shift running when recorded
+     - make signoff, 23 (flow 59a33a1 to the route, c082702 for the ECO); hold ECO in shift running when recorded
      - +7.9 (flow, after 125 SLVT swaps; -11.1 routed)
      - 0
      - +6.1 (function, routed); -1.8 (shift, routed, before the hold ECO)

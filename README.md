@@ -14,19 +14,25 @@ cache ways west of the FIFO and the correlation banks east of it, and the ring c
 
 The block is **not signed off**, and release 1.0 has not been made. Run route-6 (flow 2d452af) is the last full
 sign-off: `SIGNOFF FAIL` with 27 checks passed, failing on hold in scan shift and on slew at the `scan_en` nets
-(`runs/route_6_make_signoff.rst`). Run route-8 (flow 59a33a1) carries the fixes of both causes and was still in its
-hold ECO when this was written (`runs/route_8_make_signoff.rst`):
+(`runs/route_6_make_signoff.rst`). Run route-8 carries the fixes of both causes. It went through detailed routing
+(0 violations) and the setup ECO, and its hold ECO in scan shift was in its third attempt, on the flow of commit
+c082702, when this was written, so it has no sign-off report (`runs/route_8_make_signoff.rst`):
 
 - Placement now builds a `scan_en` tree of 24-pin leaves, and the tree stage gives every clock gate its nearest
   leaf. Once routed, every `scan_en` net of route-8 is at most 0.105 ns, against 0.40 ns in route-6.
 - Hold in scan shift is repaired at global route after the clock gate balancing, the last change to any tree, and
   again by a hold ECO on the routed database. Routing still took the register bridge's capture paths from +10.0 ps
-  to -1.8 ps at FF, so route-8's ECO added 11 hold buffers.
+  to -1.8 ps at FF on 11 endpoints, so route-8's ECO adds 11 hold buffers. Its detailed route stopped twice on
+  two pins without an access point (DRT-1231), and the ECO now routes again with their nets' wires taken off.
 - Route-8's routed parasitics show a new slew miss that global route's estimate did not: 81 pins over 0.32 ns on 7
-  nets (worst 0.369 ns), among them the packer's select nets.
+  nets (worst 0.369 ns), among them the packer's select nets. Commit 211d2d6 holds slew 30% under the limit in the
+  repair after global route; it was tried to global route only (grt-11), so head of main differs from route-8's
+  flow in that repair.
 - Setup fell 42.7 ps from global route to extraction (55.7 ps in route-6), and 125 threshold-voltage swaps brought
   it to +7.9 ps. Global route's estimate was read against extraction and found 36.5 ps optimistic on average at the
-  worst endpoints, and it is not corrected yet.
+  worst endpoints. It is not corrected yet, and global route repairs to a 30 ps margin instead.
+- The registers at the ring and tap ports are on the skew schedule by port group. Their planned arrivals have not
+  been checked on a routed database yet.
 
 The views for chip integration are built by `make views` and read back by `make check-views`, which passed 23
 of 23 checks on route-6's final database. `doc/integration.rst` is the user guide for the chip team.
@@ -40,7 +46,8 @@ or a failing test. At the freeze, the 53% starting utilization gives a die of 17
 
 ## Targets and measured results
 
-Figures marked route-6 come from the sign-off command's report or the project's own checks on that run (RTL
+The table gives the last full sign-off. Route-8's figures so far come from the flow's own reports and are in its
+record. Figures marked route-6 come from the sign-off command's report or the project's own checks on that run (RTL
 f5187a9, flow 2d452af, tree from run route-5). Figures marked route-5 come from that clean checkout of 4b1c8c6.
 
 | target | specification | measured | run, commit |
