@@ -80,3 +80,11 @@ The Makefile now runs the ECO of a mode again, up to three times, with the wires
 named taken off as well (63292e5). The first such retry found no wire to take off, because the session's log held
 only the first of the two lines when it stopped and the names, read as a Tcl list, lost the escapes of the
 database's names; c082702 reads the session's output instead and keeps the names as they are.
+
+The retry of c082702 took the wires off both SE nets (``scan_en_tree_0_292`` and ``scan_en_tree_0_435``) and got
+past the pin access this time. Its first routing pass over the 22 changed nets and the 331 neighbouring nets took
+33 minutes on 8 threads and ended with 1,387 violations, as in the trial on route-6. The second pass was running
+when the session ended, so route-8 has no final database, GDS or sign-off report. The ECO's incremental route is
+therefore the open step of the flow. A future ECO should take far fewer wires off, because the neighbours' wires
+did not cure DRT-1231 and they add work to every pass.
+

@@ -15,15 +15,16 @@ cache ways west of the FIFO and the correlation banks east of it, and the ring c
 The block is **not signed off**, and release 1.0 has not been made. Run route-6 (flow 2d452af) is the last full
 sign-off: `SIGNOFF FAIL` with 27 checks passed, failing on hold in scan shift and on slew at the `scan_en` nets
 (`runs/route_6_make_signoff.rst`). Run route-8 carries the fixes of both causes. It went through detailed routing
-(0 violations) and the setup ECO, and its hold ECO in scan shift was in its third attempt, on the flow of commit
-c082702, when this was written, so it has no sign-off report (`runs/route_8_make_signoff.rst`):
+(0 violations) and the setup ECO, and its hold ECO in scan shift was still routing, on the flow of commit c082702, when
+the session ended, so it has no sign-off report (`runs/route_8_make_signoff.rst`):
 
 - Placement now builds a `scan_en` tree of 24-pin leaves, and the tree stage gives every clock gate its nearest
   leaf. Once routed, every `scan_en` net of route-8 is at most 0.105 ns, against 0.40 ns in route-6.
 - Hold in scan shift is repaired at global route after the clock gate balancing, the last change to any tree, and
   again by a hold ECO on the routed database. Routing still took the register bridge's capture paths from +10.0 ps
   to -1.8 ps at FF on 11 endpoints, so route-8's ECO adds 11 hold buffers. Its detailed route stopped twice on
-  two pins without an access point (DRT-1231), and the ECO now routes again with their nets' wires taken off.
+  two pins without an access point (DRT-1231). The retry took those nets' wires off and got past them, but its
+  first pass ended with 1,387 violations after 33 minutes, and the second was running when the session ended.
 - Route-8's routed parasitics show a new slew miss that global route's estimate did not: 81 pins over 0.32 ns on 7
   nets (worst 0.369 ns), among them the packer's select nets. Commit 211d2d6 holds slew 30% under the limit in the
   repair after global route; it was tried to global route only (grt-11), so head of main differs from route-8's
