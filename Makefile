@@ -204,6 +204,9 @@ export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 # ROUTE_SHIFT_HOLD_MARGIN (ps) is the hold margin of the repair in scan shift at global route, which comes
 # after the clock gate balancing, the last change to any clock tree.
 export ROUTE_SHIFT_HOLD_MARGIN = 10
+# ROUTE_BRIDGE_HOLD_MARGIN (ps) is added to that margin on the register pairs from the dclk delay chain to other
+# clock paths in scan shift (the register bridge), where route-8 lost 11.8 ps between the estimate and extraction.
+export ROUTE_BRIDGE_HOLD_MARGIN = 15
 $(BUILD_DIR)/grt.stamp: $(BUILD_DIR)/cts.odb FORCE
 	@$(STAMP) $@ $< flow/global_route.tcl flow/grt_mode.tcl $(SHIFT_SDC_FILE) $(BACKEND_INPUTS) $(call settings_of,ROUTE)
 

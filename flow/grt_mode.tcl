@@ -47,6 +47,49 @@ proc route_changes {} {
   estimate_parasitics -global_routing
 }
 
+# In scan shift the register bridge's held registers launch on the dclk delay chain and its capture registers
+# are clocked through the scan clock mux's tree, so the two clock paths part at the dclk port. On route-8's
+# routed database the estimate had put the launch clock 12.9 ps late against extraction at FF and the capture
+# clock 2.3 ps late, and these paths fell from +10.0 ps here to -1.8 ps once routed. Each such pair gets a
+# minimum delay of ROUTE_BRIDGE_HOLD_MARGIN (ps) in this session only, which adds that much to its hold
+# requirement in the repair; the mode's constraints are not changed.
+proc on_delay_chain {inst} {
+  foreach cell [clock_path $inst] {
+    if {[string match clkbuf_dclk_delay_* [$cell getName]]} { return 1 }
+  }
+  return 0
+}
+proc bridge_pairs {} {
+  set pairs {}
+  foreach end [find_timing_paths -path_delay min -scenes $::ff -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max 100] {
+    set start ""
+    foreach pin [[$end path] pins] {
+      if {[string match */CLK [get_full_name $pin]]} { set start $pin; break }
+    }
+    if {$start eq ""} continue
+    set launch [sta::sta_to_db_inst [$start instance]]
+    set capture [sta::sta_to_db_inst [[$end pin] instance]]
+    if {$launch in {"" NULL} || $capture in {"" NULL} || [$capture findITerm CLK] eq "NULL"} continue
+    if {[on_delay_chain $launch] && ![on_delay_chain $capture]} {
+      lappend pairs [list [get_full_name $start] [get_full_name [$end pin]]]
+    }
+  }
+  return $pairs
+}
+if {$mode eq "shift"} {
+  set pairs [bridge_pairs]
+  foreach pair $pairs {
+    set_min_delay $::env(ROUTE_BRIDGE_HOLD_MARGIN) -from [get_pins [lindex $pair 0]] -to [get_pins [lindex $pair 1]]
+  }
+  puts [format "grt shift: %d register pairs from the dclk delay chain to other clock paths, each %s ps more hold" \
+    [llength $pairs] $::env(ROUTE_BRIDGE_HOLD_MARGIN)]
+  if {![llength $pairs]} {
+    puts "Error: no register pair from the dclk delay chain to another clock path in scan shift"
+    exit 1
+  }
+}
+
 # Repair and route again while anything is under its margin, up to two rounds
 set hold_margin [expr {$mode eq "shift" ? $::env(ROUTE_SHIFT_HOLD_MARGIN) : $::env(ROUTE_HOLD_MARGIN)}]
 for {set round 1} {$round <= 2} {incr round} {
