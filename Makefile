@@ -285,6 +285,16 @@ worst-paths: $(BUILD_DIR)/final.odb
 	WORST_PATHS_MODE=shift SDC_FILE=$(SHIFT_SDC_FILE) $(OPENROAD_RUN) -log $(BUILD_DIR)/worst_paths_shift.log \
 	  scripts/worst_paths.tcl
 
+# Hold in scan shift at the endpoints that route-6 failed, on the final database of RUN
+SHIFT_HOLD_BEFORE ?= runs/shift_hold_route_6.csv
+.PHONY: shift-hold-endpoints
+shift-hold-endpoints: $(BUILD_DIR)/final.odb
+	@test -n "$(RUN)" || { echo "Error: name the run, RUN=name"; exit 1; }
+	awk -F, 'NR > 2 { print $$1 }' $(SHIFT_HOLD_BEFORE) >$(BUILD_DIR)/shift_hold_pins.txt
+	HOLD_DB=$< HOLD_SPEF=$(BUILD_DIR)/final.spef HOLD_RUN=$(RUN) HOLD_PINS=$(BUILD_DIR)/shift_hold_pins.txt \
+	  HOLD_CSV=$(BUILD_DIR)/shift_hold_$(RUN).csv SDC_FILE=$(SHIFT_SDC_FILE) \
+	  $(OPENROAD_RUN) -log $(BUILD_DIR)/shift_hold_endpoints.log scripts/hold_endpoints.tcl
+
 # Sign-off: the flow to GDS, the sign-off command in full, and the project's own checks against the pending list
 # Both parts run before the verdict, so that one run reports every miss.
 .PHONY: signoff own-checks
