@@ -273,9 +273,11 @@ CLOCK_REPORT_DB ?= $(BUILD_DIR)/final.odb
 CLOCK_REPORT_SPEF ?= $(BUILD_DIR)/final.spef
 CLOCK_SCHEDULE ?= flow/skew_schedule.csv
 CLOCK_REPORT_CSV ?= $(BUILD_DIR)/skew_schedule_achieved.csv
+# RUN names the run in the file's heading
+RUN ?=
 clock-report: $(CLOCK_REPORT_DB)
 	CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) CLOCK_REPORT_SPEF=$(CLOCK_REPORT_SPEF) CLOCK_SCHEDULE=$(CLOCK_SCHEDULE) \
-	  CLOCK_REPORT_CSV=$(CLOCK_REPORT_CSV) \
+	  CLOCK_REPORT_CSV=$(CLOCK_REPORT_CSV) CLOCK_REPORT_RUN='$(RUN)' \
 	  $(OPENROAD_RUN) -log $(BUILD_DIR)/clock_report.log scripts/clock_report.tcl
 
 # Worst setup paths at SS in function and hold paths at FF in both modes, on the final database

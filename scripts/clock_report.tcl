@@ -49,6 +49,20 @@ foreach corner {ss ff} {
     [string toupper $corner] [llength $values] $latest $skew $mean($corner)]
 }
 
+# tclk and dclk at their flip-flops, for the integration notes (no limit of their own)
+foreach clock {tclk dclk} {
+  foreach corner {ss ff} {
+    set values [dict values [flop_arrivals $clock $corner]]
+    if {![llength $values]} {
+      puts "Error: no $clock arrival at any flip-flop at [string toupper $corner]"
+      exit 1
+    }
+    puts [format "%s at %s over %d flip-flops: insertion %.1f ps, earliest %.1f ps, mean %.1f ps" $clock \
+      [string toupper $corner] [llength $values] [tcl::mathfunc::max {*}$values] [tcl::mathfunc::min {*}$values] \
+      [mean $values]]
+  }
+}
+
 # Judge insertion at SS and skew at both corners
 set passed [expr {$latest_of(ss) <= $insertion_limit}]
 puts [format "target %-18s | %-30s | %-36s | %-16s | %s" mclk_insertion "mclk insertion delay at SS" \
@@ -96,7 +110,9 @@ dict for {pin entry} $plan {
 
 # Write the achieved arrivals for hand-off
 set file [open $::env(CLOCK_REPORT_CSV) w]
-puts $file "# Skew schedule with achieved arrivals at SS and FF, written by scripts/clock_report.tcl from $::env(CLOCK_REPORT_DB)"
+set source [expr {[info exists ::env(CLOCK_REPORT_RUN)] && $::env(CLOCK_REPORT_RUN) ne "" ? \
+  "the final database of run $::env(CLOCK_REPORT_RUN)" : $::env(CLOCK_REPORT_DB)}]
+puts $file "# Skew schedule with achieved arrivals at SS and FF on $source, written by scripts/clock_report.tcl"
 puts $file [join $csv "\n"]
 close $file
 puts [format "limits: planned and achieved offset within %.0f ps of the mean, achieved within %.0f ps of the plan" \
