@@ -229,6 +229,8 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.stamp
 # scan shift and in function with hold buffers and an incremental route, to ECO_HOLD_MARGIN (ps)
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 3
+# ECO_HOLD_TRIGGER (ps): the hold ECO runs when the worst hold of its mode is under this figure
+export ECO_HOLD_TRIGGER = 0
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/route.odb FORCE
 	@$(STAMP) $@ $< flow/eco.tcl flow/eco_hold.tcl $(SHIFT_SDC_FILE) $(BACKEND_INPUTS) $(RCX_RULES) $(call settings_of,ECO)
 

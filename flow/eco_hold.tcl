@@ -60,7 +60,10 @@ proc net_pins {net} {
 }
 
 set added 0
-if {$before < $margin} {
+# The repair, with its incremental detailed route, runs only on a violation: on this block the router takes
+# makes passes over the whole design (33 minutes a pass in route-8), and the flow's timing of the routed parasitics
+# gave sign-off's figures on route-6's failing endpoints.
+if {$before < $::env(ECO_HOLD_TRIGGER)} {
   # Note every cell and its place, and lock them, so that only the new buffers move
   foreach inst [$block getInsts] {
     set old([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -158,7 +161,7 @@ if {$before < $margin} {
   list_ends [format "after %d hold buffers: worst %.1f ps, endpoints under %.1f ps" $added $after $margin]
 } else {
   set file [open $report a]
-  puts $file "\nno endpoint under the margin: nothing changed"
+  puts $file [format "\nno endpoint under %.1f ps: nothing changed" $::env(ECO_HOLD_TRIGGER)]
   close $file
 }
 puts "eco $mode: $added hold buffers"
