@@ -60,7 +60,7 @@ proc net_pins {net} {
 }
 
 set added 0
-# The repair, with its incremental detailed route, runs only on a violation: on this block the router takes
+# The repair, with its incremental detailed route, runs only on a violation: on this block the router
 # makes passes over the whole design (33 minutes a pass in route-8), and the flow's timing of the routed parasitics
 # gave sign-off's figures on route-6's failing endpoints.
 if {$before < $::env(ECO_HOLD_TRIGGER)} {
