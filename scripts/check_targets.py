@@ -56,8 +56,10 @@ def clock_ports(net, cache, depth=0):
     return ports
 
 
-def scan_loads(net, depth=6):
+def scan_loads(net, depth=16):
     """Scan flip-flops fed at SI and scan_out ports reached from a net, through passing cells"""
+    # The hold repair strings buffers on the scan paths: route-10 had seven cells between scan_in[13] and its
+    # chain's first flip-flop, so the trace passes up to 16.
     flops, ports = [], []
     ports += [bterm.getName() for bterm in net.getBTerms()
               if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out")]

@@ -61,8 +61,12 @@ class Setup:
         self.work.mkdir(parents=True, exist_ok=True)
         self.modes = {mode: Path(path).resolve() for mode, path in (item.split("=", 1) for item in args.sdc)}
         self.top_layer = os.environ["MAX_ROUTING_LAYER"]
-        self.lefs = [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split()
-        self.libs = {corner: os.environ[name].split() + os.environ["MACRO_LIBS"].split()
+        # The tool sessions run in the scratch folder, so every path is made absolute here: the flow names the
+        # Liberty files under the build folder, which may be given relative to the project's root.
+        self.lefs = [str(Path(lef).resolve()) for lef in
+                     [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split()]
+        self.libs = {corner: [str(Path(lib).resolve()) for lib in
+                              os.environ[name].split() + os.environ["MACRO_LIBS"].split()]
                      for corner, name in CORNERS.items()}
         self.layer_map = Path(os.environ["PLATFORM_DIR"]) / "KLayout" / "asap7.lyt"
 
