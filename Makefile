@@ -186,8 +186,9 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp
 export ROUTE_LAYER_ADJUSTMENT = 0.25
 # ROUTE_SETUP_MARGIN (ps) is the setup margin of the repairs at global route. In run route-6 setup at SS
 # fell from +17.0 ps at global route to -38.7 ps once routed and extracted, on long nets whose routed
-# wires came out slower than the estimate, so the repair leaves room for that gap here.
-export ROUTE_SETUP_MARGIN = 30
+# wires came out slower than the estimate, and in route-8 from +31.6 ps to -11.1 ps (42.7 ps), so the repair
+# leaves room for the larger of those gaps here, so that the routed design meets setup before the ECO.
+export ROUTE_SETUP_MARGIN = 60
 export ROUTE_HOLD_MARGIN = 5
 # ROUTE_SLEW_MARGIN (%) holds slew this far under the limit in the repair after global route. In run route-8,
 # nets that the estimate put at 242 to 306 ps read 320 to 369 ps once extracted.
