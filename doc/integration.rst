@@ -8,9 +8,10 @@ edge. These notes give what the top must provide to each instance and what you g
 behaviour are specified in "Interface of the snoop trace encoder" (the interface specification), and the structure
 and budgets in "Snoop trace encoder: specification and implementation plan" (the plan).
 
-The block is not signed off. In run route-6, function closed at SS and FF (setup +6.3 ps at SS, hold +3.0 ps at
-FF), while hold in scan shift missed by up to 5.9 ps at FF on 21 register bridge capture registers and 92 pins of
-the ``scan_en`` nets were over the slew limit.
+The figures in these notes come from run route-11, the closing run, unless another run is named. Its sign-off
+closed both modes at SS, TT and FF: setup +8.8 ps at SS, hold +7.6 ps at FF in function and in scan shift
+(``runs/route_10_11_closing.rst``). The release record (``runs/release_1_0.rst``) gives the verdict of the release
+build.
 
 Outline and pins
 ----------------
@@ -18,7 +19,7 @@ Outline and pins
 The die is 178.20 x 89.10 um with its origin at the south-west corner, and the core sits 2.16 um inside it on every
 side (173.88 x 84.78 um). The floorplan sizes the die from the synthesized area at 53% starting utilization and a
 2:1 aspect ratio, and the specification holds its area to at most 15,878 um2. This outline is the one of run route-4
-at RTL freeze, and run route-6 has the same. The nine macros stand in one row along the south edge of the core, and
+at RTL freeze, and run route-11 has the same. The nine macros stand in one row along the south edge of the core, and
 the south pins sit in the mouths of the channels between them.
 
 .. list-table::
@@ -93,23 +94,24 @@ SS at every flip-flop that is not on the skew schedule, with at most 80 ps of sk
      - SS
      - FF
    * - mclk insertion delay (latest arrival at an unscheduled flip-flop)
-     - 318.7 ps (route-6)
-     - |TBD-closing-run|
+     - 321.1 ps
+     - 186.0 ps
    * - mclk skew among unscheduled flip-flops
-     - 64.5 ps (route-6)
-     - 37.7 ps (route-6)
+     - 61.6 ps
+     - 35.0 ps
    * - mclk mean arrival, from which the mclk budgets count
-     - |TBD-closing-run|
-     - |TBD-closing-run|
-   * - tclk insertion delay
-     - |TBD-closing-run|
-     - |TBD-closing-run|
-   * - dclk insertion delay
-     - |TBD-closing-run|
-     - |TBD-closing-run|
+     - 290.1 ps
+     - 169.1 ps
+   * - tclk insertion delay (latest arrival; earliest, mean)
+     - 280.6 ps (264.1, 276.3)
+     - 164.0 ps (151.8, 159.5)
+   * - dclk insertion delay (latest arrival; earliest, mean)
+     - 343.7 ps (323.9, 329.4)
+     - 198.9 ps (184.5, 188.8)
 
-Run route-6 was built before the ring and tap registers went onto the skew schedule, and its mclk figures count them
-among the unscheduled flip-flops. In scan shift, dclk reaches the mclk and tclk trees through their multiplexers, and
+These are route-11's figures in function, from ``make clock-report`` on its final database with its extracted
+parasitics. The mclk figures leave out the 715 scheduled clock pins (the macros, and the registers at the ring and
+tap ports, which the schedule clocks 25 ps before the mean). In scan shift, dclk reaches the mclk and tclk trees through their multiplexers, and
 the flow delays the dclk and tclk trees to the mclk tree's mean arrival in shift. The dclk tree keeps that delay in
 function.
 
@@ -284,10 +286,10 @@ The top must drop a VDD and VSS pair of M8 straps onto these pins with the pairs
 pair over the macro row along the south edge. The block's static drop was analysed with feed points wherever such
 straps cross an M7 pin of their net, at the worst alignment that this allows. That alignment puts the pair over the
 macro row just under the top of the shortest macros (y = 30.16 um), with VDD at y = 27.16 um and VSS at 29.16 um,
-and the next pair 40 um north, which gives 59 feed points on each net. With this feed, run route-6 (commit 2d452af)
-gave 1.98% on the worse rail against the specification's 2.5% (15.8 mV at 0.63 V).
+and the next pair 40 um north, which gives 59 feed points on each net. With this feed, run route-11 (commit 32a14d1)
+gave 1.93% on VDD and 1.98% on VSS (13.9 mV) against the specification's 2.5% (15.8 mV at 0.63 V).
 
-The drop analysis takes each macro at the specification's 1.5 mW at full rate. Run route-6 reported 82.2 mW for the
+The drop analysis takes each macro at the specification's 1.5 mW at full rate. Run route-11 reported 82.3 mW for the
 block in function with the sustained workload's activity, 65 mW of it the macros' Liberty power. Drops add across the
 levels of a hierarchy, so count the block's figure together with your grid's drop from the bumps to the M8 straps
 against the chip's limit.
@@ -310,21 +312,22 @@ every chain shifts on dclk. ``scan_en`` also holds every clock gate open. Chain 
    * - 0 to 13
      - mclk
      - dclk through ``main_clock_mux``
-     - 451 or 452 (route-6)
+     - 451 or 452
    * - 14
      - tclk
      - dclk through ``trace_clock_mux``
-     - |TBD-closing-run|
+     - 84
    * - 15
      - dclk
      - dclk
-     - |TBD-closing-run|
+     - 85
 
 The mclk flip-flops are cut into fourteen strips of equal count from west to east, with chain 0 westmost. Each chain
 runs up the west half of its strip and back down the east half, which brings both ends near the south pins. The
 chains are stitched by location after global placement, and their lengths depend on the build. The flow writes them to
 ``build/ste/scan_chains.rpt`` with each chain's domain, length, wire length and first and last flip-flop. The shift
-simulation of the final netlist passed through all 16 chains in run route-6.
+simulation of the final netlist passed through all 16 chains and 6,487 flip-flops in run route-11, whose chain
+lengths the table gives.
 
 SDFH passes each bit inverted, so a chain of odd length inverts its data. The reset synchronizers and the FIFO flag
 synchronizers are on no chain. ``scan_in`` and ``scan_out`` pass through AND gates with ``scan_mode``. In function
@@ -392,8 +395,7 @@ The skew schedule with its achieved arrivals is ``runs/skew_schedule_achieved.cs
 kept in ``runs/``. It has one row for every scheduled clock pin, which covers the sixteen clock pins of the table macros
 and the clock pin of every register in a ``ports:`` row. Each row gives the schedule row, the offset and, at SS and at
 FF, the planned arrival, the achieved arrival and their difference. The specification allows at most 20 ps between plan
-and achieved arrival at each corner, and at most 150 ps of offset. In run route-6 every macro clock pin came within 13.6
-ps of its plan at SS and 10.1 ps at FF. That run predates the rows of the registers at ports, and the copy that it left
-lists the macro clock pins alone, without the schedule row and the differences.
+and achieved arrival at each corner, and at most 150 ps of offset. The copy in ``runs/`` comes from run route-11: every one of
+its 715 rows is within 20 ps of its plan, the macro clock pins within 12.7 ps at SS and 6.5 ps at FF, and the registers
+at ports within 17.2 ps at SS and 10.6 ps at FF.
 
-.. |TBD-closing-run| replace:: TBD (closing run)

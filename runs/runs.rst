@@ -268,3 +268,43 @@ tree the clocks are ideal. A dash means the stage that gives the figure was not 
      - -
      - 7,007
      - ``grt_9_scan_tree.rst``
+   * - grt-12
+     - f5187a9 (flow b0de8fb), tree of route-8
+     - global route, 23, register bridge given 15 ps more hold in shift
+     - +31.9
+     - 0
+     - +10.0
+     - 0
+     - -
+     - 7,010
+     - ``route_10_11_closing.rst``
+   * - route-9
+     - f5187a9 (flow b0de8fb), the global route of grt-12
+     - detailed route, 23; stopped in its second iteration when the machine was replaced
+     - +31.9 (global route)
+     - 0
+     - +10.0 (global route)
+     - 0
+     - 22,407 after iteration 0
+     - 7,010
+     - ``route_10_11_closing.rst``
+   * - route-10
+     - f5187a9 (flow 82d53a2), from an empty build folder
+     - make signoff, 23; sign-off failed only on its two stale pending rows
+     - +6.4 (sign-off, after 25 SLVT swaps; -25.5 routed)
+     - 0
+     - +6.6 (sign-off, both modes)
+     - 0
+     - 0 router, sign-off drc pass
+     - 7,010
+     - ``route_10_11_closing.rst``
+   * - route-11
+     - f5187a9 (flow 32a14d1, 7 threads from global route), tree of route-10
+     - make signoff, 23, setup repaired to 60 ps at global route; closing run
+     - +8.8 (sign-off, after 14 SLVT swaps; +0.8 routed)
+     - 0
+     - +7.6 (sign-off, both modes)
+     - 0
+     - 0 router, sign-off drc pass
+     - 7,010
+     - ``route_10_11_closing.rst``
