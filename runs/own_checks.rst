@@ -60,3 +60,7 @@ copies outside the repository and are not kept.
      - ``FAIL abstract pins`` (1463 signal pins against 1464 ports), ``FAIL abstract obstructions``, ``FAIL gds
        pins`` and ``FAIL liberty SS port arcs`` (34.9 ps at ``ring_in[5]``, limit 10 ps), ``VIEWS FAIL: 4 of 23
        checks failed``, exit 1
+   * - ``scripts/hold_endpoints.tcl`` (``make shift-hold-endpoints``)
+     - a list of endpoints with one pin that the database does not have, on route-11's final database
+     - ``Error: no pin no_such_register$_DFF_P_/D``, exit 1; the rows read so far stay in a ``.partial`` file, and
+       no CSV is written

@@ -35,7 +35,11 @@ if {![llength $pins]} {
   puts "Error: no endpoint to report"
   exit 1
 }
-set file [open $::env(HOLD_CSV) w]
+# Rows go to a partial file, which takes the output's name only once every pin has been read, so that a stop
+# leaves no CSV behind
+file delete $::env(HOLD_CSV)
+set partial $::env(HOLD_CSV).partial
+set file [open $partial w]
 puts $file "# Hold slack (ps) in [file rootname [file tail $::env(SDC_FILE)]] on the routed database of run $::env(HOLD_RUN),\
   written by scripts/hold_endpoints.tcl"
 puts $file "endpoint,hold_ss_ps,hold_ff_ps"
@@ -57,4 +61,5 @@ foreach name $pins {
   puts $file [join $row ,]
 }
 close $file
+file rename -force $partial $::env(HOLD_CSV)
 puts "hold endpoints: [llength $pins] endpoints written to $::env(HOLD_CSV)"
