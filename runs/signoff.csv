@@ -2,16 +2,16 @@ name,figure,value
 ste,bench_events_per_cycle,1
 ste,bench_traffic_end_ns,23246
 ste,bench_traffic_start_ns,3915
-ste,cell_area_um2,6952.94
+ste,cell_area_um2,7010.4
 ste,core_area_um2,14741.5
 ste,die_area_um2,15877.6
 ste,excepted_endpoints,218
 ste,exceptions,15
-ste,hold_slack_ns,-0.00593
+ste,hold_slack_ns,0.007582
 ste,max_delays_ns,0.943
 ste,period_ns,0.943
-ste,power_mw,82.1737
-ste,setup_slack_ns,0.006342
+ste,power_mw,82.2688
+ste,setup_slack_ns,0.008758
 ste,synth_cells,45412
 ste,timed_endpoints,29174
-ste,wire_length_um,442995
+ste,wire_length_um,446455
