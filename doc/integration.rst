@@ -388,7 +388,9 @@ reads every view back and fails if one is missing or does not read.
      - The constraints of both modes as signed off, resolved to plain SDC
      - The block's clocks, budgets and exceptions, and flat timing of the top
      - The budgets are resolved against the clock arrivals of the build. Use them with the netlist of the same
-       build.
+       build. Read flat in OpenSTA at SS, ``ste_shift.sdc`` gives -7.4 ps of hold from ``ring_in[6]`` to
+       ``ring_out[6]`` in run route-11, where the sign-off command gave +10.9 ps on the same path; the cause of
+       the difference was not traced, so check that port path in shift at the top.
 
 The skew schedule with its achieved arrivals is ``runs/skew_schedule_achieved.csv``. ``scripts/clock_report.tcl``
 (``make clock-report``) writes it from the final database and its parasitics to ``build/ste/``, and the hand-off copy is

@@ -180,8 +180,8 @@ Weaknesses read in these runs
 - Slew is within 5% of its limit at FF (0.305 ns against 0.32 ns) on logic nets, which the repair after global
   route holds 30% under the limit on its estimate.
 - The views check's own timing of the shift constraints on the flat block, which reads the SDC as written, gives
-  -6.7 ps of hold at SS at ``ring_in[6]`` in route-10, where the sign-off command, which sets the port budgets
-  from the tree, gives +12.2 ps. The cause was not read further. Both constraint files agree with each other
+  -6.7 ps of hold at SS at ``ring_in[6]`` in route-10 and -7.4 ps in route-11, where the sign-off command gives
+  +12.2 ps and +10.9 ps on the same path. The cause was not traced. Both constraint files agree with each other
   there, which is what that check judges.
 - The hold ECO and its incremental route did not run in either closing run, so the ECO's route of new hold
   buffers is still untried to the end on a routed database (route-8 stopped inside it).

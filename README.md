@@ -20,8 +20,7 @@ modes at SS, TT and FF: setup +8.8 ps at SS, hold +7.6 ps at FF in function and 
 or capacitance limit, 0 routing violations, drc, lvs, IR drop and power
 (`runs/route_10_11_closing.rst`). That run still printed `SIGNOFF FAIL`, on the two rows of `signoff/pending` under
 which nothing failed any more, and the project's own checks failed on two faults of their own, fixed in 494a7f0.
-`signoff/pending` is now removed. The release record, `runs/release_1_0.rst`, gives the verdict of the release
-build, which is route-11's build under the release commit.
+`signoff/pending` is now removed, and release 1.0 below is signed off on route-11's build.
 
 What changed since run route-6, the last full sign-off before:
 
@@ -45,9 +44,37 @@ Still open or weak:
 - The hold ECO's incremental route has not run to its end on a routed database (route-8 stopped inside it, and the
   closing runs did not need it).
 - Slew is 0.305 ns at FF against the 0.32 ns limit on logic nets.
+- Read flat in OpenSTA at SS, the hand-off `ste_shift.sdc` gives -7.4 ps of hold from `ring_in[6]` to `ring_out[6]`
+  where the sign-off command gives +10.9 ps; the cause was not traced (`doc/integration.rst`, Views).
 
 The views for chip integration are built by `make views` and read back by `make check-views`. `doc/integration.rst`
 is the user guide for the chip team.
+
+## Release 1.0
+
+Release 1.0 is commit 9cc7d22, signed off by the closing run route-11. Its release run took route-11's build into a
+clean checkout of 9cc7d22 with an empty home and ran `make signoff` (the sign-off command in full, the project's own
+checks, `make views` and `make check-views`) and then `signoff run signoff/ste.toml --release`
+(`runs/release_1_0.rst`):
+
+```
+make signoff (exit 0):
+SIGNOFF PASS ste: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+own checks: passed
+check_views: [  71.6 s] VIEWS PASS: 0 of 23 checks failed
+
+signoff run signoff/ste.toml --release (exit 0):
+SIGNOFF PASS ste: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+```
+
+To build the views for chip integration, run `make signoff` or `make views` and then `make check-views`: they go to
+`build/ste/views/` (GDS, LEF abstract, Liberty in function at SS and FF, netlist with and without supply pins, SPEF
+for SS and FF, and the SDC of both modes), and `doc/integration.rst` explains their use and limits.
+
+What was not run for the release: the flow itself (the release run judged route-11's build, made from the same
+stage inputs); the drc deck beyond the 36 of 162 windows that the command samples; an LVS deck, which the kit does
+not have (the command traced metal to the cells' pins); the hold ECO's incremental route, which no run has needed
+since route-8. The macros' timing, power and drop rest on their typical-only Liberty.
 
 ## RTL freeze
 
@@ -83,7 +110,7 @@ release run (`runs/release_1_0.rst`). Figures marked route-4 come from that run 
 | scan chains | 14 mclk, 1 tclk, 1 dclk, flushed by simulation | 16 chains: mclk 451 or 452 flops, tclk 84, dclk 85; shift simulation of the final netlist passes | route-11 |
 | detailed routing, DRC, LVS | no violations | 0 router violations; sign-off routing, drc and lvs pass | route-11, 32a14d1 |
 | power | reported | 82.3 mW at TT with the workload's activity | route-11, 32a14d1 |
-| sign-off | SIGNOFF PASS | see the release record, `runs/release_1_0.rst` | release run |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, in `make signoff` and in `signoff run --release`; own checks and views check pass | release run of 9cc7d22 on route-11's build |
 
 ## Documents
 
