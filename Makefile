@@ -326,3 +326,6 @@ FORCE:
 
 # Hand-off views and their read-back check
 include flow/views.mk
+
+# Release 1.1, built on the final database of this flow
+include eco/release_1_1.mk

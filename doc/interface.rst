@@ -162,8 +162,40 @@ A request is selected when ``CONTROL.TRACE_ENABLE`` is 1 and at least one enable
 * ``(opcode ^ VALUE) & MASK == 0``.
 
 Responses and directory events are not filtered. They are traced when their ID has a valid correlation entry, as
-described below. A register write to a matcher or to ``CONTROL`` applies to requests that reach the filter after
-the write is performed. A request in flight at that moment may see the old or the new value, so the order is free.
+described below.
+
+Release 1.1 adds a switch for each tap channel in ``CONTROL``: ``REQUEST_OFF`` (bit 1), ``RESPONSE_OFF`` (bit 2)
+and ``DIRECTORY_OFF`` (bit 3). Each resets to 0, so that software written for release 1.0 sees release 1.0's
+behaviour. A switch is applied when the event is issued (see Event queue), and a switch set to 1 changes only what
+happens to the events of its own channel:
+
+* A request issued while ``REQUEST_OFF`` is 1 is handled exactly as a request that no matcher selects: it is not
+  traced, its ID's correlation entry becomes invalid, it never touches the address cache or its replacement state,
+  and it is counted in ``UNTRACED``.
+* A response issued while ``RESPONSE_OFF`` is 1, or a directory event issued while ``DIRECTORY_OFF`` is 1, is not
+  traced and is counted in ``UNTRACED``, whether or not its ID has a valid entry. It leaves its entry (valid bit,
+  tally and index), the address cache and the replacement state as they were, and it is never cancelled behind a
+  dropped request (see Packer and drops): it is counted in ``UNTRACED`` and not in ``PACKER_DROPS``.
+* Every event is still taken from its tap, counted in its ``*_SEEN`` counter and queued as before, so the
+  counters obey the same identity in every setting. A switch never stalls a tap, never drops an event at the queue
+  and never touches the ring.
+
+When a register write takes effect. A register access is performed in one mclk cycle, cycle *W*, after the
+register port has passed the request into mclk, and ``reg_ack`` rises only after that: the acknowledge passes
+through a two-flip-flop synchronizer into dclk, so it rises at least two mclk cycles and two dclk edges after
+cycle *W*. The written values hold from cycle *W* + 1 on.
+
+* Release 1.1, the switches: a switch's new value applies to every event issued in cycle *W* + 1 or later, and its
+  old value to every event issued in cycle *W* or earlier. An event that was taken from its tap before the write
+  and is still in the queue therefore takes the new value. Every event issued after ``reg_ack`` is seen at 1 takes
+  the new value, and every event taken from its tap before ``reg_req`` is raised and issued before the write takes
+  the old one.
+* Both releases, ``TRACE_ENABLE`` and the matchers: they are applied at the filter, one cycle after a request is
+  presented on its tap. A request presented in cycle *W* or later sees the new value, and one presented in cycle
+  *W* - 1 or earlier the old one, even if it is issued after the write. Every request presented on the tap after
+  ``reg_ack`` is seen at 1 sees the new value.
+
+Release 1.0 has no switches: it ignores bits 1 to 3 of a ``CONTROL`` write and reads them as 0.
 
 Event queue
 -----------
@@ -238,6 +270,12 @@ other's updates in issue order.
    * - directory event
      - invalid
      - Not traced.
+   * - request issued while ``REQUEST_OFF`` is 1 (release 1.1)
+     - any
+     - As a request that is not selected: not traced, and the entry becomes invalid.
+   * - response or directory event issued while its channel's switch is 1 (release 1.1)
+     - any
+     - Not traced. The entry stays as it was.
 
 The index in a directory packet is the one that the request's own packet named. Resolve it through that request,
 not through the cache as it stands when the directory packet arrives, because the line may have been replaced
@@ -274,7 +312,7 @@ A drop at S3 keeps the decoder in step with the encoder:
 * A dropped request's correlation entry becomes invalid, unless the event at S2 in the same cycle is a newer
   request with the same ID, which allocates the entry again.
 * A response or directory event with the same ID at S2 in the drop cycle is cancelled, whether or not it would
-  have been traced. It is counted as dropped and changes no entry. Events of that ID at S1 or earlier find the entry invalid, unless a newer request
+  have been traced, unless (release 1.1) it was issued while its channel's switch was 1. It is counted as dropped and changes no entry. Events of that ID at S1 or earlier find the entry invalid, unless a newer request
   of that ID is ahead of them.
 * If the dropped request was a miss, the way it filled becomes invalid. A request at S2 or S1 in that cycle that hit
   this way, through the bypass, becomes a miss that fills the same way again. Its packet is then a miss packet for
@@ -367,13 +405,15 @@ An access to an address that the map doesn't list is acknowledged, reads 0 and w
    * - ``0x0000``
      - ``ID``
      - read
-     - ``0x535401xx``
-     - Block identifier, with ``FILTER_COUNT`` in bits 7 to 0
+     - ``0x5354RRxx``
+     - Block identifier: ``0x5354`` in bits 31 to 16, the release ``RELEASE`` in bits 15 to 8 (``0x01`` for
+       release 1.0, ``0x02`` for release 1.1), and ``FILTER_COUNT`` in bits 7 to 0
    * - ``0x0001``
      - ``CONTROL``
      - read, write
      - 0
-     - Bit 0 ``TRACE_ENABLE``. Other bits read 0.
+     - Bit 0 ``TRACE_ENABLE``. Release 1.1: bit 1 ``REQUEST_OFF``, bit 2 ``RESPONSE_OFF``, bit 3
+       ``DIRECTORY_OFF`` (see Selection), read and write, reset 0; release 1.0 reads them as 0. Other bits read 0.
    * - ``0x0002``
      - ``COMMAND``
      - write
@@ -419,7 +459,8 @@ An access to an address that the map doesn't list is acknowledged, reads 0 and w
      - ``UNTRACED``
      - read
      - 0
-     - Events not traced: requests not selected, responses and directory events without a valid entry
+     - Events not traced: requests not selected, responses and directory events without a valid entry, and (release
+       1.1) events issued while their channel's switch is 1
    * - ``0x0018``
      - ``TRACED``
      - read

@@ -360,3 +360,40 @@ For each, a one-off equivalence proof of the original against the mutant (a Yosy
 ``scan_en`` held at 0, and for the cache with mclk running in every step) ended equal, and the port traces of
 all twelve bench runs were identical to the original's. These proofs are not kept in the repository and do not
 run in CI.
+
+Release 1.1: per-channel switches
+---------------------------------
+
+Release 1.1 adds ``REQUEST_OFF``, ``RESPONSE_OFF`` and ``DIRECTORY_OFF`` to ``CONTROL`` (interface specification,
+Selection) and reads ``0x02`` in the release field of ``ID``. It is made as a functional ECO on release 1.0's routed
+database, so the change is placed where it adds the fewest gates and reaches no path near the setup limit. Every
+change sits at the end of a cone, next to the register that it feeds, so that the rest of the 1.0 netlist carries
+over unchanged.
+
+The switches are three flip-flops beside ``TRACE_ENABLE``, on the same clock gate and with the same reset. They are
+applied when an event is issued, from the registered switch values.
+
+* A request issued with ``REQUEST_OFF`` at 1 enters S1 with its selected bit cleared, and from there it is an
+  unselected request in every stage. The address cache's way memories still read its set at S0 as in 1.0, since
+  that read is enabled before the switch is applied, but the hit and fill logic of S1 and S2 take only selected
+  requests, so the read data is never used.
+* A response or directory event issued with its switch at 1 enters S1 with kind 3, which 1.0 never issues. The
+  correlation table's S2 register that marks an entry as dropped is set for kind 3, so the event sees an invalid
+  entry and forms no packet. Every table write decodes kind 1 or kind 2 exactly, so kind 3 writes no tally, retires
+  no entry and forwards nothing to S1. The cancel behind a dropped request at S3 leaves kind 3 out, so the event is
+  counted in ``UNTRACED`` and never in ``PACKER_DROPS``.
+
+The changed registers and their setup slack at SS in run route-11 are: the three switches and the read data
+register's bits 1, 2, 3, 8 and 9 (at least 84.7 ps), S1's kind and selected bits (at least 375.8 ps), the table's
+S2 drop register (251.7 ps), and through the cancel, S3's untraced bit (244.1 ps), the packer drop count
+(137.8 ps) and the packer's count of dropped events. None of these is on the worst paths, whose slack is 8.8 ps.
+
+The ECO synthesizes the patched RTL with the flow's own synthesis, finds the registers whose next state has
+changed by simulating both netlists from shared random states, and copies each changed register's fan-in cone from
+the new netlist into the database, reusing every net of the 1.0 database that computes the same function. The
+cancel is the one change in the middle of a cone: the patched RTL keeps 1.0's cancel condition as a named net, and
+the ECO moves the loads of its counterpart in the database to the gated cancel. Gates left without loads are
+removed. The plan for the patch is about 30 new cells and 20 removed ones, with the hold buffers that the scan
+chain needs on top. No cell of the 1.0 database moves, the new cells are placed into free sites with every other
+cell held, the three switches are scan flip-flops stitched into the chain after ``TRACE_ENABLE``, and their clock
+is the 1.0 ``CONTROL`` clock gate's output net.
