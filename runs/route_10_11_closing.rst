@@ -82,7 +82,7 @@ Sign-off figures of route-11
      - Route-11
    * - setup, func, SS
      - +6.3 ps after 69 SLVT swaps (-38.7 ps routed)
-     - +8.8 ps, ``trace_pipeline.packer.fill[0]`` to ``fifo_word[23]``; TT +211.9 ps, FF +302.6 ps
+     - +8.8 ps, ``trace_pipeline.packer.fill[0]`` to ``fifo_word[23]``; TT +211.9 ps, FF +252.0 ps
    * - hold, func
      - +3.0 ps at FF
      - +17.8 ps at SS (``ring_in[6]`` to ``ring_out[6]``), +12.7 ps at TT, +7.6 ps at FF

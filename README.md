@@ -91,7 +91,7 @@ release run (`runs/release_1_0.rst`). Figures marked route-4 come from that run 
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| mclk at SS (0.63 V, 100 C) | 943 ps, setup slack >= 0 | +8.8 ps in function at SS (+0.8 ps routed, before 14 SLVT swaps by the ECO); +211.9 ps at TT, +302.6 ps at FF | route-11, 32a14d1 |
+| mclk at SS (0.63 V, 100 C) | 943 ps, setup slack >= 0 | +8.8 ps in function at SS (+0.8 ps routed, before 14 SLVT swaps by the ECO); +211.9 ps at TT, +252.0 ps at FF | route-11, 32a14d1 |
 | hold at SS, TT and FF | >= 0 | function: +17.8 ps SS, +12.7 ps TT, +7.6 ps FF; shift: +10.9 ps SS, +10.0 ps TT, +7.6 ps FF | route-11, 32a14d1 |
 | setup uncertainty, hold uncertainty, OCV | 3% of each period, 8 ps, 5% (10% on SRAMs) | in both modes' SDC; sign-off sdc, constrained and corners checks pass | route-11, 32a14d1 |
 | throughput | >= 1.0 event per mclk cycle, no drops | 1.0000, zero drops over 20,480 cycles, also on the final netlist (gatesim) | bench `workload`, route-11 |
