@@ -165,37 +165,53 @@ Responses and directory events are not filtered. They are traced when their ID h
 described below.
 
 Release 1.1 adds a switch for each tap channel in ``CONTROL``: ``REQUEST_OFF`` (bit 1), ``RESPONSE_OFF`` (bit 2)
-and ``DIRECTORY_OFF`` (bit 3). Each resets to 0, so that software written for release 1.0 sees release 1.0's
-behaviour. A switch is applied when the event is issued (see Event queue), and a switch set to 1 changes only what
-happens to the events of its own channel:
+and ``DIRECTORY_OFF`` (bit 3). Each resets to 0. A switch is applied when the event is issued (see Event queue), and
+a switch set to 1 changes only what happens to the events of its own channel:
 
-* A request issued while ``REQUEST_OFF`` is 1 is handled exactly as a request that no matcher selects: it is not
-  traced, its ID's correlation entry becomes invalid, it never touches the address cache or its replacement state,
-  and it is counted in ``UNTRACED``.
+* A request issued while ``REQUEST_OFF`` is 1 is not selected, whatever ``TRACE_ENABLE`` and the matchers give. It
+  is handled exactly as a request that no matcher selects: it is not traced, its ID's correlation entry becomes
+  invalid, it never touches the address cache or its replacement state, and it is counted in ``UNTRACED``.
 * A response issued while ``RESPONSE_OFF`` is 1, or a directory event issued while ``DIRECTORY_OFF`` is 1, is not
   traced and is counted in ``UNTRACED``, whether or not its ID has a valid entry. It leaves its entry (valid bit,
-  tally and index), the address cache and the replacement state as they were, and it is never cancelled behind a
-  dropped request (see Packer and drops): it is counted in ``UNTRACED`` and not in ``PACKER_DROPS``.
+  tally and index), the address cache and the replacement state as they were. It is never cancelled behind a
+  dropped request (see Packer and drops), so it is counted in ``UNTRACED`` and is not added to ``PACKER_DROPS`` or
+  to a count packet.
 * Every event is still taken from its tap, counted in its ``*_SEEN`` counter and queued as before, so the
-  counters obey the same identity in every setting. A switch never stalls a tap, never drops an event at the queue
-  and never touches the ring.
+  counters obey the same identity in every setting. A switch never stalls a tap and never touches the ring.
 
-When a register write takes effect. A register access is performed in one mclk cycle, cycle *W*, after the
-register port has passed the request into mclk, and ``reg_ack`` rises only after that: the acknowledge passes
-through a two-flip-flop synchronizer into dclk, so it rises at least two mclk cycles and two dclk edges after
-cycle *W*. The written values hold from cycle *W* + 1 on.
+The switches act only on issued events, so they don't change what the queue takes. A switched-off response or
+directory event still takes room in the queue, and one that finds the queue full is dropped there and counted in
+its queue drop counter, not in ``UNTRACED``. Switching a channel off therefore makes no room for the others.
 
-* Release 1.1, the switches: a switch's new value applies to every event issued in cycle *W* + 1 or later, and its
-  old value to every event issued in cycle *W* or earlier. An event that was taken from its tap before the write
-  and is still in the queue therefore takes the new value. Every event issued after ``reg_ack`` is seen at 1 takes
-  the new value, and every event taken from its tap before ``reg_req`` is raised and issued before the write takes
-  the old one.
-* Both releases, ``TRACE_ENABLE`` and the matchers: they are applied at the filter, one cycle after a request is
+Release 1.0 has no switches. It ignores bits 1 to 3 of a ``CONTROL`` write and reads them as 0. Software written for
+release 1.0 sees release 1.0's behaviour on release 1.1 only if it writes 0 to bits 1 to 3. Release 1.0 did not
+reserve those bits, so if such software writes ones there (0xFFFFFFFF, for example), release 1.1 switches every
+channel off and traces nothing, and ``CONTROL`` reads back ``0x0000000F`` where release 1.0 reads ``0x00000001``.
+In release 1.1, bits 31 to 4 of ``CONTROL`` are reserved and must be written as 0.
+
+Register writes in mid-traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register access is performed in one mclk cycle, cycle *W*. The register port takes a request at the first rising
+edge of dclk at which ``reg_req`` is 1 while the port is idle, and passes it into mclk through a two-flip-flop
+synchronizer. Cycle *W* is the mclk cycle that begins at the third rising edge of mclk after that dclk edge. In
+silicon the synchronizer can resolve one mclk edge later, which makes *W* one cycle later. The written values hold
+from cycle *W* + 1 on. ``reg_ack`` rises only after cycle *W*, at the specified clock periods at the third rising
+edge of dclk after the edge that took the request.
+
+* Release 1.1, the switches. A switch's new value applies to every event issued in cycle *W* + 1 or later, and its
+  old value to every event issued in cycle *W* or earlier. An event is issued 3 to 10 mclk cycles after it is
+  presented on its tap, depending on the queue. An event presented in cycle *W* - 10 or earlier therefore takes the
+  old value, and one presented in cycle *W* - 2 or later the new value. For an event presented in between, the
+  queue's occupancy decides, by the rules under Event queue. An event that is still in the queue at cycle *W* takes
+  the new value.
+* Both releases, ``TRACE_ENABLE`` and the matchers. They are applied at the filter, one cycle after a request is
   presented on its tap. A request presented in cycle *W* or later sees the new value, and one presented in cycle
-  *W* - 1 or earlier the old one, even if it is issued after the write. Every request presented on the tap after
-  ``reg_ack`` is seen at 1 sees the new value.
+  *W* - 1 or earlier the old one, even if it is issued after the write.
 
-Release 1.0 has no switches: it ignores bits 1 to 3 of a ``CONTROL`` write and reads them as 0.
+Every event presented on its tap after you see ``reg_ack`` at 1 takes the new values. Note that one ``CONTROL``
+write can apply ``TRACE_ENABLE`` and ``REQUEST_OFF`` to different requests. A request presented in cycle *W* - 2
+or *W* - 1, for example, sees the old ``TRACE_ENABLE`` and the new ``REQUEST_OFF``.
 
 Event queue
 -----------
@@ -215,8 +231,8 @@ Issue order and the pipeline
 
 Issued events pass four stages, one cycle each: S0 (issue), S1 (lookup), S2 (update) and S3 (pack). The outcome
 of an event depends on the state left by every earlier event, so the pipeline behaves as if events were handled
-one at a time in issue order, with the single exception of drops at S3, which are described under Drops. The
-pipeline never stalls. A request issued in cycle *k* reaches S3 in cycle *k* + 3.
+one at a time in issue order, with the single exception of drops at S3, which are described under Packer and
+drops. The pipeline never stalls. A request issued in cycle *k* reaches S3 in cycle *k* + 3.
 
 Address cache
 ~~~~~~~~~~~~~
@@ -277,6 +293,12 @@ other's updates in issue order.
      - any
      - Not traced. The entry stays as it was.
 
+In release 1.1 the last two rows take precedence over the rows above them. A response issued while
+``RESPONSE_OFF`` is 1 to a valid entry, for example, is not traced and leaves the tally as it was. The tally
+therefore counts only the responses issued while ``RESPONSE_OFF`` was 0. A directory event issued while
+``DIRECTORY_OFF`` is 1 leaves a valid entry valid, so later responses of its ID are still traced, until a directory
+event issued while the switch is 0 retires the entry or a request of the ID replaces it.
+
 The index in a directory packet is the one that the request's own packet named. Resolve it through that request,
 not through the cache as it stands when the directory packet arrives, because the line may have been replaced
 since.
@@ -310,10 +332,12 @@ is held at 65,535.
 A drop at S3 keeps the decoder in step with the encoder:
 
 * A dropped request's correlation entry becomes invalid, unless the event at S2 in the same cycle is a newer
-  request with the same ID, which allocates the entry again.
+  request with the same ID. The newer request's own outcome then stands: the entry is allocated again if that
+  request is selected, and stays invalid if not.
 * A response or directory event with the same ID at S2 in the drop cycle is cancelled, whether or not it would
-  have been traced, unless (release 1.1) it was issued while its channel's switch was 1. It is counted as dropped and changes no entry. Events of that ID at S1 or earlier find the entry invalid, unless a newer request
-  of that ID is ahead of them.
+  have been traced, unless (release 1.1) it was issued while its channel's switch was 1. A cancelled event is
+  counted as dropped and changes no entry. Events of that ID at S1 or earlier find the entry invalid, unless a
+  newer request of that ID is ahead of them.
 * If the dropped request was a miss, the way it filled becomes invalid. A request at S2 or S1 in that cycle that hit
   this way, through the bypass, becomes a miss that fills the same way again. Its packet is then a miss packet for
   that way, and the way stays valid. If no such request exists, requests issued from the cycle after the drop on
@@ -412,8 +436,9 @@ An access to an address that the map doesn't list is acknowledged, reads 0 and w
      - ``CONTROL``
      - read, write
      - 0
-     - Bit 0 ``TRACE_ENABLE``. Release 1.1: bit 1 ``REQUEST_OFF``, bit 2 ``RESPONSE_OFF``, bit 3
-       ``DIRECTORY_OFF`` (see Selection), read and write, reset 0; release 1.0 reads them as 0. Other bits read 0.
+     - Bit 0 ``TRACE_ENABLE``. Release 1.1 adds bit 1 ``REQUEST_OFF``, bit 2 ``RESPONSE_OFF`` and bit 3
+       ``DIRECTORY_OFF`` (see Selection), which release 1.0 ignores and reads as 0. The other bits read 0, and in
+       release 1.1 they are reserved and must be written as 0.
    * - ``0x0002``
      - ``COMMAND``
      - write
@@ -518,22 +543,25 @@ follows that edge. No port accepts a transfer while the logic behind it is in re
    * - Reset alone
      - What it does
    * - ``mrst_n``
-     - Clears the capture, queue, pipeline, packer, registers and counters, and invalidates the whole address cache and
-       correlation table. Taps are ignored until the first cycle after reset, whose events are taken with timestamp 0.
-       Words still in the FIFO are lost. The read side clears its pointer, and writes wait until it has done so. A
-       word that the trace port already offers stays offered until it is taken. The first word after the reset has
-       the restart flag. While mclk is in reset the register port never acknowledges. A request pending across the
-       reset is performed once, after the reset ends, and its read data never comes from a register in reset. The
-       ring stage has no reset and keeps forwarding.
+     - Clears the capture, queue, pipeline, packer, registers and counters, and invalidates the whole address cache
+       and correlation table. ``CONTROL`` returns to 0, which sets the switches of release 1.1 to 0. Taps are
+       ignored until the first cycle after reset, whose events are taken with timestamp 0. Words still in the FIFO
+       are lost. The read side clears its pointer, and writes wait until it has done so. A word that the trace port
+       already offers stays offered until it is taken. The first word after the reset has the restart flag. While
+       mclk is in reset the register port never acknowledges. A request pending across the reset is performed once,
+       after the reset ends, and its read data never comes from a register in reset. The ring stage has no reset and
+       keeps forwarding.
    * - ``trst_n``
      - Empties the FIFO and lowers ``trace_valid``. The words in the FIFO and in the packer are lost. mclk sees the
-       FIFO full while the reset lasts, so every packet at S3 is dropped and counted. In the cycle after mclk sees the
-       release (cycle *R*), the whole cache and table are invalidated and the packer is emptied. This takes effect
-       between the events issued in cycles *R* - 1 and *R*, and wipes every update of earlier events, whose later
-       drops change no state. Packets at S3 from the cycle in which mclk sees the reset up to *R* + 2 are dropped,
-       no count or pad packet is admitted and no word is written, since their lookups may predate the
+       FIFO full while the reset lasts, so every packet at S3 is dropped and counted. In the cycle after mclk sees
+       the release (cycle *R*), the whole cache and table are invalidated and the packer is emptied. This takes
+       effect between the events issued in cycles *R* - 1 and *R*, and wipes every update of earlier events, whose
+       later drops change no state. Packets at S3 from the cycle in which mclk sees the reset up to *R* + 2 are
+       dropped, no count or pad packet is admitted and no word is written, since their lookups may predate the
        invalidation. The stream then restarts on a word boundary with the restart flag, a count packet if anything
-       was dropped, and an absolute timestamp.
+       was dropped, and an absolute timestamp. The registers and the counters keep their values, the switches of
+       release 1.1 included, so the switches apply to the restarted stream as before. An entry that a switched-off
+       event left valid is invalidated at *R* like every other.
    * - ``drst_n``
      - Abandons the dclk side of a register transfer and lowers ``reg_ack``. If mclk has already seen the request, it
        finishes the access without a second one. The port takes a new request only after the mclk side is idle.

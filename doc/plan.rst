@@ -371,29 +371,56 @@ change sits at the end of a cone, next to the register that it feeds, so that th
 over unchanged.
 
 The switches are three flip-flops beside ``TRACE_ENABLE``, on the same clock gate and with the same reset. They are
-applied when an event is issued, from the registered switch values.
+applied when an event is issued, from the registered switch values and never from the write data, so that an event
+issued in the cycle of the write takes the old value.
 
-* A request issued with ``REQUEST_OFF`` at 1 enters S1 with its selected bit cleared, and from there it is an
-  unselected request in every stage. The address cache's way memories still read its set at S0 as in 1.0, since
-  that read is enabled before the switch is applied, but the hit and fill logic of S1 and S2 take only selected
-  requests, so the read data is never used.
-* A response or directory event issued with its switch at 1 enters S1 with kind 3, which 1.0 never issues. The
-  correlation table's S2 register that marks an entry as dropped is set for kind 3, so the event sees an invalid
-  entry and forms no packet. Every table write decodes kind 1 or kind 2 exactly, so kind 3 writes no tally, retires
-  no entry and forwards nothing to S1. The cancel behind a dropped request at S3 leaves kind 3 out, so the event is
-  counted in ``UNTRACED`` and never in ``PACKER_DROPS``.
+* A request issued with ``REQUEST_OFF`` at 1 enters S1 with its selected bit (``lookup_selected``) cleared, and from
+  there it is an unselected request in every stage. The address cache's way memories still read its set at S0 as
+  in 1.0, since that read is enabled before the switch is applied, but the hit and fill logic of S1 and S2 take
+  only selected requests, so the read data is never used.
+* A response or directory event issued with its switch at 1 enters S1 with event kind 3 (``lookup_kind``), which
+  1.0 never issues. This is the pipeline's two-bit event kind, not packet kind 3. The correlation table's S2
+  register that marks an entry as dropped (``update_dropped``) is set for kind 3, so the event sees an invalid entry
+  and forms no packet. Every table write decodes kind 1 or kind 2 exactly, so kind 3 writes no tally, retires no
+  entry and forwards nothing to S1.
+* The cancel behind a dropped request at S3 leaves kind 3 out, so the event is counted in ``UNTRACED`` and never in
+  ``PACKER_DROPS`` or in a count packet. In 1.0, ``update_correlated`` is true for any kind but 0, and the cancel
+  condition ``drop_cancels`` built on it has two groups of loads. The packer adds it to its count of dropped events
+  (``drops_dropped``), and ``cancel`` (``drop_cancels`` with the packet dropped) feeds ``update_traced``,
+  ``update_untraced`` and the ``PACKER_DROPS`` increment. The gate is therefore placed on ``drop_cancels`` itself,
+  which becomes the 1.0 condition with ``update_kind`` other than 3. A gate on one group alone would put the event
+  in a count packet as well as in ``UNTRACED``, or count it nowhere.
+
+Two ``CONTROL`` writes take effect at least five dclk cycles (more than 50 mclk cycles) apart, even across a dclk
+reset, because the register port takes a request only after the mclk side of the previous one is idle. The address
+cache's bypass and the correlation table's forwarding reach three events back, so they see at most one switch
+change at a time.
 
 The changed registers and their setup slack at SS in run route-11 are: the three switches and the read data
 register's bits 1, 2, 3, 8 and 9 (at least 84.7 ps), S1's kind and selected bits (at least 375.8 ps), the table's
 S2 drop register (251.7 ps), and through the cancel, S3's untraced bit (244.1 ps), the packer drop count
-(137.8 ps) and the packer's count of dropped events. None of these is on the worst paths, whose slack is 8.8 ps.
+(137.8 ps) and the packer's count of dropped events. The last one's slack was not read for this plan and must be
+read from route-11 before the patch is made. None of the others is on the worst paths, whose slack is 8.8 ps.
 
 The ECO synthesizes the patched RTL with the flow's own synthesis, finds the registers whose next state has
 changed by simulating both netlists from shared random states, and copies each changed register's fan-in cone from
 the new netlist into the database, reusing every net of the 1.0 database that computes the same function. The
-cancel is the one change in the middle of a cone: the patched RTL keeps 1.0's cancel condition as a named net, and
-the ECO moves the loads of its counterpart in the database to the gated cancel. Gates left without loads are
-removed. The plan for the patch is about 30 new cells and 20 removed ones, with the hold buffers that the scan
-chain needs on top. No cell of the 1.0 database moves, the new cells are placed into free sites with every other
-cell held, the three switches are scan flip-flops stitched into the chain after ``TRACE_ENABLE``, and their clock
-is the 1.0 ``CONTROL`` clock gate's output net.
+cancel changes its registers only when the ID at S2 equals the ID at S3, so in half of the random states the two IDs
+are made equal. The ECO stops unless the registers that it finds are exactly those listed above. The cancel is the
+one change in the middle of a cone: the patched RTL keeps 1.0's ``drop_cancels`` as a named net, and the ECO moves
+the loads of its counterpart in the database to the gated net. It stops unless exactly one net of the database
+computes that function. Gates left without loads are removed. The plan for the patch is about 30 new cells and 20
+removed ones, with the hold buffers that the scan chain needs on top. No cell of the 1.0 database moves, the new
+cells are placed into free sites with every other cell held, and the switches' clock is the 1.0 ``CONTROL`` clock
+gate's output net.
+
+The three switches are scan flip-flops, stitched one into each of three mclk chains: the chain of ``TRACE_ENABLE``
+and the two chains nearest to it. The mclk chains of route-11 hold 451 or 452 flip-flops and the chain check
+allows a spread of 2, so a chain that took all three would fail it. Each of the three chains changes parity, and
+with it whether it inverts its data in shift, so the integration notes must give release 1.1's chain lengths from
+the ECO's chain report.
+
+The 1.1 case of the ``registers`` run writes ``0xFFFFFFFF`` to ``CONTROL``, reads back ``0x0000000F`` and then
+writes ``0x00000001`` before its probes. The 1.0 case can't be kept, because under 1.1 its write of ``0xFFFFFFFF``
+switches every channel off and none of its probes would be traced. The design review (section Release 1.1
+review) lists the bench runs of release 1.1 with the findings that they cover.
