@@ -414,11 +414,11 @@ removed ones, with the hold buffers that the scan chain needs on top. No cell of
 cells are placed into free sites with every other cell held, and the switches' clock is the 1.0 ``CONTROL`` clock
 gate's output net.
 
-The three switches are scan flip-flops, stitched one into each of three mclk chains: the chain of ``TRACE_ENABLE``
-and the two chains nearest to it. The mclk chains of route-11 hold 451 or 452 flip-flops and the chain check
-allows a spread of 2, so a chain that took all three would fail it. Each of the three chains changes parity, and
-with it whether it inverts its data in shift, so the integration notes must give release 1.1's chain lengths from
-the ECO's chain report.
+The three switches are scan flip-flops, stitched into the chain of ``TRACE_ENABLE`` right after it, as the change
+asks, so that every other chain of the frozen design stays as it was. That chain grows from 451 or 452 flip-flops
+to 454 or 455, and its parity changes, and with it whether it inverts its data in shift. The chain check of release
+1.1 therefore allows a spread of 5 between the mclk chains, 1.0's 2 and the three new flip-flops, and the scan
+shift simulation reads the ECO's chain report. The integration notes give release 1.1's chain lengths.
 
 The 1.1 case of the ``registers`` run writes ``0xFFFFFFFF`` to ``CONTROL``, reads back ``0x0000000F`` and then
 writes ``0x00000001`` before its probes. The 1.0 case can't be kept, because under 1.1 its write of ``0xFFFFFFFF``

@@ -3,6 +3,7 @@
 Run under OpenROAD: openroad -python scripts/check_targets.py DATABASE
 """
 
+import os
 import re
 import sys
 from pathlib import Path
@@ -15,7 +16,7 @@ SLVT_SHARE_LIMIT = 28.0
 HOLD_AREA_LIMIT = 8.0
 CHAIN_DOMAINS = ["mclk"] * 14 + ["tclk", "dclk"]
 SHIFT_CLOCK = "dclk"
-BALANCE_LIMIT = 2
+BALANCE_LIMIT = int(os.environ.get("CHAIN_BALANCE_LIMIT", "2"))
 SYNCHRONIZER_STAGE = re.compile(r"_sync\.(release_)?stage\\?\[\d+\\?\]")
 
 # Cells that pass a scan bit on: buffers, inverters, delay cells and the scan_mode gates at the ports

@@ -5,6 +5,7 @@ Run from the project's root: python3 scripts/own_checks.py [--build DIR] [--pend
 
 import argparse
 import re
+import shlex
 import subprocess
 import sys
 from pathlib import Path
@@ -18,12 +19,12 @@ CHECKS = [
     ("check-targets", {"CHECK_DB": "{build}/final.odb"},
      ["slvt_share", "hold_cells", "scan_chains", "scan_flops", "chain_balance", "chain_domains",
       "synchronizer_order"], "table"),
-    ("check-targets", {"CHECK_DB": "{build}/place.odb"}, ["utilization"], "table"),
+    ("check-targets", {"CHECK_DB": "{place}"}, ["utilization"], "table"),
     ("clock-report", {"CLOCK_REPORT_DB": "{build}/final.odb", "CLOCK_REPORT_SPEF": "{build}/final.spef"},
      ["mclk_insertion", "mclk_skew", "skew_schedule"], "table"),
     ("scan-sim", {"CHECK_DB": "{build}/final.odb"}, ["scan_shift"], "status"),
     ("four-state", {}, ["four_state"], "status"),
-    ("check-floorplan", {"CHECK_DB": "{build}/place.odb"}, ["floorplan"], "status"),
+    ("check-floorplan", {"CHECK_DB": "{place}"}, ["floorplan"], "status"),
 ]
 
 
@@ -45,12 +46,12 @@ def read_pending(path):
     return rows
 
 
-def run_check(target, variables, keys, kind, build, logs):
+def run_check(target, variables, keys, kind, build, place, extra, logs):
     """Run one make target and return {key: (description, figure, limit, passed)}"""
-    settings = [f"{name}={value.format(build=build)}" for name, value in variables.items()]
+    settings = [f"{name}={value.format(build=build, place=place)}" for name, value in variables.items()]
     log = logs / f"{target}_{keys[0]}.log"
     say(f"make {target} {' '.join(settings)}")
-    process = subprocess.run(["make", "--no-print-directory", target, f"BUILD_DIR={build}", *settings],
+    process = subprocess.run(["make", "--no-print-directory", target, f"BUILD_DIR={build}", *settings, *extra],
                              stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     log.write_text(process.stdout)
     lines = process.stdout.splitlines()
@@ -75,15 +76,19 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--build", default="build/ste")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--place-db", help="database for utilization and the floorplan rules (default BUILD/place.odb)")
+    parser.add_argument("--make-args", default="", help="more arguments for every make run")
     args = parser.parse_args()
     build = Path(args.build)
+    place = args.place_db or str(build / "place.odb")
+    extra = shlex.split(args.make_args)
     logs = build / "own_checks"
     logs.mkdir(parents=True, exist_ok=True)
     pending = read_pending(Path(args.pending))
 
     results = {}
     for target, variables, keys, kind in CHECKS:
-        results.update(run_check(target, variables, keys, kind, build, logs))
+        results.update(run_check(target, variables, keys, kind, build, place, extra, logs))
 
     # Judge each key against the pending list
     failures = 0
