@@ -52,7 +52,8 @@ global_place: $(BUILD_DIR)/global_place.odb
 place: $(BUILD_DIR)/place.odb
 
 # CI: the sign-off command's lock, design and bench groups, the flow through global placement with its
-# checks and the floorplan rules, and the early sign-off checks on the placed database
+# checks and the floorplan rules, the early sign-off checks on the placed database, and release 1.1's patched
+# sources with their model tests and the lock, design and bench groups of its configuration
 ci:
 	$(PYTHON) -m pytest -q tests/test_model.py
 	$(PYTHON) model/gen_cases.py --check
@@ -60,7 +61,8 @@ ci:
 	$(MAKE) four-state
 	$(MAKE) ci-place
 	signoff run signoff/ste.toml --early $(BUILD_DIR)/global_place.odb
-	@echo "ci: 7 passed, 0 failed"
+	$(MAKE) r11-ci
+	@echo "ci: 8 passed, 0 failed"
 
 # Worst paths of the loops and the filter at a stage (REPORT_STAGE, default place)
 REPORT_STAGE ?= place

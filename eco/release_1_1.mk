@@ -22,7 +22,7 @@ export R11_HOLD_TRIGGER = 10
 # The chain that takes the new registers grows by three, past 1.0's spread of two.
 export R11_CHAIN_BALANCE_LIMIT = 5
 
-.PHONY: r11-src r11-synth r11-patch r11-route r11-eco r11-final r11-gds r11-signoff r11-own-checks r11-views r11
+.PHONY: r11-src r11-ci r11-synth r11-patch r11-route r11-eco r11-final r11-gds r11-signoff r11-own-checks r11-views r11
 
 # Copy the 1.0 sources and apply the patches
 # The copy is rebuilt whenever a patch or a 1.0 source changes, so that it never mixes two versions.
@@ -36,6 +36,11 @@ $(R11_SRC)/.applied: $(R11_PATCHES) $(R11_SOURCES)
 	touch $@
 
 r11-src: $(R11_SRC)/.applied
+
+# CI of release 1.1: the patched model's tests, its cases and the sign-off command's source checks
+r11-ci: $(R11_SRC)/.applied
+	cd $(R11_SRC) && $(PYTHON) -m pytest -q tests/test_model.py && $(PYTHON) model/gen_cases.py --check
+	signoff run signoff/ste_1_1.toml --only lock,design,bench
 
 # Synthesize the patched RTL with the flow's own synthesis
 # The sub-make's stamp reruns synthesis only when the patched sources change.
@@ -52,13 +57,14 @@ $(R11_BUILD)/lib: | $(R11_BUILD) $(SETUP_LIBS) $(HOLD_LIBS)
 # Compute the netlist patch against 1.0's final database
 $(R11_BUILD)/patch.stamp: r11-synth $(BUILD_DIR)/final.odb FORCE | $(R11_BUILD)/lib
 	@$(STAMP) $@ $(R11_SYNTH)/synth.v $(BUILD_DIR)/final.odb eco/patch_netlist.py eco/keep_points.txt \
-	  $(SETUP_LIBS) $(MACRO_LIBS)
+	  eco/changed_endpoints.txt $(SETUP_LIBS) $(MACRO_LIBS)
 
 $(R11_BUILD)/patch.json: $(R11_BUILD)/patch.stamp
 	R11_START=$(BUILD_DIR)/final.odb R11_NETLIST=$(R11_BUILD)/start.v $(OPENROAD) -no_init -no_splash -exit \
 	  -log $(R11_BUILD)/start_netlist.log eco/r11_netlist.tcl
-	$(PYTHON) eco/patch_netlist.py --old $(R11_BUILD)/start.v --new $(R11_SYNTH)/synth.v \
-	  --liberty $(SETUP_LIBS) $(MACRO_LIBS) --keep eco/keep_points.txt --json $@ --tcl $(R11_BUILD)/patch.tcl
+	$(PYTHON) eco/patch_netlist.py $(R11_BUILD)/start.v $(R11_SYNTH)/synth.v --liberty $(SETUP_LIBS) $(MACRO_LIBS) \
+	  --keep-points eco/keep_points.txt --expect eco/changed_endpoints.txt --output $@ --tcl $(R11_BUILD)/patch.tcl \
+	  >$(R11_BUILD)/patch.log 2>&1; status=$$?; cat $(R11_BUILD)/patch.log; exit $$status
 
 r11-patch: $(R11_BUILD)/patch.json
 

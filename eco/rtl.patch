@@ -20,7 +20,7 @@ diff -ruN a/rtl/correlation_table.sv b/rtl/correlation_table.sv
    assign entry_valid = update_seen_valid & ~update_dropped;
 diff -ruN a/rtl/register_file.sv b/rtl/register_file.sv
 --- a/rtl/register_file.sv	2026-12-22 06:33:17.800286804 +0000
-+++ b/rtl/register_file.sv	2026-12-22 06:33:17.955783865 +0000
++++ b/rtl/register_file.sv	2026-12-22 07:23:51.325968986 +0000
 @@ -27,6 +27,9 @@
  
    // configuration
@@ -31,16 +31,26 @@ diff -ruN a/rtl/register_file.sv b/rtl/register_file.sv
    output logic [FILTER_COUNT*40-1:0] filter_base,
    output logic [FILTER_COUNT*40-1:0] filter_limit,
    output logic [FILTER_COUNT*6-1:0]  filter_value,
-@@ -41,7 +44,7 @@
+@@ -41,7 +44,8 @@
    localparam logic [15:0] ADDRESS_COMMAND = 16'h0002;
    localparam logic [15:0] ADDRESS_FILTER  = 16'h0100;
  
 -  localparam logic [31:0] BLOCK_ID = {8'h53, 8'h54, 8'h01, 8'(FILTER_COUNT)};
-+  localparam logic [31:0] BLOCK_ID = {8'h53, 8'h54, 8'h02, 8'(FILTER_COUNT)};
++  localparam logic [31:0] BLOCK_ID_1_0 = {8'h53, 8'h54, 8'h01, 8'(FILTER_COUNT)};
++  localparam logic [7:0]  RELEASE      = 8'h02;
  
    // Counter addresses in map order, past the reserved word 0x0013
    localparam logic [COUNTER_COUNT*16-1:0] ADDRESS_COUNTER = {
-@@ -68,7 +71,7 @@
+@@ -63,12 +67,16 @@
+   logic [4:0]                 read_offset;
+   logic [31:0]                counter_read;
+   logic [31:0]                filter_read;
++  (* keep *) logic [31:0]     read_data_1_0;
++  (* keep *) logic [3:1]      read_switches;
++  (* keep *) logic            read_id_n;
++  (* keep *) logic [31:0]     read_data;
+ 
+   // Decode the write targets
    assign control_write = access_write & (access_address == ADDRESS_CONTROL);
    assign counter_clear = access_write & (access_address == ADDRESS_COMMAND) & access_write_data[0];
  
@@ -49,7 +59,7 @@ diff -ruN a/rtl/register_file.sv b/rtl/register_file.sv
    clock_gate control_gate (
      .clk         (clk),
      .enable      (control_write | reset),
-@@ -78,9 +81,15 @@
+@@ -78,9 +86,15 @@
  
    always_ff @(posedge control_clock) begin
      if (reset) begin
@@ -67,15 +77,40 @@ diff -ruN a/rtl/register_file.sv b/rtl/register_file.sv
      end
    end
  
-@@ -241,7 +250,7 @@
+@@ -236,15 +250,29 @@
+     end
+   end
+ 
+-  // Combine the read sources
++  // Combine the read sources as in release 1.0
+   always_comb begin
      if (read_id) begin
-       access_read_data = BLOCK_ID;
+-      access_read_data = BLOCK_ID;
++      read_data_1_0 = BLOCK_ID_1_0;
      end else if (read_control) begin
 -      access_read_data = {31'd0, trace_enable};
-+      access_read_data = {28'd0, directory_off, response_off, request_off, trace_enable};
++      read_data_1_0 = {31'd0, trace_enable};
      end else begin
-       access_read_data = counter_read | filter_read;
+-      access_read_data = counter_read | filter_read;
++      read_data_1_0 = counter_read | filter_read;
      end
+   end
+ 
++  // Lay the switches and the release field over the 1.0 read data
++  // The 1.0 read data and the switches' term stay named nets, so that the functional ECO changes only the last
++  // gate of each changed bit.
++  assign read_switches = {3{read_control & ~read_id}} & {directory_off, response_off, request_off};
++  assign read_id_n     = ~read_id;
++
++  always_comb begin
++    read_data       = read_data_1_0;
++    read_data[3:1]  = read_data_1_0[3:1] | read_switches;
++    read_data[15:8] = read_id ? RELEASE : read_data_1_0[15:8];
++  end
++
++  assign access_read_data = read_data;
++
+ endmodule
 diff -ruN a/rtl/ste.sv b/rtl/ste.sv
 --- a/rtl/ste.sv	2026-12-22 06:33:17.800566679 +0000
 +++ b/rtl/ste.sv	2026-12-22 06:33:17.956572363 +0000
@@ -111,7 +146,7 @@ diff -ruN a/rtl/ste.sv b/rtl/ste.sv
      .filter_value         (filter_value),
 diff -ruN a/rtl/trace_pipeline.sv b/rtl/trace_pipeline.sv
 --- a/rtl/trace_pipeline.sv	2026-12-22 06:33:17.801120748 +0000
-+++ b/rtl/trace_pipeline.sv	2026-12-22 06:33:17.958419966 +0000
++++ b/rtl/trace_pipeline.sv	2026-12-22 07:19:57.400468920 +0000
 @@ -12,6 +12,11 @@
    input  logic [63:0] issue_data,
    input  logic [31:0] issue_time,
@@ -137,18 +172,19 @@ diff -ruN a/rtl/trace_pipeline.sv b/rtl/trace_pipeline.sv
  
    localparam logic [2:0] PACKET_HIT       = 3'd0;
    localparam logic [2:0] PACKET_MISS      = 3'd1;
-@@ -70,7 +77,9 @@
+@@ -70,7 +77,10 @@
    logic         update_traced;
    logic         update_packet_possible;
    logic         update_untraced;
 -  logic         drop_cancels;
 +  logic         issue_off;
 +  (* keep *) logic drop_cancels_1_0;
++  (* keep *) logic cancel_allowed;
 +  (* keep *) logic drop_cancels;
    logic         cancel;
    logic         drop_request;
    logic [2:0]   packet_kind;
-@@ -123,9 +132,12 @@
+@@ -123,9 +133,12 @@
      .gated_clk   (lookup_clock)
    );
  
@@ -163,7 +199,7 @@ diff -ruN a/rtl/trace_pipeline.sv b/rtl/trace_pipeline.sv
      lookup_data     <= issue_data;
      lookup_time     <= issue_time;
    end
-@@ -179,6 +191,7 @@
+@@ -179,6 +192,7 @@
      .read_id         (issue_data[8:0]),
      .lookup_valid    (lookup_valid),
      .lookup_id       (lookup_data[8:0]),
@@ -171,7 +207,7 @@ diff -ruN a/rtl/trace_pipeline.sv b/rtl/trace_pipeline.sv
      .update_valid    (update_state),
      .update_kind     (update_kind),
      .update_selected (update_selected),
-@@ -202,9 +215,11 @@
+@@ -202,9 +216,12 @@
    assign update_correlated = update_valid & (update_kind != KIND_REQUEST);
    assign update_state      = update_valid & ~stale_update;
  
@@ -182,7 +218,8 @@ diff -ruN a/rtl/trace_pipeline.sv b/rtl/trace_pipeline.sv
 +  // The 1.0 condition stays a named net, so that the functional ECO finds its counterpart in the 1.0 netlist.
 +  assign drop_request     = packet_dropped & pack_request & ~stale_pack;
 +  assign drop_cancels_1_0 = update_correlated & pack_request & ~stale_pack & (update_data[8:0] == pack_id);
-+  assign drop_cancels     = drop_cancels_1_0 & (update_kind != KIND_OFF);
++  assign cancel_allowed   = update_kind != KIND_OFF;
++  assign drop_cancels     = drop_cancels_1_0 & cancel_allowed;
    assign cancel       = drop_cancels & packet_dropped;
  
    // Decide whether S2 forms a packet
