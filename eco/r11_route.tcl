@@ -103,31 +103,27 @@ foreach name $::env(R11_SCAN_FLOPS) {
 }
 $cut connect $feed
 
-# Find the chain by tracing back to its scan input port, through the scan_mode gate at the port
-proc chain_port {inst} {
+# Find the chain by tracing back to the scan_mode gate at its scan input, which the stitching named by chain
+proc chain_of {inst} {
   set pin [$inst findITerm SI]
   for {set step 0} {$step < 100000} {incr step} {
-    set net [$pin getNet]
-    foreach bterm [$net getBTerms] { return [$bterm getName] }
     set driver ""
-    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    foreach iterm [[$pin getNet] getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
     if {$driver eq ""} { return "" }
+    if {[regexp {^scan_in_gate_(\d+)$} [$driver getName] -> chain]} { return $chain }
     if {[string match SDF* [[$driver getMaster] getName]]} {
       set pin [$driver findITerm SI]
-      continue
+    } elseif {[passing $driver]} {
+      foreach iterm [$driver getITerms] { if {[$iterm isInputSignal]} { set pin $iterm } }
+    } else {
+      return ""
     }
-    set pin ""
-    foreach iterm [$driver getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-      if {[[$iterm getNet] getName] ne "scan_mode"} { set pin $iterm }
-    }
-    if {$pin eq ""} { return "" }
   }
   return ""
 }
-set port [chain_port [$block findInst [lindex $::env(R11_SCAN_FLOPS) end]]]
-if {![regexp {^scan_in\\?\[(\d+)\\?\]$} $port -> chain]} {
-  puts "Error: the new registers trace back to '$port', not to a scan input"
+set chain [chain_of [$block findInst [lindex $::env(R11_SCAN_FLOPS) end]]]
+if {$chain eq ""} {
+  puts "Error: the new registers trace back to no scan input gate"
   exit 1
 }
 puts "r11: the new registers are on chain $chain"
@@ -217,8 +213,10 @@ foreach inst [$block getInsts] {
 if {$moved} { exit 1 }
 check_placement -verbose
 
-# Take the wires off every net whose pins changed, and off the signal nets of the new cells' neighbours
-# Their pins can be left without an access point beside the new cells (DRT-1231).
+# Take the wires off every net whose pins changed
+# A neighbour's pin can be left without an access point beside the new cells (DRT-1231). The make rule then runs
+# the stage again with the wires of each pin that the router named taken off too, since taking off every
+# neighbour's wires ahead (2,326 nets in a trial) made the router work over most of the block.
 set changed 0
 foreach net [$block getNets] {
   set name [$net getName]
@@ -226,32 +224,6 @@ foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   incr changed
-}
-set reach [expr {round(1.5 * $dbu)}]
-set boxes {}
-foreach inst $added {
-  set box [$inst getBBox]
-  lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {![info exists old([$inst getName])] || [[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set near 0
-  foreach area $boxes {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} { set near 1; break }
-  }
-  if {!$near} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    odb::dbWire_destroy $wire
-    incr neighbours
-  }
 }
 foreach name [regexp -all -inline {\S+} [expr {[info exists ::env(R11_RETRY_PINS)] ? $::env(R11_RETRY_PINS) : ""}]] {
   set inst [$block findInst [file dirname $name]]
@@ -261,7 +233,7 @@ foreach name [regexp -all -inline {\S+} [expr {[info exists ::env(R11_RETRY_PINS
   odb::dbWire_destroy [$net getWire]
   puts "r11: wires of [$net getName] taken off for $name"
 }
-puts "r11: $changed nets to route again, and $neighbours nets of the new cells' neighbours"
+puts "r11: $changed nets to route again"
 
 # Route the changed nets
 global_route -end_incremental -verbose
