@@ -172,25 +172,15 @@ foreach inst $added {
   }
 }
 
-# Take the fill cells off around each new cell, so that the placer finds free sites there
-set reach [expr {round($::env(R11_FILL_REACH) * $dbu)}]
+# Take the fill cells off, so that the placer finds free sites and the router sees no fill
+# Routed with the fill in place, a trial had 1,443 violations after the router's first pass, most of them M1
+# and M2 spacing. The finishing stage fills the empty sites again.
 set freed 0
-foreach inst $added {
-  lassign [$inst getLocation] x y
-  set fills($x,$y) [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
-}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
-  set box [$inst getBBox]
-  foreach area [array names fills] {
-    lassign $fills($area) x0 y0 x1 y1
-    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-      unset old([$inst getName])
-      odb::dbInst_destroy $inst
-      incr freed
-      break
-    }
-  }
+  unset old([$inst getName])
+  odb::dbInst_destroy $inst
+  incr freed
 }
 puts "r11: $freed fill cells taken off"
 

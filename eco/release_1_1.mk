@@ -14,8 +14,6 @@ export R11_SCAN_AFTER = filter_bank.trace_enable$$_SDFF_PN0_
 # Synthesis names each after one of its signal's names, so the third one carries the top's.
 export R11_SCAN_FLOPS = register_file.request_off$$_SDFF_PN0_ register_file.response_off$$_SDFF_PN0_ \
   directory_off$$_SDFF_PN0_
-# R11_FILL_REACH (um) is how far around each new cell's first place the fill cells are taken off.
-export R11_FILL_REACH = 3
 # R11_HOLD_TRIGGER (ps) sets ECO_HOLD_TRIGGER for the hold ECO of this release. It lies above 1.0's worst hold
 # (+7.6 ps at FF), so that the hold ECO and its incremental route always run on the patched database.
 export R11_HOLD_TRIGGER = 10
