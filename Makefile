@@ -23,9 +23,11 @@ ifeq ($(strip $(FLOW_HOME)),)
 endif
 include flow/config.mk
 
-# RTL files as design.json lists them, relative to its folder
+# RTL files as design.json lists them, from the project's root as the sign-off command reads them, or else from
+# the file's own folder
 RTL_FILES := $(shell $(PYTHON) -c 'import json, os, sys; d = os.path.dirname(sys.argv[1]); \
-  print(" ".join(os.path.normpath(os.path.join(d, f)) for f in json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+  print(" ".join(f if os.path.isfile(f) else os.path.normpath(os.path.join(d, f)) \
+  for f in json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 ifeq ($(strip $(RTL_FILES)),)
   $(error no RTL files read from $(DESIGN_JSON))
 endif

@@ -23,13 +23,17 @@ export R11_CHAIN_BALANCE_LIMIT = 5
 .PHONY: r11-src r11-ci r11-synth r11-patch r11-route r11-eco r11-final r11-gds r11-signoff r11-own-checks r11-views r11
 
 # Copy the 1.0 sources and apply the patches
-# The copy is rebuilt whenever a patch or a 1.0 source changes, so that it never mixes two versions.
+# The copy is rebuilt whenever a patch or a 1.0 source changes, so that it never mixes two versions. The sign-off
+# command reads design.json's paths from the project's root, so the copy's RTL list is rewritten to point into it.
 $(R11_SRC)/.applied: $(R11_PATCHES) $(R11_SOURCES)
 	rm -rf $(R11_SRC)
 	mkdir -p $(R11_SRC)
 	cp --parents $(R11_SOURCES) $(R11_SRC)/
 	for patch in $(R11_PATCHES); do \
 	  if [ -s $$patch ]; then echo "r11: applying $$patch"; patch -s -p1 -d $(R11_SRC) <$$patch || exit 1; fi; done
+	$(PYTHON) -c 'import json, sys; path, root = sys.argv[1:]; design = json.load(open(path)); \
+	  design["files"] = [f"{root}/{name}" for name in design["files"]]; \
+	  open(path, "w").write(json.dumps(design, indent=2) + "\n")' $(R11_SRC)/design.json $(R11_SRC)
 	cd $(R11_SRC) && $(PYTHON) model/gen_cases.py
 	touch $@
 
