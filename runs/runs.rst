@@ -308,3 +308,13 @@ tree the clocks are ideal. A dash means the stage that gives the figure was not 
      - 0 router, sign-off drc pass
      - 7,010
      - ``route_10_11_closing.rst``
+   * - eco-1 (release 1.1)
+     - 638f872 patched (flow d59092f), on the rebuild of 1.0
+     - ECO detailed route, in progress at the landing: attempt 1 stopped on DRT-1231, attempt 2 at its third pass
+     - -
+     - -
+     - -
+     - -
+     - 1,443 after the first pass, 1,110 after the second
+     - -
+     - ``eco_1_1_route.rst``

@@ -76,6 +76,39 @@ stage inputs); the drc deck beyond the 36 of 162 windows that the command sample
 not have (the command traced metal to the cells' pins); the hold ECO's incremental route, which no run has needed
 since route-8. The macros' timing, power and drop rest on their typical-only Liberty.
 
+## Release 1.1 (in progress, not signed off)
+
+Release 1.1 adds per-channel trace switches to ``CONTROL`` (``REQUEST_OFF``, ``RESPONSE_OFF``, ``DIRECTORY_OFF``)
+and reads ``0x02`` in ``ID``'s release field (interface specification, Selection and the register map). It is made
+as a functional ECO on release 1.0's final database. Release 1.0's RTL, scripts and `make signoff` stay as they
+are, and `eco/` holds the change:
+
+- `eco/rtl.patch`, `eco/model.patch` and `eco/bench.patch`, which `make r11-src` applies to a copy in `build/r11/src`;
+- `eco/patch_netlist.py`, which computes the netlist patch from the resynthesized RTL (29 cells added, 3 removed,
+  11 pins moved on the rebuild of 1.0, with six keep points);
+- `eco/release_1_1.mk` and `eco/r11_route.tcl`, the ECO's stages (`make r11` builds 1.0 if absent, then the ECO,
+  then runs `signoff run signoff/ste_1_1.toml`, the own checks and the views);
+- `signoff/ste_1_1.toml`, the ECO's configuration with the same locked limits, a `[frozen]` table on 1.0's final
+  database and goals on the ECO's figures.
+
+The change was reviewed before its RTL (`doc/design_review.rst`, Release 1.1 review). On the patched RTL the
+sign-off command's lock, design and bench checks pass (`signoff run signoff/ste_1_1.toml --only lock,design,bench`,
+17 of 17 bench items, commit of this landing), and the model's 68 unit tests pass in the copy. On the 1.0 RTL every
+bench run of 1.1 fails, as it must.
+
+Open: the ECO's incremental detailed route had not converged at this landing (run eco-1, 1,443 violations after the
+first pass and 1,110 after the second, `runs/eco_1_1_route.rst`). The setup and hold ECO, fill, GDS, the sign-off
+command on the ECO's configuration, the own checks and the views of 1.1 have not run, so no figure of release 1.1
+is measured yet and `signoff run --release` has not been run on it.
+
+Findings of the release 1.0 review:
+
+1. The hand-off `ste_shift.sdc` read flat gives -7.4 ps of hold at `ring_in[6]` at SS where sign-off gives +10.9 ps.
+   Open: its cause and the views check's new slack read are being worked on and have not landed.
+2. Setup at FF in route-11 is +252.0 ps (sign-off report, `setup_slack_func_FF_ns`), not +302.6 ps; the README and
+   the closing record are corrected.
+3. The rebuild of 1.0 from an empty build folder reproduced route-11 exactly (`runs/rebuild_1_0.rst`).
+
 ## RTL freeze
 
 The RTL is frozen at commit f5187a9. Its last change came from the sign-off rtl check of run route-2, which found
