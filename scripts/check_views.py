@@ -25,6 +25,10 @@ ARC_TOLERANCE = 10.0
 # at both corners, where sign-off takes the register nearest the mean at its own corner. Port slacks may
 # differ by the gap between the two registers' arrivals, which the check measures, and by 0.5 ps more.
 SDC_TOLERANCE = 0.5
+# The gap itself stays small, because both registers are chosen near the same mean, and route-11's views gave
+# at most 2.1 ps (dclk in func at FF). A wider gap means that the view counted from another mean, as release
+# 1.0's shift view did, which was resolved on the kit's clock gates unmended (26.2 ps at SS).
+REFERENCE_GAP_LIMIT = 5.0
 
 started = time.monotonic()
 results = []
@@ -250,6 +254,33 @@ puts "ANNOTATION listed $drivers"
 puts "ANNOTATION loaded $loaded"
 read_sdc {{{sdc}}}
 {slacks}
+
+# Count the flip-flops that their triggering clock edge reaches
+set clocked 0
+set unclocked {{}}
+foreach pin [all_registers -edge_triggered -clock_pins] {{
+  set vertex [lindex [$pin vertices] 0]
+  set edge rise
+  set arcs [$vertex out_edge_iterator]
+  while {{[$arcs has_next]}} {{
+    set arc [$arcs next]
+    if {{[$arc role] eq "Reg Clk to Q"}} {{ set edge [[lindex [$arc timing_arcs] 0] from_edge_name] }}
+  }}
+  $arcs finish
+  set paths [$vertex path_iterator $edge max]
+  if {{[$paths has_next]}} {{ incr clocked }} else {{ lappend unclocked [get_full_name $pin] }}
+  $paths finish
+}}
+puts "CLOCKED $clocked [llength $unclocked] [lrange $unclocked 0 2]"
+
+# Name the worst endpoint of each side
+foreach side {{max min}} {{
+  set end [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+  if {{$end ne ""}} {{
+    puts "ENDPOINT $side [sta::time_sta_ui [$end slack]] [get_full_name [$end pin]] \
+      [get_full_name [get_property $end startpoint]]"
+  }}
+}}
 puts DONE
 """
 
@@ -562,12 +593,28 @@ def check_sdc(mode, corner, original, resolved):
     widest = SDC_TOLERANCE + max(gaps.values())
     if abs(late - view_late) > widest or abs(early - view_early) > widest:
         offenders.insert(0, "worst slack")
+    for clock, gap in sorted(gaps.items()):
+        if gap > REFERENCE_GAP_LIMIT:
+            offenders.insert(0, f"{clock} reference registers {gap:.2f} ps apart, limit {REFERENCE_GAP_LIMIT:g} ps")
     judge(f"sdc {mode} {corner.upper()}", ports and not helpers and not offenders,
           f"worst setup {view_late:.1f} ps and hold {view_early:.1f} ps against {late:.1f} and {early:.1f} from "
           f"{setup.modes[mode].name}; reference registers apart by "
           f"{', '.join(f'{clock} {gap:.2f}' for clock, gap in sorted(gaps.items()))} ps; {len(ports)} ports, largest "
           f"difference {largest[0]:.2f} ps at {largest[1]}; {'not plain: ' + helpers[0][:60] if helpers else 'plain'}; "
           f"offenders {listed(offenders)}")
+
+
+def check_flat(mode, corner, resolved):
+    late, early = map(float, records(resolved, "WORST")[0])
+    clocked, unclocked, *examples = records(resolved, "CLOCKED")[0]
+    ends = {side: rest for side, *rest in records(resolved, "ENDPOINT")}
+    if set(ends) != {"max", "min"}:
+        raise RuntimeError(f"worst endpoints not read: {ends}")
+    paths = "; ".join(f"{word} {float(ends[side][0]):.1f} ps at {ends[side][1]} from {ends[side][2]}"
+                      for side, word in (("max", "setup"), ("min", "hold")))
+    judge(f"sdc {mode} {corner.upper()} slack", late >= 0 and early >= 0 and int(clocked) and not int(unclocked),
+          f"ste_{mode}.sdc on ste.v and ste_{corner}.spef, worst {paths}; {clocked} flip-flops clocked, "
+          f"{unclocked} that their clock edge does not reach{': ' + ' '.join(examples) if examples else ''}")
 
 
 def check_liberty(corner, flat, model, probed):
@@ -728,6 +775,8 @@ def main():
         for mode in setup.modes:
             checked(f"sdc {mode} {corner.upper()}", lambda first, second, mode=mode, corner=corner:
                     check_sdc(mode, corner, first, second), f"original_{mode}_{corner}", f"resolved_{mode}_{corner}")
+            checked(f"sdc {mode} {corner.upper()} slack", lambda lines, mode=mode, corner=corner:
+                    check_flat(mode, corner, lines), f"resolved_{mode}_{corner}")
         checked(f"liberty {corner.upper()}", lambda flat, model, corner=corner:
                 check_liberty(corner, flat, model, probed), f"flat_{corner}", f"model_{corner}")
         checked(f"spef {corner.upper()}", lambda lines, corner=corner: check_spef(corner, lines),
