@@ -64,3 +64,12 @@ copies outside the repository and are not kept.
      - a list of endpoints with one pin that the database does not have, on route-11's final database
      - ``Error: no pin no_such_register$_DFF_P_/D``, exit 1; the rows read so far stay in a ``.partial`` file, and
        no CSV is written
+   * - ``scripts/check_views.py`` (``make check-views``), flat timing of the hand-off SDC
+     - on a copy of route-11's build, the rebuilt views with release 1.0's ``ste_shift.sdc`` put back; and the
+       rebuilt views read with the kit's SEQ Liberty unmended
+     - ``FAIL sdc shift SS slack`` (hold -7.4 ps at ``ring_out[6]$_DFF_P_/D`` from ``ring_in[6]``), ``FAIL sdc
+       shift SS`` and ``FAIL sdc shift FF`` (reference registers 26.15 and 9.73 ps apart, limit 5 ps), ``VIEWS
+       FAIL: 3 of 27 checks failed``, exit 1; with the kit's Liberty ``FAIL sdc shift SS slack`` and ``FAIL sdc
+       shift FF slack`` (704 flip-flops clocked, 5808 that their clock edge does not reach) and both ``sdc
+       shift`` comparisons not judged, because their sessions found no arrival at the view's reference register,
+       ``VIEWS FAIL: 4 of 27 checks failed``, exit 1
