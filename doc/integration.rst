@@ -349,7 +349,9 @@ Hand-off views
 --------------
 
 ``make views`` builds the hand-off views into ``build/ste/views/``. ``make check-views``
-reads every view back and fails if one is missing or does not read.
+reads every view back and fails if one is missing or does not read. It also times the SDC of each mode flat in
+OpenSTA on ``ste.v`` and the SPEF, at SS and at FF in separate sessions, and fails on a negative setup or hold slack
+or on a flip-flop that its clock edge does not reach.
 
 .. list-table::
    :header-rows: 1
@@ -388,9 +390,7 @@ reads every view back and fails if one is missing or does not read.
      - The constraints of both modes as signed off, resolved to plain SDC
      - The block's clocks, budgets and exceptions, and flat timing of the top
      - The budgets are resolved against the clock arrivals of the build. Use them with the netlist of the same
-       build. Read flat in OpenSTA at SS, ``ste_shift.sdc`` gives -7.4 ps of hold from ``ring_in[6]`` to
-       ``ring_out[6]`` in run route-11, where the sign-off command gave +10.9 ps on the same path; the cause of
-       the difference was not traced, so check that port path in shift at the top.
+       build. Time ``ste_shift.sdc`` with the clock gates' Liberty mended as described below.
 
 The skew schedule with its achieved arrivals is ``runs/skew_schedule_achieved.csv``. ``scripts/clock_report.tcl``
 (``make clock-report``) writes it from the final database and its parasitics to ``build/ste/``, and the hand-off copy is
@@ -401,3 +401,46 @@ and achieved arrival at each corner, and at most 150 ps of offset. The copy in `
 its 715 rows is within 20 ps of its plan, the macro clock pins within 12.7 ps at SS and 6.5 ps at FF, and the registers
 at ports within 17.2 ps at SS and 10.6 ps at FF.
 
+Scan shift and the kit's clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's 393 clock gates are the kit's ``ICGx1_ASAP7_75t_L``. Its Liberty gives the path from CLK to GCLK as an
+unconditional arc and a falling-only arc under the condition ``(ENA) + (!ENA * SE)``. ``ste_shift.sdc`` holds
+``scan_en``, and with it the SE pin of every gate, at 1. The condition is then true, and OpenSTA disables the
+unconditional arc, which alone passes the rising edge. Read with the kit's Liberty as it stands, the shift
+constraints clock only 704 of the 6,512 flip-flops, and the port budgets count from a register behind a gate that
+no clock reaches. You must time ``ste_shift.sdc`` with copies of the kit's SEQ Liberty in which that condition is
+removed from every ICG cell. The sign-off command times the block in this way. ``make views`` writes such copies to
+``build/ste/views_lib/`` (``flow/views_liberty.py``), and both SDC files are resolved and checked on them. Function
+mode is not affected, because ``scan_en`` is held at 0 there.
+
+Release 1.0's ``ste_shift.sdc`` was resolved on the kit's Liberty unmended. Its mean dclk arrival then covered only
+695 register clock pins, 576 of them the ring registers, which the skew schedule clocks ahead of the mean. The
+mean came out at 325.3 ps at SS instead of 346.1 ps, and the budgets counted from ``ring_out[218]``, whose early
+arrival is 18.3 ps before that of sign-off's reference register at SS. Hold at ``ring_in[6]`` lost exactly that.
+The rebuilt view counts from ``fifo_word[1]``, whose arrival is within 0.2 ps of sign-off's reference register at
+both corners.
+
+.. list-table:: Hold in scan shift, route-11's final database
+   :header-rows: 1
+
+   * - Timing
+     - ``ring_in[6]`` at SS
+     - ``ring_in[6]`` at FF
+     - Worst at FF
+   * - Release 1.0's ``ste_shift.sdc``, flat in OpenSTA
+     - -7.4 ps
+     - +1.7 ps
+     - +1.7 ps (``ring_in[6]``)
+   * - Rebuilt ``ste_shift.sdc``, flat in OpenSTA
+     - +10.7 ps
+     - +8.4 ps
+     - +7.6 ps (``filter_bank.filter_limit[193]`` scan input)
+   * - Sign-off command, release build
+     - +10.9 ps
+     - +8.5 ps
+     - +7.6 ps (``filter_bank.filter_limit[193]`` scan input)
+
+The OpenSTA figures come from ``make views`` and ``make check-views`` on a copy of route-11's build. At SS the
+rebuilt file's worst hold is the one at ``ring_in[6]``. The release build is route-11's, and the sign-off figures
+are from its timing reports.
