@@ -44,8 +44,9 @@ Still open or weak:
 - The hold ECO's incremental route has not run to its end on a routed database (route-8 stopped inside it, and the
   closing runs did not need it).
 - Slew is 0.305 ns at FF against the 0.32 ns limit on logic nets.
-- Read flat in OpenSTA at SS, the hand-off `ste_shift.sdc` gives -7.4 ps of hold from `ring_in[6]` to `ring_out[6]`
-  where the sign-off command gives +10.9 ps; the cause was not traced (`doc/integration.rst`, Views).
+- The 1.0 flow's shift stages read the shift constraints on the kit's clock gate Liberty, whose rising arc is
+  blocked with `scan_en` at 1, so their port budgets were likely chosen against a register 18 ps early at SS
+  (`runs/route_11_views.rst`). Sign-off, which times with the arc mended, passes.
 
 The views for chip integration are built by `make views` and read back by `make check-views`. `doc/integration.rst`
 is the user guide for the chip team.
@@ -103,8 +104,11 @@ is measured yet and `signoff run --release` has not been run on it.
 
 Findings of the release 1.0 review:
 
-1. The hand-off `ste_shift.sdc` read flat gives -7.4 ps of hold at `ring_in[6]` at SS where sign-off gives +10.9 ps.
-   Open: its cause and the views check's new slack read are being worked on and have not landed.
+1. The hand-off `ste_shift.sdc` read flat gave -7.4 ps of hold at `ring_in[6]` at SS where sign-off gives +10.9 ps.
+   Sign-off's figure is right: the view was resolved on the kit's clock gate Liberty, which passes no rising edge
+   with `scan_en` at 1. The views are now resolved and read back on a copy with that arc mended (+10.7 ps SS,
+   +8.4 ps FF at `ring_in[6]` on route-11's build), and the views check fails on a negative slack of either
+   mode's hand-off SDC read flat, seen to fail on 1.0's file (`runs/route_11_views.rst`, `doc/integration.rst`).
 2. Setup at FF in route-11 is +252.0 ps (sign-off report, `setup_slack_func_FF_ns`), not +302.6 ps; the README and
    the closing record are corrected.
 3. The rebuild of 1.0 from an empty build folder reproduced route-11 exactly (`runs/rebuild_1_0.rst`).
