@@ -102,6 +102,12 @@ first pass and 1,110 after the second, `runs/eco_1_1_route.rst`). The setup and 
 command on the ECO's configuration, the own checks and the views of 1.1 have not run, so no figure of release 1.1
 is measured yet and `signoff run --release` has not been run on it.
 
+Weakness of the patcher: it matches nets by their values on random states and their support. Near a keep point the
+two functions differ only in rare states, so a reused net can agree on every random pattern without being equal.
+A later version that adds patterns in which each keep point's nets differ, and repairs what they expose, was not
+finished or committed. Until the ECO's equivalence check (`equiv` in `signoff/ste_1_1.toml`) has run, the patch is
+proved by nothing but simulation.
+
 Findings of the release 1.0 review:
 
 1. The hand-off `ste_shift.sdc` read flat gave -7.4 ps of hold at `ring_in[6]` at SS where sign-off gives +10.9 ps.
