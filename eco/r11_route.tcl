@@ -215,6 +215,18 @@ foreach net [$block getNets] {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   incr changed
 }
+# Take the wires off the nets that pass over the new cells (eco/crossing_wires.tcl)
+source [file join [file dirname [info script]] crossing_wires.tcl]
+set boxes [lmap inst $added {
+  set box [$inst getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+set crossing 0
+foreach net [r11_crossing_nets $boxes [expr {round(0.05 * $dbu)}]] {
+  odb::dbWire_destroy [$net getWire]
+  incr crossing
+}
+puts "r11: wires taken off $crossing nets that pass over the new cells"
 foreach name [regexp -all -inline {\S+} [expr {[info exists ::env(R11_RETRY_PINS)] ? $::env(R11_RETRY_PINS) : ""}]] {
   set inst [$block findInst [file dirname $name]]
   if {$inst eq "NULL" || [$inst findITerm [file tail $name]] eq "NULL"} continue
@@ -223,11 +235,24 @@ foreach name [regexp -all -inline {\S+} [expr {[info exists ::env(R11_RETRY_PINS
   odb::dbWire_destroy [$net getWire]
   puts "r11: wires of [$net getName] taken off for $name"
 }
-puts "r11: $changed nets to route again"
+puts "r11: $changed nets to route again, with $crossing that pass over new cells"
 
 # Route the changed nets
 global_route -end_incremental -verbose
 global_connect
+
+# Stop here when more nets lack wires than the patch and the retries changed, since the detailed router would then
+# route much of the block again
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+puts "r11: $unrouted nets without wires go to the detailed router"
+if {$unrouted > 2 * ($changed + $crossing) + 20} {
+  puts "Error: $unrouted nets lack wires, for $changed changed nets and $crossing that pass over new cells"
+  exit 1
+}
 detailed_route -output_drc $build/route_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 puts "r11: $violations violations"
@@ -246,4 +271,4 @@ write_spef $build/route.spef
 read_spef -corner ss $build/route.spef
 read_spef -corner ff $build/route.spef
 stage_report route [list "router violations: $violations" "antenna violations: $antennas" \
-  "patch: [llength $added] cells added, $removed removed, $changed nets rerouted"]
+  "patch: [llength $added] cells added, $removed removed, [expr {$changed + $crossing}] nets rerouted"]

@@ -6,6 +6,8 @@ R11_SYNTH = $(R11_DIR)/synth
 R11_BUILD = $(R11_DIR)/ste
 R11_START := $(BUILD_DIR)/final.odb
 R11_START_CHAINS := $(BUILD_DIR)/scan_chains.rpt
+# The skew schedule's targets are 1.0's, since the clock tree is kept: the stages read 1.0's file
+R11_SCHEDULE_TARGETS := $(SCHEDULE_TARGETS)
 R11_PATCHES = eco/rtl.patch eco/model.patch eco/bench.patch
 R11_SOURCES = design.json $(shell git ls-files rtl tb model tests 2>/dev/null)
 
@@ -57,12 +59,12 @@ $(R11_BUILD)/lib: | $(R11_BUILD) $(SETUP_LIBS) $(HOLD_LIBS)
 	ln -sfn $(abspath $(LIB_DIR)) $@
 
 # Compute the netlist patch against 1.0's final database
-$(R11_BUILD)/patch.stamp: r11-synth $(BUILD_DIR)/final.odb FORCE | $(R11_BUILD)/lib
-	@$(STAMP) $@ $(R11_SYNTH)/synth.v $(BUILD_DIR)/final.odb eco/patch_netlist.py eco/keep_points.txt \
+$(R11_BUILD)/patch.stamp: r11-synth $(R11_START) FORCE | $(R11_BUILD)/lib
+	@$(STAMP) $@ $(R11_SYNTH)/synth.v $(R11_START) eco/patch_netlist.py eco/keep_points.txt \
 	  eco/changed_endpoints.txt $(SETUP_LIBS) $(MACRO_LIBS)
 
 $(R11_BUILD)/patch.json: $(R11_BUILD)/patch.stamp
-	R11_START=$(BUILD_DIR)/final.odb R11_NETLIST=$(R11_BUILD)/start.v $(OPENROAD) -no_init -no_splash -exit \
+	R11_START=$(R11_START) R11_NETLIST=$(R11_BUILD)/start.v $(OPENROAD) -no_init -no_splash -exit \
 	  -log $(R11_BUILD)/start_netlist.log eco/r11_netlist.tcl
 	$(PYTHON) eco/patch_netlist.py $(R11_BUILD)/start.v $(R11_SYNTH)/synth.v --liberty $(SETUP_LIBS) $(MACRO_LIBS) \
 	  --keep-points eco/keep_points.txt --expect eco/changed_endpoints.txt --output $@ --tcl $(R11_BUILD)/patch.tcl \
@@ -74,11 +76,12 @@ r11-patch: $(R11_BUILD)/patch.json
 # The router can stop with DRT-1231 on a pin beside the new cells, so the stage is run again, up to three
 # times, with the wires of every pin that it named taken off too.
 $(R11_BUILD)/route.stamp: $(R11_BUILD)/patch.json FORCE
-	@$(STAMP) $@ $< $(R11_BUILD)/patch.tcl $(R11_START) $(R11_START_CHAINS) eco/r11_route.tcl $(BACKEND_INPUTS) $(RCX_RULES) \
+	@$(STAMP) $@ $< $(R11_BUILD)/patch.tcl $(R11_START) $(R11_START_CHAINS) eco/r11_route.tcl eco/crossing_wires.tcl $(BACKEND_INPUTS) $(RCX_RULES) \
 	  $(call settings_of,R11) $(call settings_of,ROUTE)
 
 $(R11_BUILD)/route.odb: private BUILD_DIR = $(R11_BUILD)
-$(R11_BUILD)/route.odb: $(R11_BUILD)/route.stamp
+$(R11_BUILD)/route.odb: private SCHEDULE_TARGETS = $(R11_SCHEDULE_TARGETS)
+$(R11_BUILD)/route.odb: $(R11_BUILD)/route.stamp | $(R11_SCHEDULE_TARGETS)
 	pins=; for attempt in 1 2 3; do \
 	  R11_START=$(R11_START) R11_CHAIN_REPORT=$(R11_START_CHAINS) R11_PATCH_TCL=$(R11_BUILD)/patch.tcl R11_RETRY_PINS="$$pins" \
 	    $(OPENROAD_RUN) -log $(R11_BUILD)/route.log eco/r11_route.tcl >$(R11_BUILD)/route.out 2>&1; \
@@ -93,16 +96,19 @@ r11-route: $(R11_BUILD)/route.odb
 $(R11_BUILD)/scan_chains.rpt: $(R11_BUILD)/route.odb ;
 
 # Setup swaps and the hold ECO of both modes, by 1.0's scripts on the patched database
+# The hold ECO runs as 1.0's eco_hold does, through eco/r11_eco_hold.tcl, which wraps 1.0's script.
+r11_eco_hold = $(subst flow/eco_hold.tcl,eco/r11_eco_hold.tcl,$(call eco_hold,$(1),$(2),$(3),$(4)))
 $(R11_BUILD)/eco.stamp: $(R11_BUILD)/route.odb FORCE
-	@$(STAMP) $@ $< flow/eco.tcl flow/eco_hold.tcl $(SHIFT_SDC_FILE) $(BACKEND_INPUTS) $(RCX_RULES) \
+	@$(STAMP) $@ $< flow/eco.tcl flow/eco_hold.tcl eco/r11_eco_hold.tcl eco/crossing_wires.tcl $(SHIFT_SDC_FILE) $(BACKEND_INPUTS) $(RCX_RULES) \
 	  $(call settings_of,ECO) $(call settings_of,R11)
 
 $(R11_BUILD)/eco.odb: private BUILD_DIR = $(R11_BUILD)
 $(R11_BUILD)/eco.odb: private ECO_HOLD_TRIGGER = $(R11_HOLD_TRIGGER)
+$(R11_BUILD)/eco.odb: private SCHEDULE_TARGETS = $(R11_SCHEDULE_TARGETS)
 $(R11_BUILD)/eco.odb: $(R11_BUILD)/eco.stamp
 	$(OPENROAD_RUN) -log $(R11_BUILD)/eco.log flow/eco.tcl
-	$(call eco_hold,shift,$(R11_BUILD)/route.odb,$(R11_BUILD)/eco_shift.odb,$(SHIFT_SDC_FILE))
-	$(call eco_hold,func,$(R11_BUILD)/eco_shift.odb,$@,$(SDC_FILE))
+	$(call r11_eco_hold,shift,$(R11_BUILD)/route.odb,$(R11_BUILD)/eco_shift.odb,$(SHIFT_SDC_FILE))
+	$(call r11_eco_hold,func,$(R11_BUILD)/eco_shift.odb,$@,$(SDC_FILE))
 
 r11-eco: $(R11_BUILD)/eco.odb
 
@@ -111,6 +117,7 @@ $(R11_BUILD)/final.stamp: $(R11_BUILD)/eco.odb FORCE
 	@$(STAMP) $@ $< flow/finish.tcl $(BACKEND_INPUTS) $(RCX_RULES)
 
 $(R11_BUILD)/final.odb: private BUILD_DIR = $(R11_BUILD)
+$(R11_BUILD)/final.odb: private SCHEDULE_TARGETS = $(R11_SCHEDULE_TARGETS)
 $(R11_BUILD)/final.odb: $(R11_BUILD)/final.stamp
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) -log $(R11_BUILD)/final.log flow/finish.tcl
 

@@ -54,14 +54,42 @@ Incremental route
      - The same 1,443 violations after the first pass (22 minutes), so the fill was not their cause. Attempt 1
        stopped on ``[ERROR DRT-1231] Pin trace_pipeline.lookup_data\[63\]$_DFF_P_/SI does not have access point``
        in the second pass. Attempt 2, with that pin's net also ripped up: 1,443 after the first pass and 1,110 after
-       the second, which took 22 minutes each.
+       the second, which took 22 minutes each. Attempt 2 went on to 0 violations after about 2.5 hours, and the
+       stage then stopped on its report, which looked for the skew schedule's targets in the ECO's own build folder;
+       make deleted the routed database. The ECO's stages now read 1.0's targets.
 
 Wire length after the first pass was 447,477 um against 1.0's 446,455 um, and vias 624,630 against 623,206. Only
 57 nets were ripped up, so the incremental global route and the router changed far more wiring than the patch
-needs. The likely cause is that the loaded database carries no global route guides, so ``global_route
--start_incremental`` routes every net again and the detailed router then rechecks and reroutes nets across the
-block. This was not confirmed. The 1.0 closing runs met the same behaviour, which is why their setup ECO swaps
-threshold voltages only, and route-8's hold ECO stopped inside its incremental route.
+needs. A first guess was that the loaded database carries no global route guides, so that ``global_route
+-start_incremental`` routes every net again. That guess is wrong on both counts, as two later diagnostics (not
+committed scripts, run on the global-routed database of the 1.0 rebuild of 2026-12-22, 4 threads) showed:
+
+- The final database carries guides on 54,514 of its 54,691 nets without special wiring (the rest have fewer than
+  two pins).
+- An incremental global route with no edit rerouted no net, and one with ten cells each moved by two sites rerouted
+  5 nets (104 um), with and without ``-allow_congestion``; no other net's guides changed.
+
+So the incremental global route does not spread the change, and the cause lies in the detailed router on the loaded
+database. The 1.0 closing runs met the same behaviour, which is why their setup ECO swaps threshold voltages only,
+and route-8's hold ECO stopped inside its incremental route.
+
+Trial eco-2 and a no-op route
+-----------------------------
+
+The rebuild of 1.0 of 2026-12-22 (second rebuild from an empty build folder, 8 threads, final DEF MD5
+``3883f52f7e9fdb6066daa9a59fca8be4`` again, the same as route-11's) gave the start of run eco-2. Its route stage now
+also takes the wires off every net with a shape on M1 or M2, or a via from them, within 0.05 um of a new cell
+(``eco/crossing_wires.tcl``), since the router keeps routed nets as they are in its first passes and could not
+reach the new pins past them: 139 such nets, so that 194 nets went to the detailed router. The patch was the same,
+29 cells added and 3 removed. The first pass still reported 1,163 violations at 30% of the block, 2,003 at 60% and
+2,736 at 80%, the same figures on route.odb (a trial, stopped) and on final.odb (run eco-2, left running at this
+record). Taking the crossing nets off was therefore not the cure.
+
+A no-op route then settled where the violations come from: route.odb of the same rebuild, read into a new session,
+nothing changed and no wire taken off, and ``detailed_route -droute_end_iter 0`` on 6 threads. Its first pass also
+reported violations, 410 at 30% of the block, where 1.0's route stage had ended with 0. So the detailed router finds
+violations in 1.0's own routed wiring once it is read back from the database, and the ECO's changes only add to them.
+NOOP_DETAIL
 
 Not run yet: the ECO's setup swaps and hold ECO of both modes, fill, the GDS, the sign-off command on the ECO's
 configuration, the project's own checks and the views of release 1.1.

@@ -310,11 +310,22 @@ tree the clocks are ideal. A dash means the stage that gives the figure was not 
      - ``route_10_11_closing.rst``
    * - eco-1 (release 1.1)
      - 638f872 patched (flow d59092f), on the rebuild of 1.0
-     - ECO detailed route, in progress at the landing: attempt 1 stopped on DRT-1231, attempt 2 at its third pass
+     - ECO detailed route: attempt 1 stopped on DRT-1231; attempt 2 reached 0 violations after about 2.5 hours,
+       then the stage stopped on the missing skew schedule targets and make deleted its database
      - -
      - -
      - -
      - -
-     - 1,443 after the first pass, 1,110 after the second
+     - 1,443 after the first pass, 1,110 after the second, 0 at the end of attempt 2
+     - -
+     - ``eco_1_1_route.rst``
+   * - eco-2 (release 1.1)
+     - 638f872 patched (flow of the commit that adds this row), on the second rebuild of 1.0
+     - ECO detailed route with the 139 nets over the new cells also taken off; running at the landing
+     - -
+     - -
+     - -
+     - -
+     - 1,163 at 30% of the first pass, 2,736 at 80%
      - -
      - ``eco_1_1_route.rst``

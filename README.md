@@ -97,10 +97,22 @@ sign-off command's lock, design and bench checks pass (`signoff run signoff/ste_
 17 of 17 bench items, commit of this landing), and the model's 68 unit tests pass in the copy. On the 1.0 RTL every
 bench run of 1.1 fails, as it must.
 
-Open: the ECO's incremental detailed route had not converged at this landing (run eco-1, 1,443 violations after the
-first pass and 1,110 after the second, `runs/eco_1_1_route.rst`). The setup and hold ECO, fill, GDS, the sign-off
-command on the ECO's configuration, the own checks and the views of 1.1 have not run, so no figure of release 1.1
-is measured yet and `signoff run --release` has not been run on it.
+Open: the ECO's incremental detailed route has not converged in any run, so no figure of release 1.1 is measured
+yet, and the setup and hold ECO, fill, GDS, the sign-off command on the ECO's configuration, the own checks, the
+views and `signoff run --release` have not run on it. Release 1.1 is not signed off. What is known of the cause
+(`runs/eco_1_1_route.rst`):
+
+- The incremental global route is not it: on 1.0's database it reroutes only the nets that an edit touches.
+- Taking the wires off the nets that pass over the new cells (run eco-2, 194 nets to route) did not help: the first
+  pass still reported 1,163 violations at 30% of the block and 2,736 at 80%.
+- A detailed route of 1.0's routed database read back with nothing changed also reports violations in its first
+  pass (410 at 30% of the block), where 1.0's route stage had ended with 0. The router finds violations in 1.0's own
+  wiring once it is read back, so each pass works over the whole block, about 22 minutes a pass on 8 threads.
+
+The hold ECO of 1.1 runs 1.0's `flow/eco_hold.tcl` through `eco/r11_eco_hold.tcl`, which adds the same rip-up of
+crossing nets and stops before the detailed route if more nets lack wires than were taken off; that wrapper has not
+run yet. The stages of `eco/release_1_1.mk` now read 1.0's skew schedule targets, whose absence stopped run eco-1's
+route stage after its detailed route had converged.
 
 Weakness of the patcher: it matches nets by their values on random states and their support. Near a keep point the
 two functions differ only in rare states, so a reused net can agree on every random pattern without being equal.
