@@ -89,7 +89,12 @@ A no-op route then settled where the violations come from: route.odb of the same
 nothing changed and no wire taken off, and ``detailed_route -droute_end_iter 0`` on 6 threads. Its first pass also
 reported violations, 410 at 30% of the block, where 1.0's route stage had ended with 0. So the detailed router finds
 violations in 1.0's own routed wiring once it is read back from the database, and the ECO's changes only add to them.
-NOOP_DETAIL
+The pass took 56 minutes and ended with 1,026 violations, all of them metal spacing (812 on M2, 212 on M1, 2 on
+M3), and every one of them has a clock net as a source: a net of the clock trees (``clknet_*``) or a gated clock
+(``*_clock``), against the VSS rails or a cell's shapes. The clock nets carry the tree's non-default rule (double
+spacing), so the likely cause is that the router, reading the wires back, applies that rule's spacing to the clock
+wires near the pins, where the first route had kept to the default. This is not confirmed yet. The run eco-2 was
+stopped at this record, since a cure for it changes the route stage.
 
 Not run yet: the ECO's setup swaps and hold ECO of both modes, fill, the GDS, the sign-off command on the ECO's
 configuration, the project's own checks and the views of release 1.1.

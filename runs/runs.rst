@@ -321,7 +321,7 @@ tree the clocks are ideal. A dash means the stage that gives the figure was not 
      - ``eco_1_1_route.rst``
    * - eco-2 (release 1.1)
      - 638f872 patched (flow of the commit that adds this row), on the second rebuild of 1.0
-     - ECO detailed route with the 139 nets over the new cells also taken off; running at the landing
+     - ECO detailed route with the 139 nets over the new cells also taken off; stopped in its first pass
      - -
      - -
      - -

@@ -107,7 +107,9 @@ views and `signoff run --release` have not run on it. Release 1.1 is not signed 
   pass still reported 1,163 violations at 30% of the block and 2,736 at 80%.
 - A detailed route of 1.0's routed database read back with nothing changed also reports violations in its first
   pass (410 at 30% of the block), where 1.0's route stage had ended with 0. The router finds violations in 1.0's own
-  wiring once it is read back, so each pass works over the whole block, about 22 minutes a pass on 8 threads.
+  wiring once it is read back, so each pass works over the whole block, about 22 minutes a pass on 8 threads. That
+  pass ended with 1,026 violations, all metal spacing on M1 and M2 between a clock net (which carries the tree's
+  double-spacing rule) and the VSS rails or cells; the cure is not found yet.
 
 The hold ECO of 1.1 runs 1.0's `flow/eco_hold.tcl` through `eco/r11_eco_hold.tcl`, which adds the same rip-up of
 crossing nets and stops before the detailed route if more nets lack wires than were taken off; that wrapper has not
