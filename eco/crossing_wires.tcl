@@ -55,3 +55,27 @@ proc r11_crossing_nets {boxes reach} {
   }
   return $found
 }
+
+# Take the non-default rules off the nets that keep their wires, and return them for r11_restore_rules
+#
+# Read back from the database, the clock nets' wires broke the spacing of their double-spacing rule at 1,026
+# places for the detailed router, on 1.0's routed database with nothing changed, where 1.0's route had ended
+# clean. Without the rule the router checks them at the default spacing, which they keep; the nets that it routes
+# again keep their rule.
+proc r11_release_rules {} {
+  set released {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$net getWire] eq "NULL"} continue
+    lappend released [list $net $rule]
+    $net setNonDefaultRule NULL
+  }
+  return $released
+}
+
+proc r11_restore_rules {released} {
+  foreach entry $released {
+    lassign $entry net rule
+    $net setNonDefaultRule $rule
+  }
+}

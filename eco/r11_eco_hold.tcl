@@ -2,7 +2,8 @@
 # added here, so that 1.0's script stays as 1.0 signed off with it:
 # - ahead of the incremental global route's end, the wires come off the nets that pass over the new hold buffers
 #   (eco/crossing_wires.tcl), as in the patch's route;
-# - the detailed route does not start when more nets lack wires than the ECO took off, and the stage stops instead.
+# - the detailed route does not start when more nets lack wires than the ECO took off, and the stage stops instead;
+# - the routed nets' non-default rules are off during the detailed route (eco/crossing_wires.tcl).
 
 source [file join [file dirname [info script]] crossing_wires.tcl]
 set crossing 0
@@ -39,7 +40,10 @@ proc detailed_route {args} {
     puts "Error: $unrouted nets lack wires before the detailed route, for $expected taken off"
     exit 1
   }
+  set released [r11_release_rules]
+  puts "eco $::mode: non-default rules taken off [llength $released] routed nets for the detailed route"
   r11_detailed_route {*}$args
+  r11_restore_rules $released
 }
 
 source $::env(FLOW_DIR)/eco_hold.tcl

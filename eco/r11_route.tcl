@@ -253,7 +253,10 @@ if {$unrouted > 2 * ($changed + $crossing) + 20} {
   puts "Error: $unrouted nets lack wires, for $changed changed nets and $crossing that pass over new cells"
   exit 1
 }
+set released [r11_release_rules]
+puts "r11: non-default rules taken off [llength $released] routed nets for the detailed route"
 detailed_route -output_drc $build/route_drc.rpt -verbose 1
+r11_restore_rules $released
 set violations [detailed_route_num_drvs]
 puts "r11: $violations violations"
 set antennas [check_antennas -report_file $build/route_antennas.rpt]

@@ -60,14 +60,14 @@ $(R11_BUILD)/lib: | $(R11_BUILD) $(SETUP_LIBS) $(HOLD_LIBS)
 
 # Compute the netlist patch against 1.0's final database
 $(R11_BUILD)/patch.stamp: r11-synth $(R11_START) FORCE | $(R11_BUILD)/lib
-	@$(STAMP) $@ $(R11_SYNTH)/synth.v $(R11_START) eco/patch_netlist.py eco/keep_points.txt \
+	@$(STAMP) $@ $(R11_SYNTH)/synth.v $(R11_START) eco/patch_netlist.py eco/keep_points.txt eco/prefer_nets.txt \
 	  eco/changed_endpoints.txt $(SETUP_LIBS) $(MACRO_LIBS)
 
 $(R11_BUILD)/patch.json: $(R11_BUILD)/patch.stamp
 	R11_START=$(R11_START) R11_NETLIST=$(R11_BUILD)/start.v $(OPENROAD) -no_init -no_splash -exit \
 	  -log $(R11_BUILD)/start_netlist.log eco/r11_netlist.tcl
 	$(PYTHON) eco/patch_netlist.py $(R11_BUILD)/start.v $(R11_SYNTH)/synth.v --liberty $(SETUP_LIBS) $(MACRO_LIBS) \
-	  --keep-points eco/keep_points.txt --expect eco/changed_endpoints.txt --output $@ --tcl $(R11_BUILD)/patch.tcl \
+	  --keep-points eco/keep_points.txt --prefer eco/prefer_nets.txt --expect eco/changed_endpoints.txt --output $@ --tcl $(R11_BUILD)/patch.tcl \
 	  >$(R11_BUILD)/patch.log 2>&1; status=$$?; cat $(R11_BUILD)/patch.log; exit $$status
 
 r11-patch: $(R11_BUILD)/patch.json

@@ -96,5 +96,73 @@ spacing), so the likely cause is that the router, reading the wires back, applie
 wires near the pins, where the first route had kept to the default. This is not confirmed yet. The run eco-2 was
 stopped at this record, since a cure for it changes the route stage.
 
-Not run yet: the ECO's setup swaps and hold ECO of both modes, fill, the GDS, the sign-off command on the ECO's
+Run eco-3: the routed nets' non-default rules off during the route
+------------------------------------------------------------------
+
+The route stage of run eco-3 (8 threads, alone on the machine, start final.odb of the second rebuild) takes the
+non-default rule off every net that keeps its wires (741 nets, the clock trees' nets) for the detailed route and
+puts it back afterwards (``eco/crossing_wires.tcl``); the nets that it routes again keep theirs. With the same
+patch and the same 194 nets to route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - eco-1 attempt 2 (rules on)
+     - eco-3 (rules off)
+   * - 0
+     - 1,443
+     - 1,874 (7 min 44 s)
+   * - 1
+     - 1,110
+     - 59
+   * - 2
+     - (about 2.5 hours to 0 in all)
+     - 40
+   * - 3
+     - 
+     - 0
+
+The stage took 28 minutes in all, pin access and the report included::
+
+   r11: 57 nets to route again, with 139 that pass over new cells
+   r11: non-default rules taken off 741 routed nets for the detailed route
+   r11: 0 violations
+   route: antenna violations: 0
+   route: patch: 29 cells added, 3 removed, 196 nets rerouted
+
+So the clock nets' rule is what kept the router from converging; whether the rule's spacing near the pins is the
+exact mechanism was not traced further. The stage's timing on the extracted wires, before the ECO's setup swaps
+(``build/r11/ste/route_report.rpt``)::
+
+   setup at SS: worst -12.5 ps, total -49.3 ps
+   hold: worst 20.2 ps at SS, 7.6 ps at FF
+   trace_pipeline.packer.accumulator_gate/ENA (ICGx1_ASAP7_75t_L) 1059.04 1071.57  -12.53 (VIOLATED)
+   fifo_word[23]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L) 1163.15 1172.17   -9.02 (VIOLATED)
+   trace_pipeline.packer.accumulator[105]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L) 1163.97 1169.54   -5.58 (VIOLATED)
+
+1.0's final database, with its 14 swaps, had +8.8 ps at SS in sign-off, so the ECO cost about 21 ps here. The worst
+path, read in OpenSTA on the stage's database and SPEF at SS, starts at the mclk reset synchronizer's last stage,
+``main_reset_sync.release_stage[1]``, whose QN net ``event_queue.reset`` (5 loads, 15.8 fF, 161 ps slew) feeds the
+reset buffers ahead of the packer's clock gate enables. The patch connects the three new gates that reset the switch
+flip-flops to that same net, at the root of the reset's buffer tree, since the patcher takes the first net that
+carries the function; the extra loads and wire slow the reset's path to the packer. A patch that takes the reset
+from a buffered copy of it near the new cells would leave that root as it was; the patcher cannot choose so yet.
+
+The ECO's setup swaps of that run (``flow/eco.tcl``, 1.0's margin of 5 ps) swapped 78 cells to SLVT and reported
+setup at SS of +21.3 ps on the extracted wires, against 14 swaps in 1.0. That is far over the 10 resized cells that
+the ECO's goals allow, and the cause is the patch's reset connection, so run eco-3 was stopped in its hold ECO and
+the patch was changed instead.
+
+The patcher now reads ``eco/prefer_nets.txt``: for a net that it would choose, a net of release 1.0 to take instead,
+which it checks carries the same function on its random states, and it fails on a line that it never uses. Its one
+line takes the reset for the switch flip-flops' gates from ``net5394``, the reset tree's branch driven by
+``place5395``, 1.2 um from TRACE_ENABLE's flip-flop, with 295.2 ps of setup slack at SS in 1.0, where the root had
+68.7 ps (OpenSTA on 1.0's final database and SPEF, a diagnostic script not committed). The patch stays at 29 cells
+added, 3 removed and 11 pins reconnected, and its check on fresh patterns finds no changed endpoint. The option was
+seen to fail on two bad inputs, ``tests/cases/eco/prefer_not_equivalent.txt`` (``FAIL preferred net: _04593_ does
+not carry the function of event_queue.reset``) and ``tests/cases/eco/prefer_unused.txt`` (``FAIL preferred net
+_02484_ was never taken: the patch takes no connection to _02484_``).
+
+Not run yet to its end: the ECO's setup swaps and hold ECO of both modes with the changed patch, fill, the GDS, the sign-off command on the ECO's
 configuration, the project's own checks and the views of release 1.1.

@@ -329,3 +329,14 @@ tree the clocks are ideal. A dash means the stage that gives the figure was not 
      - 1,163 at 30% of the first pass, 2,736 at 80%
      - -
      - ``eco_1_1_route.rst``
+   * - eco-3 (release 1.1)
+     - 638f872 patched (flow of the commit that adds this row), on the second rebuild of 1.0
+     - ECO route with the routed nets' non-default rules off, then the setup swaps (78); stopped in the hold ECO
+       to change the patch's reset connection
+     - -12.5 after the route, +21.3 after 78 swaps (flow's figures at SS)
+     - -49.3 after the route, 0 after the swaps
+     - +7.6 at FF after the route (flow's figure)
+     - -
+     - 1,874, 59, 40, 0 in four passes
+     - 7,013 after the swaps
+     - ``eco_1_1_route.rst``

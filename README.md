@@ -97,24 +97,25 @@ sign-off command's lock, design and bench checks pass (`signoff run signoff/ste_
 17 of 17 bench items, commit of this landing), and the model's 68 unit tests pass in the copy. On the 1.0 RTL every
 bench run of 1.1 fails, as it must.
 
-Open: the ECO's incremental detailed route has not converged in any run, so no figure of release 1.1 is measured
-yet, and the setup and hold ECO, fill, GDS, the sign-off command on the ECO's configuration, the own checks, the
-views and `signoff run --release` have not run on it. Release 1.1 is not signed off. What is known of the cause
-(`runs/eco_1_1_route.rst`):
+Open: release 1.1 is not signed off. No run has yet taken the ECO through its hold ECO, fill and GDS, so the
+sign-off command on the ECO's configuration, the own checks, the views and `signoff run --release` have not run on
+it, and no figure of 1.1 is measured at sign-off. What the runs of this release found (`runs/eco_1_1_route.rst`):
 
-- The incremental global route is not it: on 1.0's database it reroutes only the nets that an edit touches.
-- Taking the wires off the nets that pass over the new cells (run eco-2, 194 nets to route) did not help: the first
-  pass still reported 1,163 violations at 30% of the block and 2,736 at 80%.
-- A detailed route of 1.0's routed database read back with nothing changed also reports violations in its first
-  pass (410 at 30% of the block), where 1.0's route stage had ended with 0. The router finds violations in 1.0's own
-  wiring once it is read back, so each pass works over the whole block, about 22 minutes a pass on 8 threads. That
-  pass ended with 1,026 violations, all metal spacing on M1 and M2 between a clock net (which carries the tree's
-  double-spacing rule) and the VSS rails or cells; the cure is not found yet.
+- The detailed router did not converge on 1.0's routed database (runs eco-1 and eco-2, about 2.5 hours to 0). A
+  route of that database with nothing changed reports 1,026 spacing violations in its first pass, every one on a
+  clock net, which carries the tree's double-spacing rule. With the rule taken off the nets that keep their wires
+  during the route, and the wires taken off the 139 nets that pass over the new cells, the ECO's route (run eco-3)
+  went 1,874, 59, 40, 0 violations in four passes and the stage took 28 minutes: 29 cells added, 3 removed, 196 nets
+  rerouted.
+- The patch took the switch flip-flops' reset from the root of the mclk reset tree, which cost the packer's reset
+  path about 21 ps (setup -12.5 ps at SS after the route); the ECO's setup swaps then needed 78 cells, over the
+  goal of 10. The patcher now takes the reset from a branch beside TRACE_ENABLE's flip-flop (`eco/prefer_nets.txt`),
+  with the same patch size. The run with that patch was started at this landing and has not finished.
+- The incremental global route is not a cause: it reroutes only the nets that an edit touches.
 
-The hold ECO of 1.1 runs 1.0's `flow/eco_hold.tcl` through `eco/r11_eco_hold.tcl`, which adds the same rip-up of
-crossing nets and stops before the detailed route if more nets lack wires than were taken off; that wrapper has not
-run yet. The stages of `eco/release_1_1.mk` now read 1.0's skew schedule targets, whose absence stopped run eco-1's
-route stage after its detailed route had converged.
+The hold ECO of 1.1 runs 1.0's `flow/eco_hold.tcl` through `eco/r11_eco_hold.tcl`, which adds the same rip-up and
+rule handling and stops before the detailed route if more nets lack wires than were taken off. The ECO's stages
+read 1.0's skew schedule targets, whose absence stopped run eco-1 after its route had converged.
 
 Weakness of the patcher: it matches nets by their values on random states and their support. Near a keep point the
 two functions differ only in rare states, so a reused net can agree on every random pattern without being equal.
