@@ -1116,7 +1116,9 @@ def main():
         names = generate(folder)
         stale = [name for name in names if not os.path.exists(os.path.join(CASES, name))
                  or not filecmp.cmp(os.path.join(folder, name), os.path.join(CASES, name), shallow=False)]
-        extra = sorted(set(os.listdir(CASES)) - set(names)) if os.path.isdir(CASES) else []
+        # Folders under the cases hold other checks' inputs, which this generator does not write
+        extra = sorted(name for name in set(os.listdir(CASES)) - set(names)
+                       if not os.path.isdir(os.path.join(CASES, name))) if os.path.isdir(CASES) else []
     for name in stale:
         print("DIFFERS %s" % name)
     for name in extra:
