@@ -164,5 +164,19 @@ seen to fail on two bad inputs, ``tests/cases/eco/prefer_not_equivalent.txt`` (`
 not carry the function of event_queue.reset``) and ``tests/cases/eco/prefer_unused.txt`` (``FAIL preferred net
 _02484_ was never taken: the patch takes no connection to _02484_``).
 
-Not run yet to its end: the ECO's setup swaps and hold ECO of both modes with the changed patch, fill, the GDS, the sign-off command on the ECO's
+Run eco-4: the route with the changed patch
+------------------------------------------
+
+Run eco-4 (8 threads, commit 8f3a381's flow, the same start) patched with the reset taken from ``net5394``: 29 cells
+added, 3 removed, 57 nets changed and 151 that pass over the new cells, 208 nets rerouted. The detailed route went
+1,979, 90, 37, 1, 1 and 0 violations in six passes, with 0 antenna violations, and the stage's timing on the
+extracted wires, before any setup swap, was::
+
+   setup at SS: worst 8.7 ps, total 0.0 ps
+   hold: worst 20.1 ps at SS, 7.6 ps at FF
+
+against 1.0's +8.8 ps at SS and +7.6 ps at FF in sign-off: the patch no longer takes the setup margin. These are
+the flow's figures, not sign-off's.
+
+Not run yet to its end: the ECO's setup swaps and hold ECO of both modes with the changed patch (running at this record), fill, the GDS, the sign-off command on the ECO's
 configuration, the project's own checks and the views of release 1.1.

@@ -340,3 +340,13 @@ tree the clocks are ideal. A dash means the stage that gives the figure was not 
      - 1,874, 59, 40, 0 in four passes
      - 7,013 after the swaps
      - ``eco_1_1_route.rst``
+   * - eco-4 (release 1.1)
+     - 638f872 patched (flow 8f3a381), on the second rebuild of 1.0
+     - ECO route with the reset taken from a branch of its tree; hold ECO running at the landing
+     - +8.7 after the route (flow's figure at SS)
+     - 0
+     - +7.6 at FF after the route (flow's figure)
+     - -
+     - 1,979, 90, 37, 1, 1, 0 in six passes
+     - -
+     - ``eco_1_1_route.rst``

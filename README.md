@@ -110,8 +110,13 @@ it, and no figure of 1.1 is measured at sign-off. What the runs of this release 
 - The patch took the switch flip-flops' reset from the root of the mclk reset tree, which cost the packer's reset
   path about 21 ps (setup -12.5 ps at SS after the route); the ECO's setup swaps then needed 78 cells, over the
   goal of 10. The patcher now takes the reset from a branch beside TRACE_ENABLE's flip-flop (`eco/prefer_nets.txt`),
-  with the same patch size. The run with that patch was started at this landing and has not finished.
+  with the same patch size. With it, run eco-4's route gave setup +8.7 ps at SS and hold +7.6 ps at FF in the
+  flow's report before any swap (1.0 signed off +8.8 and +7.6), with 0 router and antenna violations and 208 nets
+  rerouted. Its hold ECO, fill and GDS were running at this landing.
 - The incremental global route is not a cause: it reroutes only the nets that an edit touches.
+
+Outside `eco/`, this release changed only `model/gen_cases.py`'s case check, which now leaves the folders under
+`tests/cases` (the patcher's bad inputs) alone; no stage or sign-off of 1.0 reads it.
 
 The hold ECO of 1.1 runs 1.0's `flow/eco_hold.tcl` through `eco/r11_eco_hold.tcl`, which adds the same rip-up and
 rule handling and stops before the detailed route if more nets lack wires than were taken off. The ECO's stages
