@@ -178,5 +178,13 @@ extracted wires, before any setup swap, was::
 against 1.0's +8.8 ps at SS and +7.6 ps at FF in sign-off: the patch no longer takes the setup margin. These are
 the flow's figures, not sign-off's.
 
+The ECO stage then ran 1.0's setup ECO, which swapped no cell (setup +8.7 ps at SS over its 5 ps margin; mclk
+insertion 321.4 ps and skew 61.9 ps at SS against 1.0's 321.1 and 61.6), and the hold ECO in scan shift, which
+R11_HOLD_TRIGGER makes run below 10 ps: worst hold 7.6 ps, over the ECO's 3 ps margin, so repair added no buffer,
+and the stage's incremental detailed route, with nothing to route and the routed nets' rules off, ended its first
+pass with 0 violations. A route of the same kind with the rules on, on 1.0's own routed database, had reported 1,026
+(the no-op route above); the two differ in database, so this points to the double-spacing rule as the cause
+without being a controlled repeat.
+
 Not run yet to its end: the ECO's setup swaps and hold ECO of both modes with the changed patch (running at this record), fill, the GDS, the sign-off command on the ECO's
 configuration, the project's own checks and the views of release 1.1.

@@ -342,7 +342,7 @@ tree the clocks are ideal. A dash means the stage that gives the figure was not 
      - ``eco_1_1_route.rst``
    * - eco-4 (release 1.1)
      - 638f872 patched (flow 8f3a381), on the second rebuild of 1.0
-     - ECO route with the reset taken from a branch of its tree; hold ECO running at the landing
+     - ECO route with the reset taken from a branch of its tree, setup ECO (0 swaps), hold ECO in shift (0 buffers, route clean in one pass); hold ECO in function running at the landing
      - +8.7 after the route (flow's figure at SS)
      - 0
      - +7.6 at FF after the route (flow's figure)

@@ -112,7 +112,9 @@ it, and no figure of 1.1 is measured at sign-off. What the runs of this release 
   goal of 10. The patcher now takes the reset from a branch beside TRACE_ENABLE's flip-flop (`eco/prefer_nets.txt`),
   with the same patch size. With it, run eco-4's route gave setup +8.7 ps at SS and hold +7.6 ps at FF in the
   flow's report before any swap (1.0 signed off +8.8 and +7.6), with 0 router and antenna violations and 208 nets
-  rerouted. Its hold ECO, fill and GDS were running at this landing.
+  rerouted. Its setup ECO swapped no cell; its hold ECO in scan shift added no buffer (7.6 ps over the 3 ps
+  margin) and its incremental route, with the routed nets' rules off, ended with 0 violations after one pass. The
+  hold ECO in function, fill and the GDS were running at this landing; sign-off has not run on 1.1.
 - The incremental global route is not a cause: it reroutes only the nets that an edit touches.
 
 Outside `eco/`, this release changed only `model/gen_cases.py`'s case check, which now leaves the folders under
