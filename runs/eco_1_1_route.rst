@@ -186,5 +186,21 @@ pass with 0 violations. A route of the same kind with the rules on, on 1.0's own
 (the no-op route above); the two differ in database, so this points to the double-spacing rule as the cause
 without being a controlled repeat.
 
-Not run yet to its end: the ECO's setup swaps and hold ECO of both modes with the changed patch (running at this record), fill, the GDS, the sign-off command on the ECO's
-configuration, the project's own checks and the views of release 1.1.
+The hold ECO in function did the same (worst hold 7.6 ps, no buffer, route clean after one pass), and the
+finishing stage filled the block and wrote the GDS (0 stream errors). Its report (``make r11-gds``, run eco-4)::
+
+   final: setup at SS: worst 8.7 ps, total 0.0 ps
+   final: hold: worst 20.1 ps at SS, 7.6 ps at FF
+   final: cells: 53871, 7013.4 um2, utilization 63.1% with macros
+   final: hold buffers: 4393, 320.2 um2, 4.57% of cell area
+   final: SLVT: 184 cells, 0.3% of cells
+   final: mclk at SS: insertion 321.4 ps, skew 61.9 ps, mean 290.2 ps over 5628 flip-flops
+   final: router violations: 0
+   final: scan_en: worst slew 116.1 ps at SS
+
+Against 1.0's final stage: 26 cells more (29 added, 3 removed), three more flip-flops on the mclk tree, insertion
+and skew 0.3 ps higher. ``runs/eco-4.png`` is the finishing stage's picture of the filled layout. These are the
+flow's figures; the sign-off command, the own checks and the views have not run on this build.
+
+Not run yet: the sign-off command on the ECO's configuration, the project's own checks and the views of release
+1.1, and ``signoff run --release``.

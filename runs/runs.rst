@@ -342,11 +342,11 @@ tree the clocks are ideal. A dash means the stage that gives the figure was not 
      - ``eco_1_1_route.rst``
    * - eco-4 (release 1.1)
      - 638f872 patched (flow 8f3a381), on the second rebuild of 1.0
-     - ECO route with the reset taken from a branch of its tree, setup ECO (0 swaps), hold ECO in shift (0 buffers, route clean in one pass); hold ECO in function running at the landing
-     - +8.7 after the route (flow's figure at SS)
+     - ECO route with the reset taken from a branch of its tree, setup ECO (0 swaps), hold ECO in both modes (0 buffers, each route clean in one pass), fill and GDS; sign-off not run
+     - +8.7 (flow's figure at SS, after the route and at the end)
      - 0
-     - +7.6 at FF after the route (flow's figure)
+     - +7.6 at FF (flow's figure)
      - -
-     - 1,979, 90, 37, 1, 1, 0 in six passes
-     - -
+     - 1,979, 90, 37, 1, 1, 0 in six passes; 0 at the end
+     - 7,013
      - ``eco_1_1_route.rst``

@@ -114,7 +114,9 @@ it, and no figure of 1.1 is measured at sign-off. What the runs of this release 
   flow's report before any swap (1.0 signed off +8.8 and +7.6), with 0 router and antenna violations and 208 nets
   rerouted. Its setup ECO swapped no cell; its hold ECO in scan shift added no buffer (7.6 ps over the 3 ps
   margin) and its incremental route, with the routed nets' rules off, ended with 0 violations after one pass. The
-  hold ECO in function, fill and the GDS were running at this landing; sign-off has not run on 1.1.
+  hold ECO in function did the same, and the finishing stage wrote the filled database and the GDS: setup +8.7 ps
+  at SS, hold +7.6 ps at FF, 53,871 cells, mclk insertion 321.4 ps and skew 61.9 ps at SS, 0 router violations
+  (flow's report, `runs/eco-4.png`). The sign-off command, the own checks and the views have not run on it.
 - The incremental global route is not a cause: it reroutes only the nets that an edit touches.
 
 Outside `eco/`, this release changed only `model/gen_cases.py`'s case check, which now leaves the folders under
