@@ -202,5 +202,17 @@ Against 1.0's final stage: 26 cells more (29 added, 3 removed), three more flip-
 and skew 0.3 ps higher. ``runs/eco-4.png`` is the finishing stage's picture of the filled layout. These are the
 flow's figures; the sign-off command, the own checks and the views have not run on this build.
 
-Not run yet: the sign-off command on the ECO's configuration, the project's own checks and the views of release
+The sign-off command's frozen and goals checks alone (``signoff run signoff/ste_1_1.toml -D build=build/r11/ste
+--only frozen,goals``, run eco-4's build)::
+
+   PASS  frozen       6 of 6 items passed, 190 s
+   FAIL  goals        4 of 7 items passed, 0 s
+           fail nets_rerouted: 976 (at most 500)
+
+with cells added 29, removed 3, resized 0 and moved 0. The two other goal items failed only because ``--only``
+left out the groups that measure their figures. Nets rerouted is a miss against the goal set from the plan: the
+router's later passes moved neighbours of the 208 nets that were taken off while clearing violations. The goal
+stands as set.
+
+Not run yet: the rest of the sign-off command on the ECO's configuration, the project's own checks and the views of release
 1.1, and ``signoff run --release``.

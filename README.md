@@ -116,7 +116,9 @@ it, and no figure of 1.1 is measured at sign-off. What the runs of this release 
   margin) and its incremental route, with the routed nets' rules off, ended with 0 violations after one pass. The
   hold ECO in function did the same, and the finishing stage wrote the filled database and the GDS: setup +8.7 ps
   at SS, hold +7.6 ps at FF, 53,871 cells, mclk insertion 321.4 ps and skew 61.9 ps at SS, 0 router violations
-  (flow's report, `runs/eco-4.png`). The sign-off command, the own checks and the views have not run on it.
+  (flow's report, `runs/eco-4.png`). Of the sign-off command only `--only frozen,goals` ran on it: frozen passes
+  (29 cells added, 3 removed, none moved or resized), and the goal on nets rerouted fails, 976 against at most 500.
+  The rest of the sign-off command, the own checks and the views have not run on it.
 - The incremental global route is not a cause: it reroutes only the nets that an edit touches.
 
 Outside `eco/`, this release changed only `model/gen_cases.py`'s case check, which now leaves the folders under
