@@ -210,9 +210,71 @@ The sign-off command's frozen and goals checks alone (``signoff run signoff/ste_
            fail nets_rerouted: 976 (at most 500)
 
 with cells added 29, removed 3, resized 0 and moved 0. The two other goal items failed only because ``--only``
-left out the groups that measure their figures. Nets rerouted is a miss against the goal set from the plan: the
-router's later passes moved neighbours of the 208 nets that were taken off while clearing violations. The goal
-stands as set.
+left out the groups that measure their figures. Nets rerouted is a miss against the goal set from the plan. It was
+first put down to the router's later passes moving neighbours of the 208 nets taken off; run eco-5 below found
+that reading wrong (741 of the 976 nets kept every shape and lost only their paths' rule). The goal stands as set.
 
 Not run yet: the rest of the sign-off command on the ECO's configuration, the project's own checks and the views of release
 1.1, and ``signoff run --release``.
+
+Run eco-5: rules written back, and the equivalence check
+---------------------------------------------------------
+
+The 976 nets rerouted of run eco-4 were counted by the sign-off command from the DEF that it writes of the start
+and the final database. A comparison of the two DEFs' NETS sections, and of every net's shapes read from both
+databases (diagnostic scripts, not committed), found 945 nets changed, and 741 of them with every shape, point and via
+as before: in each, every path that 1.0 had written with the net's non-default rule was now written ``TAPER``. These
+are the 741 routed clock nets whose rule ``eco/crossing_wires.tcl`` takes off during the detailed route. The router
+writes every net's wire again, and with the rule off it wrote no rule on any path; putting the rule back on the net
+did not put it back on the paths. The other 204 are nets whose shapes did change: old nets among the 208 taken off
+(the patch's and the crossing nets) and neighbours that the router moved.
+
+``r11_release_rules`` now notes each released net's wire path by path with its rule (``r11_wire_ops``), and
+``r11_restore_rules`` writes that wire back (``r11_encode_wire``) wherever the router left the net's shapes as they
+were; a net whose shapes changed keeps the router's wire and is counted. Tried first on 1.0's final database: with
+every released net's wire written again without rules, the DEF's NETS section differed from 1.0's in 738 nets; written
+back, it was identical to 1.0's (same MD5). A wire's rectangle patches are read from the wire's data, since the
+decoder's ``getRect`` takes output arguments that Tcl cannot pass.
+
+Run eco-5 (8 threads, the same start and patch as eco-4, ``make r11``) routed in the same six passes (1,979 to 0
+violations, 206 nets without wires); ``r11_restore_rules`` reported 741 nets that kept their shapes, 737 written
+back, none rerouted; in each hold ECO's route (no hold buffer in either mode, and no setup swap) 742 nets kept their
+shapes and 738 were written back. The finishing
+stage gave setup +8.8 ps at SS and hold +7.6 ps at FF. The sign-off command on its build (``signoff run
+signoff/ste_1_1.toml -D build=build/r11/ste``, run eco-5):
+
+   nets_rerouted 239 (goal at most 500: pass), cells added 29, removed 3, moved 0, resized 0
+   setup +8.751 ps at SS, +253.3 ps at FF; hold +7.582 ps at FF in both modes, +18.8 ps (function) and
+   +11.6 ps (shift) at SS
+   FAIL  equiv   16 of 6506 registers' next states differ from the synthesised netlist:
+                 trace_pipeline.packer.count_packet[4] to [19]
+   FAIL  rtl     the same 16 registers differ from the RTL
+   record        no rows for ste-1.1 yet
+
+and every other check passed (lock, design, bench, coverage, mutants, gatesim, size, structure, crossings, frozen,
+placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc,
+constrained, exceptions, goals). The own checks and the views did not run: the make rule went on to them after the
+sign-off command, and found the patcher's script already edited for the fix below, so that its patch stage failed.
+
+The equivalence failure is the patcher's weakness noted before this run, met in fact. The 16 registers are the
+packer's drop counter (``count_packet[19:4]``), whose next state adds the cancel of a dropped request. The patch
+moved the loads of ``_29605_``, the 1.0 cancel, to the 1.1 cancel, but synthesis had also computed the cancel's
+complement apart (``_29618_``, driven by ``_66746_``) into the counter's adder, and nothing moved that load. Random
+patterns missed it: the 1.1 and 1.0 cancels differ in 22 of 16,384 of them, and the patcher's checks found no
+changed endpoint after the patch.
+
+Two changes to ``eco/patch_netlist.py``:
+
+- Targeted patterns. The last 1,024 patterns of each set take, on the inputs of each keep point's two functions,
+  values under which the two differ, drawn from sets of 65,536 random patterns and kept where they differ; the other
+  inputs stay random. With them the patcher's ``--check`` of run eco-4's patch fails (the bad input
+  ``tests/cases/eco/patch_eco4_drop_counter.json``, 10 of the drop counter's bits changed), where it had passed.
+- Complements at keep points. Old nets that carry the complement of a keep point's old function take the complement
+  of the new function: with the keep point's stated gate, its dual on the complement and the inverted term
+  (``_29618_ or not cancel_allowed``), so that the complement's own cone stays in use; without a gate, an inverter.
+
+The new patch: 31 cells added, 3 removed (the same three), 12 pins reconnected; the first compare now finds
+``count_packet[7]`` changed as well, which ``eco/changed_endpoints.txt`` now lists. On a database with only this patch
+applied and the three switch flip-flops' scan pins joined (a diagnostic script, not committed), ``signoff run
+signoff/ste_1_1.toml --only equiv`` passed 6 of 6 items. The failing patch of run eco-4 and eco-5 had given the 16
+registers above on the full run.

@@ -120,6 +120,15 @@ it, and no figure of 1.1 is measured at sign-off. What the runs of this release 
   (29 cells added, 3 removed, none moved or resized), and the goal on nets rerouted fails, 976 against at most 500.
   The rest of the sign-off command, the own checks and the views have not run on it.
 - The incremental global route is not a cause: it reroutes only the nets that an edit touches.
+- Run eco-5 found that 741 of those 976 nets had kept every shape and lost only their paths' non-default rule
+  (written `TAPER`), since the router writes every wire again while the rule is off. The route and hold ECO stages
+  now write each such wire back with its rules; eco-5's sign-off counted 239 nets rerouted (goal passes). The same
+  run's equivalence and rtl checks failed on 16 registers, the drop counter: the patch had left a second copy of the
+  1.0 cancel (its complement, `_29618_`) feeding the counter, which random patterns never exercised. The patcher now
+  adds patterns in which each keep point's two functions differ (with them it rejects eco-4's patch,
+  `tests/cases/eco/patch_eco4_drop_counter.json`) and moves complement nets at keep points; the new patch (31 cells
+  added, 3 removed) passes the sign-off command's equivalence check on a database with only the patch applied. Run
+  eco-6 takes it through the ECO (`runs/eco_1_1_route.rst`).
 
 Outside `eco/`, this release changed only `model/gen_cases.py`'s case check, which now leaves the folders under
 `tests/cases` (the patcher's bad inputs) alone; no stage or sign-off of 1.0 reads it.
