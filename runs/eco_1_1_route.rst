@@ -236,8 +236,8 @@ every released net's wire written again without rules, the DEF's NETS section di
 back, it was identical to 1.0's (same MD5). A wire's rectangle patches are read from the wire's data, since the
 decoder's ``getRect`` takes output arguments that Tcl cannot pass.
 
-Run eco-5 (8 threads, the same start and patch as eco-4, ``make r11``) routed in the same six passes (1,979 to 0
-violations, 206 nets without wires); ``r11_restore_rules`` reported 741 nets that kept their shapes, 737 written
+Run eco-5 (8 threads, the same start and patch as eco-4, ``make r11``) routed in six passes (1,979, 92, 45, 1, 1
+and 0 violations, against eco-4's 1,979, 90, 37, 1, 1 and 0; 206 nets without wires); ``r11_restore_rules`` reported 741 nets that kept their shapes, 737 written
 back, none rerouted; in each hold ECO's route (no hold buffer in either mode, and no setup swap) 742 nets kept their
 shapes and 738 were written back. The finishing
 stage gave setup +8.8 ps at SS and hold +7.6 ps at FF. The sign-off command on its build (``signoff run

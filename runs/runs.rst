@@ -350,3 +350,14 @@ tree the clocks are ideal. A dash means the stage that gives the figure was not 
      - 1,979, 90, 37, 1, 1, 0 in six passes; 0 at the end
      - 7,013
      - ``eco_1_1_route.rst``
+   * - eco-5 (release 1.1)
+     - 638f872 patched (flow 076bd14's route stages, eco-4's patch), on the second rebuild of 1.0
+     - As eco-4, with the released nets' wires written back with their rules; sign-off run: nets rerouted 239, and
+       equiv and rtl fail on the patch (16 drop counter registers); own checks and views not run
+     - +8.8 (sign-off, no swap)
+     - 0
+     - +7.6 (sign-off, both modes)
+     - 0
+     - 1,979, 92, 45, 1, 1, 0 in six passes; sign-off routing and drc pass
+     - 7,013
+     - ``eco_1_1_route.rst``
