@@ -73,11 +73,16 @@ $(R11_BUILD)/patch.json: $(R11_BUILD)/patch.stamp
 r11-patch: $(R11_BUILD)/patch.json
 
 # Patch, place and route incrementally
+# The settings of this release that the route and ECO stages read. Every R11_ variable was stamped before, the list
+# of sources that are copied for the patches among them, so that committing a test case made make route again.
+R11_STAGE_SETTINGS = $(foreach name,R11_START R11_START_CHAINS R11_SCHEDULE_TARGETS R11_SCAN_AFTER R11_SCAN_FLOPS \
+  R11_HOLD_TRIGGER,'$(name)=$($(name))')
+
 # The router can stop with DRT-1231 on a pin beside the new cells, so the stage is run again, up to three
 # times, with the wires of every pin that it named taken off too.
 $(R11_BUILD)/route.stamp: $(R11_BUILD)/patch.json FORCE
 	@$(STAMP) $@ $< $(R11_BUILD)/patch.tcl $(R11_START) $(R11_START_CHAINS) eco/r11_route.tcl eco/crossing_wires.tcl $(BACKEND_INPUTS) $(RCX_RULES) \
-	  $(call settings_of,R11) $(call settings_of,ROUTE)
+	  $(R11_STAGE_SETTINGS) $(call settings_of,ROUTE)
 
 $(R11_BUILD)/route.odb: private BUILD_DIR = $(R11_BUILD)
 $(R11_BUILD)/route.odb: private SCHEDULE_TARGETS = $(R11_SCHEDULE_TARGETS)
@@ -100,7 +105,7 @@ $(R11_BUILD)/scan_chains.rpt: $(R11_BUILD)/route.odb ;
 r11_eco_hold = $(subst flow/eco_hold.tcl,eco/r11_eco_hold.tcl,$(call eco_hold,$(1),$(2),$(3),$(4)))
 $(R11_BUILD)/eco.stamp: $(R11_BUILD)/route.odb FORCE
 	@$(STAMP) $@ $< flow/eco.tcl flow/eco_hold.tcl eco/r11_eco_hold.tcl eco/crossing_wires.tcl $(SHIFT_SDC_FILE) $(BACKEND_INPUTS) $(RCX_RULES) \
-	  $(call settings_of,ECO) $(call settings_of,R11)
+	  $(call settings_of,ECO) $(R11_STAGE_SETTINGS)
 
 $(R11_BUILD)/eco.odb: private BUILD_DIR = $(R11_BUILD)
 $(R11_BUILD)/eco.odb: private ECO_HOLD_TRIGGER = $(R11_HOLD_TRIGGER)
@@ -135,10 +140,12 @@ r11-gds: $(R11_BUILD)/final.gds
 
 # Sign-off of release 1.1: the sign-off command, the project's own checks and the views
 # The own checks' make runs treat the ECO's databases as built, so that none of 1.0's stage rules runs on them.
-R11_OLD_FILES = $(foreach file,final.odb final.spef final.def final.gds scan_chains.rpt,-o $(R11_BUILD)/$(file))
+R11_OLD_FILES = $(foreach file,route.odb final.odb final.spef final.def final.gds scan_chains.rpt,-o $(R11_BUILD)/$(file))
+# Utilization and the floorplan rules are judged on the route stage's database, which holds the patched placement
+# before the fill, as 1.0's place.odb holds 1.0's; the filled final database counts the fill as cells (95.2%).
 r11-own-checks: $(R11_BUILD)/final.gds $(R11_BUILD)/scan_chains.rpt
 	$(PYTHON) scripts/own_checks.py --build $(R11_BUILD) --pending signoff/pending-1.1 \
-	  --place-db $(R11_BUILD)/final.odb \
+	  --place-db $(R11_BUILD)/route.odb \
 	  --make-args "DESIGN_JSON=$(R11_SRC)/design.json CHAIN_BALANCE_LIMIT=$(R11_CHAIN_BALANCE_LIMIT) $(R11_OLD_FILES)"
 
 r11-views: $(R11_BUILD)/final.gds

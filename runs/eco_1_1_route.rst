@@ -165,7 +165,7 @@ not carry the function of event_queue.reset``) and ``tests/cases/eco/prefer_unus
 _02484_ was never taken: the patch takes no connection to _02484_``).
 
 Run eco-4: the route with the changed patch
-------------------------------------------
+-------------------------------------------
 
 Run eco-4 (8 threads, commit 8f3a381's flow, the same start) patched with the reset taken from ``net5394``: 29 cells
 added, 3 removed, 57 nets changed and 151 that pass over the new cells, 208 nets rerouted. The detailed route went
@@ -278,3 +278,12 @@ The new patch: 31 cells added, 3 removed (the same three), 12 pins reconnected; 
 applied and the three switch flip-flops' scan pins joined (a diagnostic script, not committed), ``signoff run
 signoff/ste_1_1.toml --only equiv`` passed 6 of 6 items. The failing patch of run eco-4 and eco-5 had given the 16
 registers above on the full run.
+
+Run eco-6: the ECO with the new patch
+-------------------------------------
+
+Run eco-6 (8 threads, flow 076bd14, the same start) took the new patch (31 cells added, 3 removed, 12 pins
+reconnected) through the route, the ECO and the finishing stage: 219 nets taken off (60 whose pins changed, 159 over
+the new cells), 2,199, 65, 32 and 0 violations in four passes, no setup swap and no hold buffer, and the sign-off
+command passed every check on its build, equiv and rtl included, with 240 nets rerouted. Its figures, verdicts and
+picture (``runs/eco-6.png``) are in ``runs/release_1_1.rst``.

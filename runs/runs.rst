@@ -361,3 +361,14 @@ tree the clocks are ideal. A dash means the stage that gives the figure was not 
      - 1,979, 92, 45, 1, 1, 0 in six passes; sign-off routing and drc pass
      - 7,013
      - ``eco_1_1_route.rst``
+   * - eco-6 (release 1.1)
+     - 638f872 patched (flow 076bd14), on the second rebuild of 1.0
+     - The patch with targeted patterns and complement keep points (31 added, 3 removed), route, ECO (0 swaps,
+       0 hold buffers), fill and GDS; sign-off passes, own checks and views pass; release 1.1
+     - +8.5 (sign-off, no swap)
+     - 0
+     - +7.1 (sign-off, both modes)
+     - 0
+     - 2,199, 65, 32, 0 in four passes; sign-off routing and drc pass
+     - 7,014
+     - ``release_1_1.rst``

@@ -15,3 +15,19 @@ ste,setup_slack_ns,0.008758
 ste,synth_cells,45412
 ste,timed_endpoints,29174
 ste,wire_length_um,446455
+ste-1.1,bench_events_per_cycle,1
+ste-1.1,bench_traffic_end_ns,23246
+ste-1.1,bench_traffic_start_ns,3915
+ste-1.1,cell_area_um2,7013.53
+ste-1.1,core_area_um2,14741.5
+ste-1.1,die_area_um2,15877.6
+ste-1.1,excepted_endpoints,218
+ste-1.1,exceptions,15
+ste-1.1,hold_slack_ns,0.007142
+ste-1.1,max_delays_ns,0.943
+ste-1.1,period_ns,0.943
+ste-1.1,power_mw,82.2742
+ste-1.1,setup_slack_ns,0.008525
+ste-1.1,synth_cells,45515
+ste-1.1,timed_endpoints,29186
+ste-1.1,wire_length_um,447384

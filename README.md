@@ -15,6 +15,11 @@ mid-width.
 
 ## Status
 
+Release 1.1 (the per-channel trace switches, a functional ECO on 1.0's database) is signed off on run eco-6's
+build: SIGNOFF PASS in `signoff run signoff/ste_1_1.toml --release`, own checks and views passing (release 1.1
+below, `runs/release_1_1.rst`). Release 1.0 stays signed off on route-11's build. The rest of this section is
+release 1.0's.
+
 Run route-11 (commit 32a14d1, on main as 3c2d4e5) is the closing run. Its sign-off passed every check of both
 modes at SS, TT and FF: setup +8.8 ps at SS, hold +7.6 ps at FF in function and in scan shift, no pin over the slew
 or capacitance limit, 0 routing violations, drc, lvs, IR drop and power
@@ -77,71 +82,65 @@ stage inputs); the drc deck beyond the 36 of 162 windows that the command sample
 not have (the command traced metal to the cells' pins); the hold ECO's incremental route, which no run has needed
 since route-8. The macros' timing, power and drop rest on their typical-only Liberty.
 
-## Release 1.1 (in progress, not signed off)
+## Release 1.1
 
 Release 1.1 adds per-channel trace switches to ``CONTROL`` (``REQUEST_OFF``, ``RESPONSE_OFF``, ``DIRECTORY_OFF``)
 and reads ``0x02`` in ``ID``'s release field (interface specification, Selection and the register map). It is made
-as a functional ECO on release 1.0's final database. Release 1.0's RTL, scripts and `make signoff` stay as they
-are, and `eco/` holds the change:
+as a functional ECO on release 1.0's final routed database, and is signed off on run eco-6's build: the release
+commit is the one that adds `runs/release_1_1.rst`, the flow that made the build is 076bd14's (with 8efa9f8's
+records), and `make r11` builds 1.0 when it is absent and then the ECO. Release 1.0's RTL, scripts and
+`make signoff` stay as they are, and `eco/` holds the change:
 
 - `eco/rtl.patch`, `eco/model.patch` and `eco/bench.patch`, which `make r11-src` applies to a copy in `build/r11/src`;
-- `eco/patch_netlist.py`, which computes the netlist patch from the resynthesized RTL (29 cells added, 3 removed,
-  11 pins moved on the rebuild of 1.0, with six keep points);
-- `eco/release_1_1.mk` and `eco/r11_route.tcl`, the ECO's stages (`make r11` builds 1.0 if absent, then the ECO,
-  then runs `signoff run signoff/ste_1_1.toml`, the own checks and the views);
+- `eco/patch_netlist.py`, which computes the netlist patch from the resynthesized RTL, with keep points
+  (`eco/keep_points.txt`), patterns in which each keep point's two functions differ, and the plan's list of
+  changed endpoints (`eco/changed_endpoints.txt`);
+- `eco/release_1_1.mk`, `eco/r11_route.tcl`, `eco/r11_eco_hold.tcl` and `eco/crossing_wires.tcl`, the ECO's stages;
 - `signoff/ste_1_1.toml`, the ECO's configuration with the same locked limits, a `[frozen]` table on 1.0's final
-  database and goals on the ECO's figures.
+  database and goals on the ECO's figures, set from the plan before the ECO was run.
 
-The change was reviewed before its RTL (`doc/design_review.rst`, Release 1.1 review). On the patched RTL the
-sign-off command's lock, design and bench checks pass (`signoff run signoff/ste_1_1.toml --only lock,design,bench`,
-17 of 17 bench items, commit of this landing), and the model's 68 unit tests pass in the copy. On the 1.0 RTL every
-bench run of 1.1 fails, as it must.
+Verdicts on run eco-6's build (`runs/release_1_1.rst`):
 
-Open: release 1.1 is not signed off. No run has yet taken the ECO through its hold ECO, fill and GDS, so the
-sign-off command on the ECO's configuration, the own checks, the views and `signoff run --release` have not run on
-it, and no figure of 1.1 is measured at sign-off. What the runs of this release found (`runs/eco_1_1_route.rst`):
+```
+signoff run signoff/ste_1_1.toml -D build=build/r11/ste --record:
+SIGNOFF PASS ste-1.1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+signoff run signoff/ste_1_1.toml -D build=build/r11/ste --release:
+SIGNOFF PASS ste-1.1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+make r11-own-checks: own checks: passed
+make r11-views: check_views: VIEWS PASS: 0 of 27 checks failed
+```
 
-- The detailed router did not converge on 1.0's routed database (runs eco-1 and eco-2, about 2.5 hours to 0). A
-  route of that database with nothing changed reports 1,026 spacing violations in its first pass, every one on a
-  clock net, which carries the tree's double-spacing rule. With the rule taken off the nets that keep their wires
-  during the route, and the wires taken off the 139 nets that pass over the new cells, the ECO's route (run eco-3)
-  went 1,874, 59, 40, 0 violations in four passes and the stage took 28 minutes: 29 cells added, 3 removed, 196 nets
-  rerouted.
-- The patch took the switch flip-flops' reset from the root of the mclk reset tree, which cost the packer's reset
-  path about 21 ps (setup -12.5 ps at SS after the route); the ECO's setup swaps then needed 78 cells, over the
-  goal of 10. The patcher now takes the reset from a branch beside TRACE_ENABLE's flip-flop (`eco/prefer_nets.txt`),
-  with the same patch size. With it, run eco-4's route gave setup +8.7 ps at SS and hold +7.6 ps at FF in the
-  flow's report before any swap (1.0 signed off +8.8 and +7.6), with 0 router and antenna violations and 208 nets
-  rerouted. Its setup ECO swapped no cell; its hold ECO in scan shift added no buffer (7.6 ps over the 3 ps
-  margin) and its incremental route, with the routed nets' rules off, ended with 0 violations after one pass. The
-  hold ECO in function did the same, and the finishing stage wrote the filled database and the GDS: setup +8.7 ps
-  at SS, hold +7.6 ps at FF, 53,871 cells, mclk insertion 321.4 ps and skew 61.9 ps at SS, 0 router violations
-  (flow's report, `runs/eco-4.png`). Of the sign-off command only `--only frozen,goals` ran on it: frozen passes
-  (29 cells added, 3 removed, none moved or resized), and the goal on nets rerouted fails, 976 against at most 500.
-  The rest of the sign-off command, the own checks and the views have not run on it.
-- The incremental global route is not a cause: it reroutes only the nets that an edit touches.
-- Run eco-5 found that 741 of those 976 nets had kept every shape and lost only their paths' non-default rule
-  (written `TAPER`), since the router writes every wire again while the rule is off. The route and hold ECO stages
-  now write each such wire back with its rules; eco-5's sign-off counted 239 nets rerouted (goal passes). The same
-  run's equivalence and rtl checks failed on 16 registers, the drop counter: the patch had left a second copy of the
-  1.0 cancel (its complement, `_29618_`) feeding the counter, which random patterns never exercised. The patcher now
-  adds patterns in which each keep point's two functions differ (with them it rejects eco-4's patch,
-  `tests/cases/eco/patch_eco4_drop_counter.json`) and moves complement nets at keep points; the new patch (31 cells
-  added, 3 removed) passes the sign-off command's equivalence check on a database with only the patch applied. Run
-  eco-6 takes it through the ECO (`runs/eco_1_1_route.rst`).
+The patch adds 31 cells (the three switch flip-flops, stitched into scan chain 3 after `TRACE_ENABLE`'s, and 28
+gates), removes 3, and reconnects 12 pins; no cell of 1.0 moved or changed size, and no setup swap or hold buffer
+was needed. Frozen passes (pins, pin order, outline, placement and clock tree), and the goals pass: cells added 31
+(at most 60), removed 3 (3), moved 0 (0), resized 0 (10), nets rerouted 240 (500). Setup is +8.5 ps at SS
+(1.0: +8.8 ps, the same path with no new cell on it), hold +7.1 ps at FF in both modes (1.0: +7.6 ps), every
+other target as in 1.0 (table below).
+
+What the ECO runs found (`runs/eco_1_1_route.rst`, runs eco-1 to eco-6):
+
+- The detailed router did not converge on 1.0's routed database until the clock nets' double-spacing rule was taken
+  off the nets that keep their wires, and the wires came off the nets that pass over the new cells. Taking the rule
+  off made the router write those 741 nets' paths without it (`TAPER`), which the sign-off command counted as 976
+  nets rerouted in run eco-4; the stages now write each such wire back with its rules (run eco-5: 239).
+- Run eco-5's equivalence and rtl checks failed on the 16 drop counter registers: synthesis had computed the 1.0
+  cancel's complement apart (`_29618_`), the patch left it feeding the counter, and random patterns never made the
+  two cancels differ where it showed. The patcher now adds patterns in which each keep point's functions differ
+  (with them it rejects the old patch, `tests/cases/eco/patch_eco4_drop_counter.json`), and gives complement nets
+  at a keep point the new function's complement. Run eco-6's patch passes equiv and rtl.
+- The route and ECO stamps held every `R11_` make variable, among them the list of copied sources, so that committing
+  a test case made make route again; they now hold only the settings that the stages read. Run eco-6's two stamps
+  were written anew with that list by hand, since no stage input had changed in content.
 
 Outside `eco/`, this release changed only `model/gen_cases.py`'s case check, which now leaves the folders under
-`tests/cases` (the patcher's bad inputs) alone; no stage or sign-off of 1.0 reads it.
+`tests/cases` (the patcher's bad inputs) alone; no stage or sign-off of 1.0 reads it. `make signoff` of 1.0 in the
+same session, on the rebuild of 1.0, built nothing but the GDS and gave SIGNOFF PASS with route-11's figures
+(setup +8.8 ps at SS, hold +7.6 ps at FF, 53,845 cells), own checks and views passing.
 
-The hold ECO of 1.1 runs 1.0's `flow/eco_hold.tcl` through `eco/r11_eco_hold.tcl`, which adds the same rip-up and
-rule handling and stops before the detailed route if more nets lack wires than were taken off. The ECO's stages
-read 1.0's skew schedule targets, whose absence stopped run eco-1 after its route had converged.
-
-Weakness of the patcher: it matches nets by their values on random states and their support. Near a keep point the
-two functions differ only in rare states, so a reused net can agree on every random pattern without being equal.
-A later version that adds patterns in which each keep point's nets differ, and repairs what they expose, was not
-finished or committed. Until the ECO's equivalence check (`equiv` in `signoff/ste_1_1.toml`) has run, the patch is
-proved by nothing but simulation.
+What was not run for release 1.1: the ECO from a clean checkout of the release commit (the release runs judged
+eco-6's build in the working tree; CI applies the patches and runs the lock, design and bench groups of the ECO's
+configuration); the drc deck beyond the windows that the command samples. The patcher's proof is the sign-off
+command's equivalence check; its own compare is simulation, now with targeted patterns.
 
 Findings of the release 1.0 review:
 
@@ -189,6 +188,24 @@ release run (`runs/release_1_0.rst`). Figures marked route-4 come from that run 
 | detailed routing, DRC, LVS | no violations | 0 router violations; sign-off routing, drc and lvs pass | route-11, 32a14d1 |
 | power | reported | 82.3 mW at TT with the workload's activity | route-11, 32a14d1 |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, in `make signoff` and in `signoff run --release`; own checks and views check pass | release run of 9cc7d22 on route-11's build |
+
+Release 1.1, from the sign-off command's report (`signoff run signoff/ste_1_1.toml`, run eco-6's build, flow 076bd14)
+and the own checks on the same build; every other row of the table above holds as for 1.0:
+
+| target | specification | measured, release 1.1 | run |
+|---|---|---|---|
+| mclk at SS | 943 ps, setup slack >= 0 | +8.5 ps at SS (no swap), +211.5 ps at TT, +253.2 ps at FF | eco-6 |
+| hold at SS, TT and FF | >= 0 | function: +18.5 ps SS, +12.7 ps TT, +7.1 ps FF; shift: +11.9 ps SS, +9.8 ps TT, +7.1 ps FF | eco-6 |
+| SLVT share | <= 28% | 0.3% (184 cells) | eco-6 |
+| mclk insertion, skew | <= 350 ps, <= 80 ps | 321.4 ps, 61.8 ps at SS; 186.2 ps, 35.2 ps at FF | eco-6, `scripts/clock_report.tcl` |
+| skew schedule | within 20 ps at SS and FF | 715 pins: macros within 13.0 ps (SS) and 6.6 ps (FF), port registers within 17.1 and 10.5 ps | eco-6, `runs/skew_schedule_achieved_1_1.csv` |
+| hold buffers and delay cells | < 8% of cell area | 4.52% (4,393 cells; own check, the flow's report gives 4.57%) | eco-6 |
+| static IR drop | <= 2.5% | 1.98% | eco-6 |
+| RTL against netlist | every register proved | rtl and equiv pass | eco-6 |
+| scan chains | flushed by simulation | 16 chains, 6,490 flip-flops (chain 3: 454); shift simulation passes | eco-6 |
+| routing, DRC, LVS | no violations | 0 router violations; sign-off routing, drc and lvs pass | eco-6 |
+| ECO goals | from the plan | 31 cells added, 3 removed, 0 moved, 0 resized, 240 nets rerouted; all within their goals | eco-6 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `--release` | eco-6 |
 
 ## Documents
 
