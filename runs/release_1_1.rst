@@ -4,7 +4,7 @@ Release 1.1
 Release 1.1 adds the per-channel trace switches to ``CONTROL`` and reads ``0x02`` in ``ID``'s release field, as a
 functional ECO on release 1.0's final routed database. Its build is run eco-6's (``runs/eco_1_1_route.rst``), made
 by ``make r11`` in the working tree of commit 8efa9f8 (flow 076bd14), 8 threads, on the second rebuild of 1.0 from
-an empty build folder (``runs/rebuild_1_0.rst``). The release commit is the one that adds this record.
+an empty build folder (``runs/rebuild_1_0.rst``). The release commit is a3e30ca, which adds this record.
 
 Run eco-6: the patch and the ECO
 --------------------------------
@@ -315,10 +315,22 @@ with setup +8.758 ps at SS, hold +7.582 ps at FF in both modes, 53,845 cells and
 signed off, and the record check within 2% of route-11's row of ``runs/signoff.csv`` (18 of 18 items). No file that
 a stage of 1.0 or 1.0's sign-off reads was changed by this release.
 
+Release run on a clean checkout
+-------------------------------
+
+A fresh clone of a3e30ca with eco-6's build folder linked in as ``build``, with an empty home, ran ``signoff run
+signoff/ste_1_1.toml -D build=build/r11/ste --release --out build/signoff/r11-release-clean``::
+
+   SIGNOFF PASS ste-1.1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The lock is not applicable there because the clone stands where no locked copy is beside it; the release run in the
+working tree compared it (lock 1 of 1 passed). CI (``.ci/run`` on another fresh clone of a3e30ca, empty home) gave
+``ci: 8 passed, 0 failed`` in 23 min 52 s, beside the release run.
+
 What was not run
 ----------------
 
-The release runs judged run eco-6's build in the working tree; the build was not made again from a clean checkout
-of the release commit. CI applies the patches and runs the lock, design and bench groups of the ECO's configuration.
+The build was not made again from a clean checkout of the release commit: the release runs judged run eco-6's
+build. CI applies the patches and runs the lock, design and bench groups of the ECO's configuration.
 The drc deck ran on the 36 of 162 windows that the command samples. The macros' timing, power and drop rest on their
 typical-only Liberty.

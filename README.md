@@ -87,8 +87,7 @@ since route-8. The macros' timing, power and drop rest on their typical-only Lib
 Release 1.1 adds per-channel trace switches to ``CONTROL`` (``REQUEST_OFF``, ``RESPONSE_OFF``, ``DIRECTORY_OFF``)
 and reads ``0x02`` in ``ID``'s release field (interface specification, Selection and the register map). It is made
 as a functional ECO on release 1.0's final routed database, and is signed off on run eco-6's build: the release
-commit is the one that adds `runs/release_1_1.rst`, the flow that made the build is 076bd14's (with 8efa9f8's
-records), and `make r11` builds 1.0 when it is absent and then the ECO. Release 1.0's RTL, scripts and
+commit is a3e30ca, the flow that made the build is 076bd14's (with 8efa9f8's records), and `make r11` builds 1.0 when it is absent and then the ECO. Release 1.0's RTL, scripts and
 `make signoff` stay as they are, and `eco/` holds the change:
 
 - `eco/rtl.patch`, `eco/model.patch` and `eco/bench.patch`, which `make r11-src` applies to a copy in `build/r11/src`;
@@ -108,6 +107,9 @@ signoff run signoff/ste_1_1.toml -D build=build/r11/ste --release:
 SIGNOFF PASS ste-1.1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 make r11-own-checks: own checks: passed
 make r11-views: check_views: VIEWS PASS: 0 of 27 checks failed
+signoff run ... --release on a fresh clone of a3e30ca with eco-6's build, empty home:
+SIGNOFF PASS ste-1.1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+.ci/run on a fresh clone of a3e30ca: ci: 8 passed, 0 failed (23 min 52 s)
 ```
 
 The patch adds 31 cells (the three switch flip-flops, stitched into scan chain 3 after `TRACE_ENABLE`'s, and 28
@@ -138,7 +140,7 @@ same session, on the rebuild of 1.0, built nothing but the GDS and gave SIGNOFF 
 (setup +8.8 ps at SS, hold +7.6 ps at FF, 53,845 cells), own checks and views passing.
 
 What was not run for release 1.1: the ECO from a clean checkout of the release commit (the release runs judged
-eco-6's build in the working tree; CI applies the patches and runs the lock, design and bench groups of the ECO's
+eco-6's build; CI applies the patches and runs the lock, design and bench groups of the ECO's
 configuration); the drc deck beyond the windows that the command samples. The patcher's proof is the sign-off
 command's equivalence check; its own compare is simulation, now with targeted patterns.
 
