@@ -47,7 +47,8 @@ Still open or weak:
 - Global route's parasitic estimate is not corrected to match extraction; the 60 ps margin stands in for it, and
   route-11's gap was 59.3 ps, so the routed design met setup by 0.8 ps only.
 - The hold ECO's incremental route has not run to its end on a routed database (route-8 stopped inside it, and the
-  closing runs did not need it).
+  closing runs did not need it). In release 1.1's runs eco-4 to eco-6 it ran to its end in both modes on the
+  patched database, with no buffer to place, and each route ended clean after one pass.
 - Slew is 0.305 ns at FF against the 0.32 ns limit on logic nets.
 - The 1.0 flow's shift stages read the shift constraints on the kit's clock gate Liberty, whose rising arc is
   blocked with `scan_en` at 1, so their port budgets were likely chosen against a register 18 ps early at SS
