@@ -371,7 +371,10 @@ or on a flip-flop that its clock edge does not reach.
      - Nothing is drawn on M8 or M9, which are left free for your grid.
    * - ``ste_func_ss.lib``, ``ste_func_ff.lib``
      - Timing model in function at SS and FF, with arcs from ports to registers and from registers to ports, and
-       the clock insertion
+       the clock insertion. Each corner's model is written in an OpenROAD session of its own with only that
+       corner's Liberty loaded, since with both loaded the FF model takes SS's clock-to-output, and from the
+       functional SDC without its ``set_driving_cell`` lines, so that your own drivers come on top of the arcs
+       (``flow/views.tcl``). ``make check-views`` compares each model with the flat block at its own corner.
      - Top-level timing with the block as one cell
      - There is no model of scan shift, and the model carries no derates. An arc that ends at a macro pin
        (``trace_ready`` into the FIFO's read enable) rests on the macros' typical-only Liberty and is an estimate.
