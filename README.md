@@ -140,9 +140,11 @@ Outside `eco/`, this release changed only `model/gen_cases.py`'s case check, whi
 same session, on the rebuild of 1.0, built nothing but the GDS and gave SIGNOFF PASS with route-11's figures
 (setup +8.8 ps at SS, hold +7.6 ps at FF, 53,845 cells), own checks and views passing.
 
-What was not run for release 1.1: the ECO from a clean checkout of the release commit (the release runs judged
-eco-6's build; CI applies the patches and runs the lock, design and bench groups of the ECO's
-configuration); the drc deck beyond the windows that the command samples. The patcher's proof is the sign-off
+What was not run for release 1.1: the drc deck beyond the windows that the command samples. The release runs
+judged eco-6's build; run eco-7 then ran `make r11` from a clean checkout of e99dbe8 with an empty build folder
+(`runs/release_1_1_clean.rst`): it rebuilt 1.0 and the ECO to a final DEF that is the same file as eco-6's, and its
+sign-off, own checks and views are in that record. CI applies the patches and runs the lock, design and bench
+groups of the ECO's configuration. The patcher's proof is the sign-off
 command's equivalence check; its own compare is simulation, now with targeted patterns.
 
 Findings of the release 1.0 review:
