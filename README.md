@@ -142,8 +142,8 @@ same session, on the rebuild of 1.0, built nothing but the GDS and gave SIGNOFF 
 
 What was not run for release 1.1: the drc deck beyond the windows that the command samples. The release runs
 judged eco-6's build; run eco-7 then ran `make r11` from a clean checkout of e99dbe8 with an empty build folder
-(`runs/release_1_1_clean.rst`): it rebuilt 1.0 and the ECO to a final DEF that is the same file as eco-6's, and its
-sign-off, own checks and views are in that record. CI applies the patches and runs the lock, design and bench
+(`runs/release_1_1_clean.rst`): it rebuilt 1.0 and the ECO to a final DEF that is the same file as eco-6's. Its sign-off, own
+checks and views had not ended when this was written; the record gives their state. CI applies the patches and runs the lock, design and bench
 groups of the ECO's configuration. The patcher's proof is the sign-off
 command's equivalence check; its own compare is simulation, now with targeted patterns.
 
