@@ -375,11 +375,11 @@ tree the clocks are ideal. A dash means the stage that gives the figure was not 
    * - eco-7 (release 1.1)
      - 638f872 patched (flow e99dbe8), ``make r11`` from a clean checkout and an empty build folder
      - 1.0 rebuilt (final DEF the same file as route-11's), the same patch as eco-6, route, ECO (0 swaps, 0 hold
-       buffers), fill and GDS; sign-off, own checks and views as in the record
-     - +8.5 (flow's figure at SS, no swap)
+       buffers), fill and GDS; final DEF the same file as eco-6's; sign-off passes, own checks and views pass
+     - +8.5 (sign-off, no swap)
      - 0
-     - +7.1 at FF (flow's figure, both modes)
+     - +7.1 (sign-off, both modes)
      - 0
-     - 2,199, 65, 32, 0 in four passes
+     - 2,199, 65, 32, 0 in four passes; sign-off routing and drc pass
      - 7,014
      - ``release_1_1_clean.rst``

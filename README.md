@@ -17,7 +17,9 @@ mid-width.
 
 Release 1.1 (the per-channel trace switches, a functional ECO on 1.0's database) is signed off on run eco-6's
 build: SIGNOFF PASS in `signoff run signoff/ste_1_1.toml --release`, own checks and views passing (release 1.1
-below, `runs/release_1_1.rst`). Release 1.0 stays signed off on route-11's build. The rest of this section is
+below, `runs/release_1_1.rst`). `make r11` from a clean checkout with an empty build folder (run eco-7, commit
+e99dbe8) rebuilt 1.0 and the ECO to the same final DEF and gave the same verdicts (`runs/release_1_1_clean.rst`).
+Release 1.0 stays signed off on route-11's build. The rest of this section is
 release 1.0's.
 
 Run route-11 (commit 32a14d1, on main as 3c2d4e5) is the closing run. Its sign-off passed every check of both
@@ -142,8 +144,9 @@ same session, on the rebuild of 1.0, built nothing but the GDS and gave SIGNOFF 
 
 What was not run for release 1.1: the drc deck beyond the windows that the command samples. The release runs
 judged eco-6's build; run eco-7 then ran `make r11` from a clean checkout of e99dbe8 with an empty build folder
-(`runs/release_1_1_clean.rst`): it rebuilt 1.0 and the ECO to a final DEF that is the same file as eco-6's. Its sign-off, own
-checks and views had not ended when this was written; the record gives their state. CI applies the patches and runs the lock, design and bench
+(`runs/release_1_1_clean.rst`): it rebuilt 1.0 and the ECO to a final DEF that is the same file as eco-6's, and gave SIGNOFF PASS
+(30 checks, the lock included), own checks passed and VIEWS PASS (0 of 27 failed), with every sign-off figure equal
+to eco-6's, in 6 h 2 min on 8 threads. CI applies the patches and runs the lock, design and bench
 groups of the ECO's configuration. The patcher's proof is the sign-off
 command's equivalence check; its own compare is simulation, now with targeted patterns.
 
@@ -210,7 +213,7 @@ and the own checks on the same build; every other row of the table above holds a
 | scan chains | flushed by simulation | 16 chains, 6,490 flip-flops (chain 3: 454); shift simulation passes | eco-6 |
 | routing, DRC, LVS | no violations | 0 router violations; sign-off routing, drc and lvs pass | eco-6 |
 | ECO goals | from the plan | 31 cells added, 3 removed, 0 moved, 0 resized, 240 nets rerouted; all within their goals | eco-6 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `--release` | eco-6 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `--release`; `make r11` from a clean checkout: SIGNOFF PASS, 30 checks, own checks and views pass, every figure as eco-6's | eco-6; eco-7, e99dbe8 |
 
 ## Documents
 
