@@ -171,8 +171,9 @@ BACKEND_INPUTS = flow/clock_tree.tcl flow/report.tcl $(SCHEDULE_TARGETS) $(SDC_F
 # The stages read each row's pin and offset, and the macros' planned arrival at SS, which the tree stage
 # hangs them at. The registers' planned arrivals at ports and every FF arrival are only checked, by the
 # clock report, so they are blanked here and a change to them reruns no stage.
+SKEW_SCHEDULE ?= flow/skew_schedule.csv
 export SCHEDULE_TARGETS = $(BUILD_DIR)/schedule_targets.csv
-$(SCHEDULE_TARGETS): flow/skew_schedule.csv | $(BUILD_DIR)
+$(SCHEDULE_TARGETS): $(SKEW_SCHEDULE) | $(BUILD_DIR)
 	awk -F, -v OFS=, 'NR > 1 { if ($$1 ~ /^ports:/) $$3 = "-"; $$4 = "-" } { print }' $< >$@
 
 # CTS_SHIFT_HOLD_MARGIN (ps) is the hold margin of the repair in scan shift, which runs once, after the tree.
@@ -278,7 +279,7 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.stamp
 # mclk insertion and skew, and the skew schedule against the routed layout at SS and FF
 CLOCK_REPORT_DB ?= $(BUILD_DIR)/final.odb
 CLOCK_REPORT_SPEF ?= $(BUILD_DIR)/final.spef
-CLOCK_SCHEDULE ?= flow/skew_schedule.csv
+CLOCK_SCHEDULE ?= $(SKEW_SCHEDULE)
 CLOCK_REPORT_CSV ?= $(BUILD_DIR)/skew_schedule_achieved.csv
 # RUN names the run in the file's heading
 RUN ?=
@@ -333,3 +334,6 @@ include flow/views.mk
 
 # Release 1.1, built on the final database of this flow
 include eco/release_1_1.mk
+
+# Release 2.0, the 1.2 GHz speed grade: release 1.1's sources built anew by this flow at 833 ps
+include grade/grade_1200.mk

@@ -27,16 +27,21 @@ export R11_CHAIN_BALANCE_LIMIT = 5
 # Copy the 1.0 sources and apply the patches
 # The copy is rebuilt whenever a patch or a 1.0 source changes, so that it never mixes two versions. The sign-off
 # command reads design.json's paths from the project's root, so the copy's RTL list is rewritten to point into it.
+# copy_patched_sources: folder, patches, name in the log
+define copy_patched_sources
+rm -rf $(1)
+mkdir -p $(1)
+cp --parents $(R11_SOURCES) $(1)/
+for patch in $(2); do \
+  if [ -s $$patch ]; then echo "$(3): applying $$patch"; patch -s -p1 -d $(1) <$$patch || exit 1; fi; done
+$(PYTHON) -c 'import json, sys; path, root = sys.argv[1:]; design = json.load(open(path)); \
+  design["files"] = [f"{root}/{name}" for name in design["files"]]; \
+  open(path, "w").write(json.dumps(design, indent=2) + "\n")' $(1)/design.json $(1)
+cd $(1) && $(PYTHON) model/gen_cases.py
+endef
+
 $(R11_SRC)/.applied: $(R11_PATCHES) $(R11_SOURCES)
-	rm -rf $(R11_SRC)
-	mkdir -p $(R11_SRC)
-	cp --parents $(R11_SOURCES) $(R11_SRC)/
-	for patch in $(R11_PATCHES); do \
-	  if [ -s $$patch ]; then echo "r11: applying $$patch"; patch -s -p1 -d $(R11_SRC) <$$patch || exit 1; fi; done
-	$(PYTHON) -c 'import json, sys; path, root = sys.argv[1:]; design = json.load(open(path)); \
-	  design["files"] = [f"{root}/{name}" for name in design["files"]]; \
-	  open(path, "w").write(json.dumps(design, indent=2) + "\n")' $(R11_SRC)/design.json $(R11_SRC)
-	cd $(R11_SRC) && $(PYTHON) model/gen_cases.py
+	$(call copy_patched_sources,$(R11_SRC),$(R11_PATCHES),r11)
 	touch $@
 
 r11-src: $(R11_SRC)/.applied

@@ -1,0 +1,58 @@
+# Release 2.0: the 1.2 GHz speed grade
+# Release 1.1's sources (1.0's RTL with 1.1's patches), with the grade's own RTL patch after them, built anew by
+# this flow in a build folder of their own, with mclk at 833 ps. The outline and pins are 1.0's, so that the grade
+# drops into the same place in the top. Every setting that differs from 1.0's is passed on the sub-make's command
+# line below, so that 1.0's and 1.1's stages and stamps stay as they are.
+
+G12_DIR ?= build/g12
+G12_SRC = $(G12_DIR)/src
+G12_BUILD = $(G12_DIR)/ste
+G12_PATCHES = $(R11_PATCHES) grade/rtl.patch
+G12_SDC = constraints/ste_1200_func.sdc
+G12_SCHEDULE = grade/skew_schedule.csv
+
+# The grade's settings for the flow's stages
+# FLOORPLAN_DIE_SIZE: release 1.0's outline, 178.20 x 89.10 um, which 1.0's floorplan sized from its netlist.
+G12_FLOW = DESIGN_JSON=$(G12_SRC)/design.json BUILD_DIR=$(G12_BUILD) SDC_FILE=$(G12_SDC) \
+  SKEW_SCHEDULE=$(G12_SCHEDULE) SYNTH_CLOCK_PERIOD_PS=833 'FLOORPLAN_DIE_SIZE=178.2 89.1'
+g12_make = $(MAKE) --no-print-directory $(1) $(G12_FLOW)
+
+.PHONY: grade-1200-src grade-1200-synth grade-1200-place grade-1200-cts grade-1200-grt grade-1200-route \
+  grade-1200-eco grade-1200-final grade-1200-gds grade-1200-worst-paths
+
+# Copy the sources and apply 1.1's patches and the grade's
+# The copy's design description gives mclk the grade's period.
+$(G12_SRC)/.applied: $(G12_PATCHES) $(R11_SOURCES)
+	$(call copy_patched_sources,$(G12_SRC),$(G12_PATCHES),grade-1200)
+	$(PYTHON) -c 'import json, sys; path = sys.argv[1]; design = json.load(open(path)); \
+	  [clock.update(period_ns=0.833, target_ns=0.833) for clock in design["clocks"] if clock["port"] == "mclk"]; \
+	  open(path, "w").write(json.dumps(design, indent=2) + "\n")' $(G12_SRC)/design.json
+	touch $@
+
+grade-1200-src: $(G12_SRC)/.applied
+
+# The stages, each through the flow's own rule in the grade's build folder
+# The targets are phony, since the sub-make's stamps decide what reruns.
+grade-1200-synth: $(G12_SRC)/.applied
+	$(call g12_make,synth)
+grade-1200-place: $(G12_SRC)/.applied
+	$(call g12_make,place)
+grade-1200-cts: $(G12_SRC)/.applied
+	$(call g12_make,cts)
+grade-1200-grt: $(G12_SRC)/.applied
+	$(call g12_make,grt)
+grade-1200-route: $(G12_SRC)/.applied
+	$(call g12_make,route)
+grade-1200-eco: $(G12_SRC)/.applied
+	$(call g12_make,eco)
+grade-1200-final: $(G12_SRC)/.applied
+	$(call g12_make,final)
+grade-1200-gds: $(G12_SRC)/.applied
+	$(call g12_make,gds)
+
+# Worst paths by class at a stage (G12_STAGE, default place), at SS in function
+G12_STAGE ?= place
+grade-1200-worst-paths:
+	WORST_CLASS_DB=$(G12_BUILD)/$(G12_STAGE).odb WORST_CLASS_OUT=$(G12_BUILD)/$(G12_STAGE)_classes.rpt \
+	  BUILD_DIR=$(G12_BUILD) SDC_FILE=$(G12_SDC) $(OPENROAD_RUN) -log $(G12_BUILD)/$(G12_STAGE)_classes.log \
+	  grade/worst_classes.tcl
