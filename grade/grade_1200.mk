@@ -56,3 +56,6 @@ grade-1200-worst-paths:
 	WORST_CLASS_DB=$(G12_BUILD)/$(G12_STAGE).odb WORST_CLASS_OUT=$(G12_BUILD)/$(G12_STAGE)_classes.rpt \
 	  BUILD_DIR=$(G12_BUILD) SDC_FILE=$(G12_SDC) $(OPENROAD_RUN) -log $(G12_BUILD)/$(G12_STAGE)_classes.log \
 	  grade/worst_classes.tcl
+
+# CI of the grade
+include grade/ci.mk

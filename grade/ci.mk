@@ -1,0 +1,1 @@
+# CI of the 1.2 GHz grade
