@@ -22,6 +22,37 @@ SYNCHRONIZER_STAGE = re.compile(r"_sync\.(release_)?stage\\?\[\d+\\?\]")
 # Cells that pass a scan bit on: buffers, inverters, delay cells and the scan_mode gates at the ports
 PASSING = re.compile(r"^(BUF|INV|HB|AND2)")
 
+# Cells outside the cell count and area, by name as in the flow's stage report
+PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+PHYSICAL_TYPES = ("CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL", "ENDCAP", "COVER", "PAD")
+SLVT_SUFFIX = "_ASAP7_75t_SL"
+HOLD_MASTERS = re.compile(r"^(HB|DLY)")
+
+
+def logic_cells(block):
+    """Standard cells without macros, fill, taps and decap"""
+    # Stop on a physical-only master that the name rule misses, because the stage report would count it as a cell
+    # too and both shares would be taken over the wrong cells.
+    cells = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or PHYSICAL.match(master.getName()):
+            continue
+        if master.getType().startswith(PHYSICAL_TYPES):
+            raise RuntimeError(f"physical-only cell {inst.getName()} ({master.getName()}, {master.getType()}) "
+                               f"is not matched by {PHYSICAL.pattern}")
+        cells.append(inst)
+    return cells
+
+
+def is_slvt(inst):
+    return inst.getMaster().getName().endswith(SLVT_SUFFIX)
+
+
+def is_hold_cell(inst):
+    """Buffers of the flow's hold repair (hold1, hold2, ...) and the kit's delay cells"""
+    return inst.getName().startswith("hold") or bool(HOLD_MASTERS.match(inst.getMaster().getName()))
+
 
 def place_max_utilization():
     for line in CONFIG.read_text().splitlines():
@@ -126,41 +157,42 @@ def trace_chain(block, index, misses):
         return chain
 
 
-def main():
+def read_design(script):
+    """Session with the database named on the command line"""
+    # The caller keeps both objects for the whole run: OpenROAD crashes once they are collected.
     if len(sys.argv) != 2:
-        sys.exit("usage: openroad -python scripts/check_targets.py DATABASE")
+        sys.exit(f"usage: openroad -python scripts/{script}.py DATABASE")
     if not Path(sys.argv[1]).is_file():
-        sys.exit(f"check_targets: no database {sys.argv[1]}")
+        sys.exit(f"{script}: no database {sys.argv[1]}")
     tech = Tech()
     design = Design(tech)
     design.readDb(sys.argv[1])
+    return tech, design
+
+
+def main():
+    tech, design = read_design("check_targets")
     block = design.getBlock()
     dbu = block.getDbUnitsPerMicron()
     print(f"check_targets: {sys.argv[1]}")
     rows = []
 
-    # Sort the instances: fillers and decaps are left out, taps count as cells
-    macros, cells = [], []
-    for inst in block.getInsts():
-        master = inst.getMaster()
-        if master.isBlock():
-            macros.append(inst)
-        elif master.getType() != "CORE_SPACER":
-            cells.append(inst)
+    # Sort the instances: logic cells for the shares, and taps with them for utilization
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    cells = logic_cells(block)
+    taps = [inst for inst in block.getInsts() if inst.getMaster().getType() == "CORE_WELLTAP"]
 
     def area(insts):
         return sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts) / dbu / dbu
 
-    # SLVT share of the standard cells
-    slvt = [inst for inst in cells if inst.getMaster().getName().endswith("_ASAP7_75t_SL")]
+    # SLVT share of the logic cells
+    slvt = [inst for inst in cells if is_slvt(inst)]
     share = 100.0 * len(slvt) / max(1, len(cells))
-    rows.append(("slvt_share", "SLVT share of cells", f"{share:.1f}% ({len(slvt)} of {len(cells)})",
+    rows.append(("slvt_share", "SLVT share of logic cells", f"{share:.2f}% ({len(slvt)} of {len(cells)})",
                  f"<= {SLVT_SHARE_LIMIT:.0f}%", share <= SLVT_SHARE_LIMIT))
 
-    # Hold buffers and delay cells as a share of standard-cell area
-    # Hold repair names its buffers hold1, hold2 and so on, and the HB cells are the kit's delay cells.
-    hold = [inst for inst in cells if inst.getMaster().getName().startswith("HB")
-            or (inst.getName().startswith("hold") and inst.getMaster().getName().startswith("BUF"))]
+    # Hold buffers and delay cells as a share of logic-cell area
+    hold = [inst for inst in cells if is_hold_cell(inst)]
     cell_area = area(cells)
     hold_share = 100.0 * area(hold) / max(cell_area, 1e-9)
     rows.append(("hold_cells", "hold buffers and delay cells", f"{hold_share:.2f}% of area ({len(hold)} cells)",
@@ -168,7 +200,7 @@ def main():
 
     # Utilization: cells, taps and macros over the core
     core = block.getCoreArea()
-    utilization = 100.0 * (cell_area + area(macros)) / (core.dx() * core.dy() / dbu / dbu)
+    utilization = 100.0 * (cell_area + area(taps) + area(macros)) / (core.dx() * core.dy() / dbu / dbu)
     limit = place_max_utilization()
     rows.append(("utilization", "utilization", f"{utilization:.1f}%", f"<= {limit:.0f}%", utilization <= limit))
 
@@ -231,4 +263,5 @@ def main():
     print("check_targets: passed")
 
 
-main()
+if __name__ == "__main__":
+    main()
