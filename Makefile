@@ -120,6 +120,11 @@ scan-sim: $(CHECK_DB) $(BUILD_DIR)/scan_chains.rpt | $(SETUP_LIBS)
 check-targets: $(CHECK_DB)
 	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) -python scripts/check_targets.py $(CHECK_DB)
 
+# SLVT share of logic cells by unit
+.PHONY: vt-by-unit
+vt-by-unit: $(CHECK_DB)
+	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) -python scripts/vt_by_unit.py $(CHECK_DB)
+
 $(BUILD_DIR):
 	mkdir -p $@
 
