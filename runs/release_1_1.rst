@@ -6,6 +6,44 @@ functional ECO on release 1.0's final routed database. Its build is run eco-6's 
 by ``make r11`` in the working tree of commit 8efa9f8 (flow 076bd14), 8 threads, on the second rebuild of 1.0 from
 an empty build folder (``runs/rebuild_1_0.rst``). The release commit is a3e30ca, which adds this record.
 
+The change and its files
+------------------------
+
+The switches are ``REQUEST_OFF``, ``RESPONSE_OFF`` and ``DIRECTORY_OFF`` in ``CONTROL`` (interface specification,
+Selection and the register map). ``make r11`` builds 1.0 when it is absent and then the ECO. Release 1.0's RTL,
+scripts and ``make signoff`` stay as they are, and ``eco/`` holds the change:
+
+- ``eco/rtl.patch``, ``eco/model.patch`` and ``eco/bench.patch``, which ``make r11-src`` applies to a copy in
+  ``build/r11/src``;
+- ``eco/patch_netlist.py``, which computes the netlist patch from the resynthesized RTL, with keep points
+  (``eco/keep_points.txt``), patterns in which each keep point's two functions differ, and the plan's list of
+  changed endpoints (``eco/changed_endpoints.txt``);
+- ``eco/release_1_1.mk``, ``eco/r11_route.tcl``, ``eco/r11_eco_hold.tcl`` and ``eco/crossing_wires.tcl``, the ECO's
+  stages;
+- ``signoff/ste_1_1.toml``, the ECO's configuration with the same locked limits, a ``[frozen]`` table on 1.0's final
+  database and goals on the ECO's figures, set from the plan before the ECO was run.
+
+Outside ``eco/``, this release changed only ``model/gen_cases.py``'s case check, which now leaves the folders under
+``tests/cases`` (the patcher's bad inputs) alone. No stage or sign-off of 1.0 reads it.
+
+What the ECO runs found
+-----------------------
+
+Runs eco-1 to eco-6 are recorded in ``runs/eco_1_1_route.rst``. In short:
+
+- The detailed router did not converge on 1.0's routed database until the clock nets' double-spacing rule was taken
+  off the nets that keep their wires, and the wires came off the nets that pass over the new cells. Taking the rule
+  off made the router write those 741 nets' paths without it (``TAPER``), which the sign-off command counted as 976
+  nets rerouted in run eco-4. The stages now write each such wire back with its rules (run eco-5: 239).
+- Run eco-5's equivalence and rtl checks failed on the 16 drop counter registers. Synthesis had computed the 1.0
+  cancel's complement apart (``_29618_``), the patch left it feeding the counter, and random patterns never made the
+  two cancels differ where it showed. The patcher now adds patterns in which each keep point's functions differ
+  (with them it rejects the old patch, ``tests/cases/eco/patch_eco4_drop_counter.json``), and gives complement nets
+  at a keep point the new function's complement. Run eco-6's patch passes equiv and rtl.
+- The route and ECO stamps held every ``R11_`` make variable, among them the list of copied sources, so that
+  committing a test case made make route again. They now hold only the settings that the stages read. Run eco-6's
+  two stamps were written anew with that list by hand, since no stage input had changed in content.
+
 Run eco-6: the patch and the ECO
 --------------------------------
 
@@ -327,10 +365,76 @@ The lock is not applicable there because the clone stands where no locked copy i
 working tree compared it (lock 1 of 1 passed). CI (``.ci/run`` on another fresh clone of a3e30ca, empty home) gave
 ``ci: 8 passed, 0 failed`` in 23 min 52 s, beside the release run.
 
+Targets and measured results
+----------------------------
+
+From the sign-off command's report (``signoff run signoff/ste_1_1.toml``, run eco-6's build, flow 076bd14) and the
+own checks on the same build. Every other target of release 1.0's table (``runs/release_1_0.rst``) holds as for 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured, release 1.1
+     - Run
+   * - mclk at SS
+     - 943 ps, setup slack >= 0
+     - +8.5 ps at SS (no swap), +211.5 ps at TT, +253.2 ps at FF
+     - eco-6
+   * - hold at SS, TT and FF
+     - >= 0
+     - function: +18.5 ps SS, +12.7 ps TT, +7.1 ps FF; shift: +11.9 ps SS, +9.8 ps TT, +7.1 ps FF
+     - eco-6
+   * - SLVT share
+     - <= 28%
+     - 0.3% (184 cells)
+     - eco-6
+   * - mclk insertion, skew
+     - <= 350 ps, <= 80 ps
+     - 321.4 ps, 61.8 ps at SS; 186.2 ps, 35.2 ps at FF
+     - eco-6, ``scripts/clock_report.tcl``
+   * - skew schedule
+     - within 20 ps at SS and FF
+     - 715 pins: macros within 13.0 ps (SS) and 6.6 ps (FF), port registers within 17.1 and 10.5 ps
+     - eco-6, ``runs/skew_schedule_achieved_1_1.csv``
+   * - hold buffers and delay cells
+     - < 8% of cell area
+     - 4.52% (4,393 cells; own check, the flow's report gives 4.57%)
+     - eco-6
+   * - static IR drop
+     - <= 2.5%
+     - 1.98%
+     - eco-6
+   * - RTL against netlist
+     - every register proved
+     - rtl and equiv pass
+     - eco-6
+   * - scan chains
+     - flushed by simulation
+     - 16 chains, 6,490 flip-flops (chain 3: 454); shift simulation passes
+     - eco-6
+   * - routing, DRC, LVS
+     - no violations
+     - 0 router violations; sign-off routing, drc and lvs pass
+     - eco-6
+   * - ECO goals
+     - from the plan
+     - 31 cells added, 3 removed, 0 moved, 0 resized, 240 nets rerouted; all within their goals
+     - eco-6
+   * - sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 30 checks, ``--release``; ``make r11`` from a clean checkout: SIGNOFF PASS, 30 checks, own
+       checks and views pass, every figure as eco-6's
+     - eco-6; eco-7, e99dbe8
+
 What was not run
 ----------------
 
 The build was not made again from a clean checkout of the release commit: the release runs judged run eco-6's
-build. CI applies the patches and runs the lock, design and bench groups of the ECO's configuration.
+build. Run eco-7 later ran ``make r11`` from a clean checkout of e99dbe8 with an empty build folder, which rebuilt 1.0
+and the ECO to the same final DEF and gave the same verdicts (``runs/release_1_1_clean.rst``). CI applies the patches
+and runs the lock, design and bench groups of the ECO's configuration. The patcher's proof is the sign-off command's
+equivalence check. Its own compare is simulation, now with targeted patterns.
 The drc deck ran on the 36 of 162 windows that the command samples. The macros' timing, power and drop rest on their
 typical-only Liberty.

@@ -50,6 +50,24 @@ estimate to extraction in route-10 and 59.3 ps in route-11, more than the 55.7 p
 margin was set, so route-11 met setup before the ECO by 0.8 ps only. Global route's parasitic estimate itself was
 not corrected; the margin stands in for that correction, and the gap is the flow's main weakness at setup.
 
+What changed since route-6
+--------------------------
+
+Route-6 was the last full sign-off before these runs. Since then:
+
+- Hold in scan shift is repaired at global route after the clock gate balancing, the last change to any tree, with
+  both modes and both corners in view, and the register bridge's crossings get 15 ps more margin there, which is
+  what routing took from them in route-8. The hold ECO on the routed database runs when a mode misses hold; neither
+  closing run needed it. The 23 endpoints that failed in route-6 are at least +13.7 ps at FF now
+  (``runs/shift_hold_route_11.csv``).
+- Placement builds a ``scan_en`` tree of 24-pin leaves, and the tree stage gives every clock gate its nearest leaf.
+  Every ``scan_en`` net of route-11 is at most 115.9 ps at SS once routed, against 0.40 ns in route-6.
+- Global route repairs setup to a 60 ps margin, the gap measured between its estimate and extraction, and slew to
+  30% under the limit. Route-11's routed design met setup before the ECO (+0.8 ps), and the ECO's 14
+  threshold-voltage swaps took it to +8.8 ps.
+- The registers at the ring and tap ports are on the skew schedule by port group, 25 ps ahead of the mean, and all
+  715 scheduled pins are within 20 ps of their plan at SS and FF.
+
 Verdicts
 --------
 

@@ -383,3 +383,33 @@ tree the clocks are ideal. A dash means the stage that gives the figure was not 
      - 2,199, 65, 32, 0 in four passes; sign-off routing and drc pass
      - 7,014
      - ``release_1_1_clean.rst``
+
+Other records
+-------------
+
+These records judge a build that the table already lists, or are not of one flow run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Contents
+   * - ``rtl_freeze.rst``
+     - the RTL freeze at f5187a9 and the outline that route-4's floorplan gave it
+   * - ``release_1_0.rst``
+     - release 1.0 (commit 9cc7d22) on route-11's build: the release run, its verdicts and views, the targets
+       against measured results, the findings after the release, and what was not run
+   * - ``route_11_views.rst``
+     - the shift hold at ``ring_in[6]`` in release 1.0's hand-off SDC, its cause in the clock gate Liberty and the
+       views' fix
+   * - ``rebuild_1_0.rst``
+     - the rebuild of release 1.0 from an empty build folder, on which release 1.1 starts
+   * - ``own_checks.rst``
+     - each of the project's own checks seen to fail on a bad input
+   * - ``own_checks_2_0.rst``
+     - the SLVT share and hold cell checks counted over logic cells only, and the SLVT share by unit
+
+The data files beside the records are ``signoff.csv`` (the sign-off command's recorded figures, which the release
+bars compare), ``shift_hold_route_6.csv`` and ``shift_hold_route_11.csv`` (hold in scan shift at route-6's failing
+endpoints), ``skew_schedule_achieved.csv`` and ``skew_schedule_achieved_1_1.csv`` (the achieved skew schedule of
+route-11 and eco-6), and the layout pictures of runs place-5, route-6, route-11, eco-4 and eco-6.
