@@ -424,3 +424,109 @@ The 1.1 case of the ``registers`` run writes ``0xFFFFFFFF`` to ``CONTROL``, read
 writes ``0x00000001`` before its probes. The 1.0 case can't be kept, because under 1.1 its write of ``0xFFFFFFFF``
 switches every channel off and none of its probes would be traced. The design review (section Release 1.1
 review) lists the bench runs of release 1.1 with the findings that they cover.
+
+Release 2.0: 1.2 GHz speed grade
+--------------------------------
+
+Release 2.0 is release 1.1's function built anew with mclk at 833 ps (1.2 GHz) at SS, 0.63 V, 100 C. It is a new
+implementation, not an ECO. Synthesis, floorplan, placement, clock tree, routing and sign-off are all redone, from
+release 1.1's sources (1.0's RTL with ``eco/rtl.patch``) and, where placed timing calls for it, an RTL patch of the
+grade's own (``grade/rtl.patch``) applied after 1.1's in the same copy. The grade builds in ``build/g12`` with the
+make targets ``grade-1200-*`` (``grade/grade_1200.mk``), its own functional constraints
+(``constraints/ste_1200_func.sdc``), its own skew schedule (``grade/skew_schedule.csv``) and its own sign-off
+configuration (``signoff/ste_1200.toml``). Releases 1.0 and 1.1 keep their files and stamps.
+
+What stays fixed
+~~~~~~~~~~~~~~~~
+
+The grade must drop into the place of release 1.0 in the top, so the following are 1.0's: the outline (178.20 x
+89.10 um, given to the floorplan as a fixed die instead of being sized from the netlist), the pins and their order,
+the macro row and the power grid. The modes, clocks and port names are 1.0's, as are the tclk and dclk periods, the
+scan shift at 100 MHz, and the port budgets of the ring (470 ps in and out), the taps (380 ps) and the trace and
+register ports. The neighbours have given no new figures, so the ring and tap budgets are not scaled with the
+period. The testbench, its cases and 1.1's bench and model patches are taken as they are, and every bench run
+must pass on the grade's RTL and netlists.
+
+Budgets at 833 ps
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0 (943 ps)
+     - Grade (833 ps)
+   * - Setup uncertainty (3%), hold uncertainty
+     - 28.3 ps, 8 ps
+     - 25 ps, 8 ps
+   * - Register to register, after uncertainty
+     - 914.7 ps
+     - 808 ps
+   * - Ring input and output, inside the block
+     - 444.7 ps
+     - 338 ps
+   * - Tap inputs, inside the block
+     - 534.7 ps
+     - 428 ps
+   * - Port registers around the mean arrival (5% of the period)
+     - 47.2 ps
+     - 41.6 ps
+   * - Crossings bound
+     - 943 ps
+     - 833 ps
+   * - Macro power for the static drop
+     - 1.5 mW
+     - 1.7 mW
+
+Release 1.0's worst routed path met 943 ps by +0.8 ps before its ECO. At 833 ps it loses 110 ps of period and gains
+3.3 ps of uncertainty, so the grade starts about 106 ps short at the routed stage, if nothing else changes. Nine of
+1.0's ten worst routed paths start at the packer's fill count, whose select nets drive the packet shifters through
+buffer trees of 65 to 70 loads, and 50 to 54 ps of 1.0's gap between global route's estimate (+60.1 ps) and
+extraction (+0.8 ps) was their wire resistance. The tenth is the request selection, from ``capture_request_data``
+into ``event_queue.request_selected``. No worst path starts at a macro.
+
+How the time is found
+~~~~~~~~~~~~~~~~~~~~~
+
+* Synthesis maps for delay at 833 ps (ABC's target) and to LVT cells alone, as in 1.0.
+* The repairs after placement, after the tree and after global route use SLVT where they need it. Synthesis maps
+  no SLVT and no blanket SLVT mapping is used, so SLVT lands only on the critical cones. The share is limited to
+  28% of logic cells (tap, fill and decap cells left out) and is reported per unit with ``make vt-by-unit``.
+* Global route's parasitic estimate is corrected against extraction, fitted on route-11's database and checked on
+  eco-6's (``runs/estimate_correlation.rst``). The correction adds no slack, since sign-off times the extracted
+  wires, but it lets the repair after global route see the paths as they will be routed, so that the repair's
+  setup margin (60 ps in 1.0) can shrink to the residual error of the estimate.
+* The RTL changes only where placed timing shows a path that placement, sizing and Vt can't close. The likely ones
+  are the packer's fill select (split at its source into copies placed beside their loads), the request selection
+  and the filter stage. Each change gets its reason from a placed-timing report, changes nothing at the ports, and
+  is kept in ``grade/rtl.patch``. Sign-off's equivalence and bench checks judge the patched RTL.
+
+The worst paths are reported by class (``make grade-1200-worst-paths G12_STAGE=STAGE``): the packer's fill select,
+the request selection, the filter stage, the macro inputs and outputs, the two SRAM loops, the address cache's and
+the correlation table's updates, the ring, the taps and the crossings, each with its slack and its split into cell
+and wire delay. A class that matches no path stops the report.
+
+Skew schedule
+~~~~~~~~~~~~~
+
+The schedule is planned anew from the tree-stage timing at 833 ps.
+
+* The table macros stay at offset 0. No worst path starts at a macro, the loops keep about 200 ps at 833 ps, and an
+  early macro clock takes time from the macros' write side one for one. If the macros' input side fails at the
+  tree stage, the macros may instead be clocked late, within 150 ps and the hold budget.
+* Sign-off holds the port registers within 5% of the period of the mean arrival, which is 41.6 ps at 833 ps. With
+  1.0's offset of -25 ps, the 20 ps tolerance would allow -45 ps, which passes the schedule check and fails
+  sign-off. The port groups are therefore planned at -20 ps, so that the tolerance band (-40 to 0 ps) lies inside
+  sign-off's window.
+
+Hold, power and drop
+~~~~~~~~~~~~~~~~~~~~
+
+Faster data paths leave hold as it was, but SLVT scan flip-flops are 4 to 7 ps faster at FF than LVT ones, which
+erodes the scan chains' hold margin. Hold is repaired in both modes as in 1.0, and hold buffers and delay cells
+must stay under 8% of standard-cell area (``hold*`` instances and the kit's delay cells, over logic-cell area, the
+one figure that the stage report and the own check both give).
+
+SLVT leaks about ten times as much as LVT at TT, which is small beside the macros' power. Leakage and total power
+at TT are reported for 1.1 and 2.0 side by side. The static drop rises with the rate: 1.98% in release 1.1 at 1.5
+mW per macro, and about 2.24% when scaled to 1.7 mW, within the 2.5% limit.
