@@ -21,12 +21,14 @@ g12_make = $(MAKE) --no-print-directory $(1) $(G12_FLOW)
   grade-1200-eco grade-1200-final grade-1200-gds grade-1200-worst-paths
 
 # Copy the sources and apply 1.1's patches and the grade's
-# The copy's design description gives mclk the grade's period.
-$(G12_SRC)/.applied: $(G12_PATCHES) $(R11_SOURCES)
+# The bench keeps the design description's clocks, since the locked cases are planned at 1.0's mclk period, and
+# only the flow's constraints are pointed at the grade's. 1.1's bench patch points the bench, its cases and the
+# model at 1.1's copy, which holds the same files, so that copy is made first.
+$(G12_SRC)/.applied: $(G12_PATCHES) $(R11_SOURCES) $(R11_SRC)/.applied
 	$(call copy_patched_sources,$(G12_SRC),$(G12_PATCHES),grade-1200)
-	$(PYTHON) -c 'import json, sys; path = sys.argv[1]; design = json.load(open(path)); \
-	  [clock.update(period_ns=0.833, target_ns=0.833) for clock in design["clocks"] if clock["port"] == "mclk"]; \
-	  open(path, "w").write(json.dumps(design, indent=2) + "\n")' $(G12_SRC)/design.json
+	$(PYTHON) -c 'import json, sys; path, sdc = sys.argv[1:]; design = json.load(open(path)); \
+	  design["flow"]["sdc"] = [sdc]; open(path, "w").write(json.dumps(design, indent=2) + "\n")' \
+	  $(G12_SRC)/design.json $(G12_SDC)
 	touch $@
 
 grade-1200-src: $(G12_SRC)/.applied
