@@ -85,6 +85,11 @@ proc worst_split {selection} {
   if {![llength $checks]} { puts "Error: no path in JSON for [lrange $options 0 end]: [string range $text 0 400]"; exit 1 }
   set path [lindex [lsort -real -command {apply {{a b} {
     expr {[dict get $a slack] < [dict get $b slack] ? -1 : 1}}}} $checks] 0]
+  # With the tree built, the launch clock's latency is its arrival at the start's clock pin
+  if {[info exists ::clock_tree_built] && [dict exists $path source_clock_path]
+      && [llength [dict get $path source_clock_path]]} {
+    set latency [dict get [lindex [dict get $path source_clock_path] end] arrival]
+  }
   set points [dict get $path source_path]
   set cell 0.0
   set wire 0.0
@@ -111,7 +116,14 @@ proc worst_split {selection} {
       set wire [expr {$wire + $step}]
     }
   }
-  return [list [expr {[dict get $path slack] * 1e12}] [expr {$cell * 1e12}] [expr {$wire * 1e12}] $cells $slvt \
+  # Skew between the launch and capture clocks, capture minus launch, with the tree built
+  set skew 0.0
+  if {[info exists ::clock_tree_built] && [dict exists $path target_clock_path]
+      && [llength [dict get $path target_clock_path]]} {
+    set skew [expr {[dict get [lindex [dict get $path target_clock_path] end] arrival] - $latency}]
+  }
+  return [list [expr {[dict get $path slack] * 1e12}] [expr {$cell * 1e12}] [expr {$wire * 1e12}] [expr {$skew * 1e12}] \
+    $cells $slvt \
     [dict get $path startpoint] [dict get $path endpoint]]
 }
 
@@ -132,11 +144,14 @@ set file [open $out w]
 puts $file "# Worst setup paths by class at SS in function, written by grade/worst_classes.tcl"
 puts $file "# database $db, constraints $::env(SDC_FILE), parasitics: $parasitics"
 puts $file "# cell and wire: the data path's delay after the launch clock, in ps; cells: cells on the path, SLVT among them"
-puts $file [format "%-20s %9s %8s %8s %9s  %-50s %s" class "slack ps" "cell ps" "wire ps" "cells" startpoint endpoint]
+puts $file "# skew: capture clock arrival less launch clock arrival, in ps, once the tree is built"
+puts $file [format "%-20s %9s %8s %8s %8s %9s  %-50s %s" class "slack ps" "cell ps" "wire ps" "skew ps" "cells" \
+  startpoint endpoint]
 foreach row $rows {
-  lassign $row name slack cell wire cells slvt start end
-  puts $file [format "%-20s %9.1f %8.1f %8.1f %5d/%-3d  %-50s %s" $name $slack $cell $wire $cells $slvt $start $end]
-  puts [format "classes: %-20s %8.1f ps (cell %.1f, wire %.1f)" $name $slack $cell $wire]
+  lassign $row name slack cell wire skew cells slvt start end
+  puts $file [format "%-20s %9.1f %8.1f %8.1f %8.1f %5d/%-3d  %-50s %s" $name $slack $cell $wire $skew $cells $slvt \
+    $start $end]
+  puts [format "classes: %-20s %8.1f ps (cell %.1f, wire %.1f, skew %.1f)" $name $slack $cell $wire $skew]
 }
 close $file
 foreach {name selection} $classes {
