@@ -383,6 +383,16 @@ tree the clocks are ideal. A dash means the stage that gives the figure was not 
      - 2,199, 65, 32, 0 in four passes; sign-off routing and drc pass
      - 7,014
      - ``release_1_1_clean.rst``
+   * - g12-1 (release 2.0)
+     - 07be29b (flow 1691ba3), 1.1's sources, mclk 833 ps
+     - global route, 23, 1.0's margins; detailed route running at this commit
+     - +8.0 placed, +10.8 after the tree, +60.4 at global route (estimate, margin 60)
+     - 0
+     - +10.1 at global route
+     - 0
+     - -
+     - 7,183 at global route
+     - ``g12_1.rst``
 
 Other records
 -------------

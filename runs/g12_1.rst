@@ -1,0 +1,223 @@
+Run g12-1: the grade's first build at 833 ps
+============================================
+
+Run g12-1 built release 1.1's sources (commit 07be29b, ``grade/rtl.patch`` empty) at 833 ps with 1.0's flow and
+settings, apart from the grade's constraints, its fixed outline (178.20 x 89.10 um), ABC's delay target of 833 ps
+and the schedule's port groups at -20 ps. Setup repair kept 1.0's margins: 0 ps after placement, 10 ps after the
+tree and 60 ps after global route. It ran on 8 threads with ``make grade-1200-gds``. The worst paths by class come
+from ``make grade-1200-worst-paths`` (``grade/worst_classes.tcl``) at SS in function, with placement's estimate
+after placement and global route's estimate after global route, and clocks propagated after the tree.
+
+Placement
+---------
+
+Synthesis gave 45,524 cells, all LVT. After placement and its setup repair the worst path at SS had +8.0 ps with
+ideal clocks, with one SLVT cell among 50,063, and the utilization was 58.1% (1.0: 57.5%). The repair closed every
+class at placement, so placed timing showed no path that sizing could not close. The request selection and the
+filter stage, which the review expected at about -85 and -3 ps, were at +42.3 and +158.3 ps.
+
+.. list-table:: Worst path of each class after placement (ideal clocks)
+   :header-rows: 1
+
+   * - Class
+     - Slack (ps)
+     - Cell (ps)
+     - Wire (ps)
+     - Cells, SLVT
+   * - packer fill select
+     - 27.0
+     - 713.3
+     - 30.2
+     - 21, 1
+   * - request selection
+     - 42.3
+     - 697.6
+     - 32.7
+     - 17, 0
+   * - filter stage
+     - 158.3
+     - 587.5
+     - 26.8
+     - 19, 0
+   * - macro inputs
+     - 165.6
+     - 496.3
+     - 96.1
+     - 10, 0
+   * - macro outputs and address cache loop
+     - 232.3
+     - 537.5
+     - 10.0
+     - 9, 0
+   * - correlation loop
+     - 292.0
+     - 483.4
+     - 4.5
+     - 10, 0
+   * - address cache update
+     - 46.9
+     - 702.0
+     - 35.3
+     - 18, 0
+   * - correlation update
+     - 95.3
+     - 658.5
+     - 17.6
+     - 19, 0
+   * - ring in
+     - 204.1
+     - 47.6
+     - 40.2
+     - 1, 0
+   * - ring out
+     - 67.1
+     - 247.5
+     - 23.4
+     - 5, 0
+   * - taps
+     - 240.4
+     - 137.7
+     - 11.0
+     - 3, 0
+   * - crossings from mclk, into mclk
+     - 370.2, 601.6
+     - 386.3, 193.1
+     - 41.1, 2.9
+     - 6, 4
+   * - worst of all (``packer.word_ready`` to itself)
+     - 8.0
+     - 711.9
+     - 50.6
+     - 21, 1
+
+Clock tree and global route
+---------------------------
+
+The tree stage built mclk with 238.6 ps from its multiplexer and hung the macros within 2.3 ps of their planned
+289 ps at SS. Its repair found 263 failing endpoints and ended at +10.8 ps, with 3,332 hold buffers. At global route
+the estimate gave -77.1 ps before repair. Repair to the 60 ps margin ended at +60.4 ps with 740 SLVT cells (1.33% of
+logic cells), without overflow. Every class then sat at the margin, so the routed slack depends on how far
+extraction falls below the estimate. In route-11 that gap was 59.3 ps.
+
+.. list-table:: Worst path of each class after global route (global route's estimate)
+   :header-rows: 1
+
+   * - Class
+     - Slack (ps)
+     - Cell (ps)
+     - Wire (ps)
+     - Skew (ps)
+     - Cells, SLVT
+   * - packer fill select
+     - 63.3
+     - 643.2
+     - 15.0
+     - -72.2
+     - 19, 4
+   * - request selection
+     - 73.4
+     - 595.0
+     - 72.9
+     - -51.0
+     - 17, 5
+   * - filter stage
+     - 107.8
+     - 585.2
+     - 22.3
+     - -77.1
+     - 18, 3
+   * - macro inputs
+     - 66.6
+     - 566.7
+     - 92.4
+     - -41.2
+     - 10, 1
+   * - address cache loop
+     - 220.2
+     - 543.4
+     - 6.7
+     - -30.2
+     - 9, 0
+   * - correlation loop
+     - 205.9
+     - 522.9
+     - 22.7
+     - -39.1
+     - 9, 0
+   * - address cache update
+     - 67.4
+     - 606.8
+     - 38.0
+     - -91.5
+     - 19, 3
+   * - correlation update
+     - 79.8
+     - 613.6
+     - 28.3
+     - -73.4
+     - 19, 4
+   * - ring in
+     - 92.5
+     - 58.1
+     - 74.9
+     - port
+     - 2, 0
+   * - ring out
+     - 62.7
+     - 227.2
+     - 62.1
+     - port
+     - 5, 0
+   * - taps
+     - 62.0
+     - 201.9
+     - 7.7
+     - port
+     - 5, 0
+   * - worst of all (reset release into ``packer.word_ready``)
+     - 60.4
+     - 602.2
+     - 51.2
+     - -70.3
+     - 23, 15
+
+Skew is the capture clock's arrival less the launch clock's. The worst path of every register class loses 30 to
+92 ps to it, less 18 ps of clock reconvergence pessimism that the timer gives back. The packer path launches from
+``packer.fill[5]`` at 331.2 ps and captures at ``packer.word_ready`` at 259.0 ps, although both registers sit behind
+the packer's accumulator clock gate. The gate was split into parts by the tree, and global route's balancing
+brought the parts into a window of 270.7 to 326.7 ps (the mean and 28 ps either side). The stage report gave mclk
+insertion of 348.7 ps and skew of 78.8 ps at SS at the unscheduled flip-flops, against limits of 350 and 80 ps.
+
+.. list-table:: Stage figures
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Cells
+     - SLVT
+     - Hold buffers and delay cells
+   * - placement
+     - +8.0
+     - \-
+     - 50,063
+     - 1
+     - \-
+   * - clock tree
+     - +10.8
+     - +3.5
+     - 53,193
+     - 157
+     - 3.48%
+   * - global route
+     - +60.4 (estimate)
+     - +10.1
+     - 55,665
+     - 740 (1.33%)
+     - 5.71%
+
+By unit (``make vt-by-unit`` on the global route database), the packer holds 359 SLVT cells (4.35% of its 8,258),
+the event queue 172 (1.86%) and the clock tree 100 (4.68%). No other unit passes 1.2%.
+
+The picture ``runs/g12-1-place.png`` is the placed design. The detailed route of this run was started from the
+global route database at commit 1691ba3's flow.
