@@ -479,11 +479,16 @@ Budgets at 833 ps
      - 1.7 mW
 
 Release 1.0's worst routed path met 943 ps by +0.8 ps before its ECO. At 833 ps it loses 110 ps of period and gains
-3.3 ps of uncertainty, so the grade starts about 106 ps short at the routed stage, if nothing else changes. Nine of
-1.0's ten worst routed paths start at the packer's fill count, whose select nets drive the packet shifters through
-buffer trees of 65 to 70 loads, and 50 to 54 ps of 1.0's gap between global route's estimate (+60.1 ps) and
-extraction (+0.8 ps) was their wire resistance. The tenth is the request selection, from ``capture_request_data``
-into ``event_queue.request_selected``. No worst path starts at a macro.
+3.3 ps of uncertainty, so a netlist that stayed as 1.0's would be about 106 ps short once routed. Nine of 1.0's ten
+worst routed paths start at the packer's fill count, and 50 to 54 ps of 1.0's gap between global route's estimate
+(+60.1 ps) and extraction (+0.8 ps) was the wire resistance of the packer's select nets.
+
+The grade's first run, g12-1 (``runs/g12_1.rst``), shows where that time is found. Synthesis at 833 ps and the
+repairs closed every path class at placement (+8.0 ps, ideal clocks, LVT apart from one cell), after the tree
+(+10.8 ps) and at global route (+60.4 ps on the estimate, repaired to 1.0's 60 ps margin), with 740 SLVT cells, 1.3% of
+logic cells. If extraction falls below the estimate by as much as in route-11, the routed worst is about +1 ps, and
+the 30 worst endpoints at global route lie within 8.5 ps of the worst. The worst path already has 15 SLVT cells of
+23, so the ECO's swaps have little left to give.
 
 How the time is found
 ~~~~~~~~~~~~~~~~~~~~~
@@ -492,24 +497,37 @@ How the time is found
 * The repairs after placement, after the tree and after global route use SLVT where they need it. Synthesis maps
   no SLVT and no blanket SLVT mapping is used, so SLVT lands only on the critical cones. The share is limited to
   28% of logic cells (tap, fill and decap cells left out) and is reported per unit with ``make vt-by-unit``.
+  Flip-flops and clock gates are barred from SLVT in the grade, see Hold, power and drop.
 * Global route's parasitic estimate is corrected against extraction, fitted on route-11's database and checked on
   eco-6's (``runs/estimate_correlation.rst``). The correction adds no slack, since sign-off times the extracted
-  wires, but it lets the repair after global route see the paths as they will be routed, so that the repair's
-  setup margin (60 ps in 1.0) can shrink to the residual error of the estimate.
-* The RTL changes only where placed timing shows a path that placement, sizing and Vt can't close. The likely ones
-  are the packer's fill select (split at its source into copies placed beside their loads), the request selection
-  and the filter stage. Each change gets its reason from a placed-timing report, changes nothing at the ports, and
-  is kept in ``grade/rtl.patch``. Sign-off's equivalence and bench checks judge the patched RTL.
+  wires, but it lets the repair after global route see the paths as they will be routed. The repair's setup margin
+  stays at 1.0's 60 ps until a grade run has been extracted and its gap is known for each class, and then shrinks
+  to the estimate's residual error.
+* Clock skew is a budget item. At g12-1's global route the worst path of every register class lost 30 to 92 ps
+  between launch and capture clocks, less about 18 ps of reconvergence pessimism. The packer's ``fill`` registers
+  arrive 22 to 32 ps after ``word_ready``, although both hang behind parts of the accumulator's clock gate, because
+  the balancing at global route brings each gate into a window of 28 ps either side of the mean. The class report
+  gives each class's skew after the tree and at global route.
+* The RTL changes only where placed or global-route timing shows a path that sizing, Vt and the clock can't
+  close. The request selection (+42.3 ps placed, +73.4 ps at global route) and the filter stage (+158.3 and
+  +107.8 ps) don't need it. If the packer does, the target is its admission and word-write decisions, which fill
+  and ``word_ready`` both reach and which drive buffer trees of 33 to 42 loads ten cells into the path, not the
+  fill register's own nets. Such a decision would be duplicated for each part of the word, with nothing changed at
+  the ports. Each change is kept in ``grade/rtl.patch`` and gets its reason from a timing report, and sign-off's
+  equivalence and bench checks judge the patched RTL.
 
-The worst paths are reported by class (``make grade-1200-worst-paths G12_STAGE=STAGE``): the packer's fill select,
-the request selection, the filter stage, the macro inputs and outputs, the two SRAM loops, the address cache's and
-the correlation table's updates, the ring, the taps and the crossings, each with its slack and its split into cell
-and wire delay. A class that matches no path stops the report.
+The worst paths are reported by class (``make grade-1200-worst-paths G12_STAGE=STAGE``): the packer's fill select
+and word write, the request selection, the filter stage, the macro inputs and outputs, the two SRAM loops, the
+address cache's and the correlation table's updates, the mclk reset release, register writes and reads, the ring,
+the taps and the crossings. Each row gives the slack, the data path's cell and wire delay and the skew. The 30 worst
+mclk endpoints follow, so that a path outside every class shows. A class that matches no path stops the report.
 
 Skew schedule
 ~~~~~~~~~~~~~
 
-The schedule is planned anew from the tree-stage timing at 833 ps.
+The schedule is planned anew from the grade's tree-stage timing at 833 ps. Its planned arrivals at SS and FF are
+taken from the grade's own tree for each group, and the clock report holds every scheduled pin within 20 ps of
+them.
 
 * The table macros stay at offset 0. No worst path starts at a macro, the loops keep about 200 ps at 833 ps, and an
   early macro clock takes time from the macros' write side one for one. If the macros' input side fails at the
@@ -517,16 +535,46 @@ The schedule is planned anew from the tree-stage timing at 833 ps.
 * Sign-off holds the port registers within 5% of the period of the mean arrival, which is 41.6 ps at 833 ps. With
   1.0's offset of -25 ps, the 20 ps tolerance would allow -45 ps, which passes the schedule check and fails
   sign-off. The port groups are therefore planned at -20 ps, so that the tolerance band (-40 to 0 ps) lies inside
-  sign-off's window.
+  sign-off's window. At FF the offset scales to about -12 ps, so the FF window is the easier one.
+* mclk insertion and skew at the unscheduled flip-flops were 348.7 and 78.8 ps at g12-1's global route, against
+  limits of 350 and 80 ps. Both came from one late gated branch (``register_file.read_gate_part2``) that the
+  balancing had left at 327.2 ps and that the repairs after it pushed later. The grade's balancing window is
+  therefore 28 ps early and 10 ps late of the mean, so that a branch that drifts by 20 ps after the balancing still
+  leaves both figures inside their limits.
+* The tap valid inputs end at ``tap_capture.valid_gate``, whose clock pin is about 80 ps ahead of the flip-flops'
+  mean. Their 428 ps budget is therefore less that lead at the gate, and the taps are judged after the tree and at
+  global route, not at placement.
 
 Hold, power and drop
 ~~~~~~~~~~~~~~~~~~~~
 
-Faster data paths leave hold as it was, but SLVT scan flip-flops are 4 to 7 ps faster at FF than LVT ones, which
-erodes the scan chains' hold margin. Hold is repaired in both modes as in 1.0, and hold buffers and delay cells
-must stay under 8% of standard-cell area (``hold*`` instances and the kit's delay cells, over logic-cell area, the
-one figure that the stage report and the own check both give).
+Faster data paths leave hold as it was, but SLVT flip-flops are a hazard in scan shift. The kit's FF Liberty gives an
+SLVT scan flip-flop 4.2 to 5.9 ps less clock-to-output and 1.2 to 1.8 ps more scan-input hold than the LVT one, and
+at global route the shift-mode hold repair runs before the last functional setup repair, whose swaps are checked in
+shift only by the ECO. In g12-1 the repairs put 40 scan flip-flops on SLVT, and the worst scan hop at FF fell from
++10.1 ps to 0.0 ps with both ends swapped. The grade therefore bars SLVT flip-flops, latches and clock gates in its
+don't-use list. Hold is repaired in both modes as in 1.0, and hold buffers and delay cells must stay under 8% of
+standard-cell area (``hold*`` instances and the kit's delay cells, over logic-cell area, the one figure that the
+stage report and the own check both give).
 
 SLVT leaks about ten times as much as LVT at TT, which is small beside the macros' power. Leakage and total power
-at TT are reported for 1.1 and 2.0 side by side. The static drop rises with the rate: 1.98% in release 1.1 at 1.5
-mW per macro, and about 2.24% when scaled to 1.7 mW, within the 2.5% limit.
+at TT are reported for 1.1 and 2.0 side by side.
+
+Release 1.1's sign-off gave 82.27 mW and a static drop of 1.98%, with 65.37 mW in the macros (51.87 mW from their
+Liberty at the workload's activity and 13.5 mW added at 1.5 mW each). Raising only the added power to 1.7 mW a
+macro gives 84.07 mW and about 2.02%. The rate adds the rest: with internal and switching power (67.54 mW) scaled
+by 943/833 as well, the total is about 93.0 mW and the drop about 2.24%, 0.26 points under the 2.5% limit. Since the
+macros' Liberty is typical only, this is an estimate.
+
+The locked testbench runs mclk at 1.0's period of 943 ps, because its cases plan register accesses and switch
+changes at given mclk cycles from that period, and three of its twelve runs miss their plan at 833 ps on 1.1's
+unchanged RTL. The bench judges function cycle by cycle, so the grade's RTL and netlists are held to every run at
+943 ps, but the ratios of mclk to tclk and dclk at 833 ps are not simulated, and the workload's activity for power
+is taken at 943 ps.
+
+Hand-off
+~~~~~~~~
+
+The grade goes to the top with its own views, written from its final database with its constraints at 833 ps, one
+corner to a session, and read back by the views check. The integration notes give what changes for the chip team:
+the timing models, the constraints and the power.
