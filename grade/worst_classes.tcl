@@ -43,6 +43,7 @@ set others [get_clocks {tclk dclk}]
 # The classes: name, then report_checks options
 set classes [list \
   "packer fill select" [list -from [flop_clocks {trace_pipeline\.packer\.fill}]] \
+  "packer word write" [list -from [flop_clocks {trace_pipeline\.packer\.word_ready}]] \
   "request selection" [list -from [flop_clocks {capture_request_data}] -to [flop_data {event_queue\.request_selected}]] \
   "filter stage" [list -from [flop_clocks {filter_bank\.filter_}] -to [flop_data {event_queue\.request_selected}]] \
   "macro inputs" [list -to $macro_inputs] \
@@ -51,6 +52,9 @@ set classes [list \
   "correlation loop" [list -from [pins {.*correlation_table.*macro/rdata_out.*}]] \
   "cache valid update" [list -from [flop_clocks {trace_pipeline\.address_cache\.update_}]] \
   "correlation update" [list -from [flop_clocks {trace_pipeline\.correlation_table\.update_}]] \
+  "reset release" [list -from [flop_clocks {main_reset_sync\.release_stage}] -to $mclk] \
+  "register writes" [list -from [flop_clocks {(register_bridge\.access_|access_address|access_write_data)}] -to $mclk] \
+  "register reads" [list -from $mclk -to [flop_data {register_bridge\.hold_read_data}]] \
   "ring in" [list -from [get_ports ring_in*]] \
   "ring out" [list -to [get_ports ring_out*]] \
   "taps" [list -from [get_ports tap_*]] \
