@@ -120,6 +120,12 @@ scan-sim: $(CHECK_DB) $(BUILD_DIR)/scan_chains.rpt | $(SETUP_LIBS)
 check-targets: $(CHECK_DB)
 	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) -python scripts/check_targets.py $(CHECK_DB)
 
+# Outline and pins against release 1.0's, whose list was written from route-11's final database by
+# scripts/pin_list.py --write grade/pins_1_0.txt --name "route-11's final database (release 1.0)"
+.PHONY: pin-check
+pin-check: $(CHECK_DB)
+	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) -python scripts/pin_list.py $(CHECK_DB) --check grade/pins_1_0.txt
+
 # SLVT share of logic cells by unit
 .PHONY: vt-by-unit
 vt-by-unit: $(CHECK_DB)

@@ -251,3 +251,14 @@ The bad inputs were made from route-11's final database in scratch sessions and 
 
 What was not run: ``make own-checks`` on either build (the rows were read from ``make check-targets``'s script run
 directly), and the script on release 2.0's build folder.
+
+Outline and pins against release 1.0
+------------------------------------
+
+The grade must keep 1.0's outline, pins, pin order and power grid. ``scripts/pin_list.py`` writes the die area and
+every pin shape of a database, signal and supply (the M7 supply pins are the grid's top straps), and
+``make pin-check CHECK_DB=...`` compares a database with the list written from route-11's final database
+(``grade/pins_1_0.txt``). The own checks run it on the final database as ``pins_as_1_0``. Route-11's list has 1,568
+shapes. eco-6's final database and g12-1's global route database both equal it. With one edge of the ``dclk`` pin
+moved by 2 database units in a scratch copy of the list, the check printed the missing and the moved shape and
+``FAIL``, with exit status 1.

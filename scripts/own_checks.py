@@ -25,6 +25,7 @@ CHECKS = [
     ("scan-sim", {"CHECK_DB": "{build}/final.odb"}, ["scan_shift"], "status"),
     ("four-state", {}, ["four_state"], "status"),
     ("check-floorplan", {"CHECK_DB": "{place}"}, ["floorplan"], "status"),
+    ("pin-check", {"CHECK_DB": "{build}/final.odb"}, ["pins_as_1_0"], "status"),
 ]
 
 
