@@ -58,6 +58,25 @@ grade-1200-final: $(G12_SRC)/.applied
 grade-1200-gds: $(G12_SRC)/.applied
 	$(call g12_make,gds)
 
+# Sign-off of the grade: the sign-off command, the project's own checks and the views, all run before the verdict
+# G12_MAKE_EXTRA passes more arguments to the own checks' and the views' make runs, for example -o FILE for each
+# database of a build whose stamps predate a change of the copied sources.
+.PHONY: grade-1200-signoff grade-1200-own-checks grade-1200-views grade-1200
+G12_MAKE_EXTRA ?=
+grade-1200-own-checks: grade-1200-gds
+	$(PYTHON) scripts/own_checks.py --build $(G12_BUILD) --pending signoff/pending-2.0 \
+	  --make-args "$(G12_FLOW) $(G12_MAKE_EXTRA)"
+
+grade-1200-views: grade-1200-gds
+	$(call g12_make,views check-views) $(G12_MAKE_EXTRA)
+
+grade-1200-signoff: grade-1200-gds
+	status=0; signoff run signoff/ste_1200.toml -D build=$(G12_BUILD) || status=1; \
+	  $(MAKE) --no-print-directory grade-1200-own-checks || status=1; \
+	  $(MAKE) --no-print-directory grade-1200-views || status=1; exit $$status
+
+grade-1200: grade-1200-signoff
+
 # Worst paths by class at a stage (G12_STAGE, default place), at SS in function
 G12_STAGE ?= place
 grade-1200-worst-paths:
