@@ -126,6 +126,13 @@ check-targets: $(CHECK_DB)
 pin-check: $(CHECK_DB)
 	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) -python scripts/pin_list.py $(CHECK_DB) --check grade/pins_1_0.txt
 
+# Stamps of release 1.0's and 1.1's builds against the current tree, to show that a change leaves their stages as
+# they are
+.PHONY: stamps-unchanged
+stamps-unchanged:
+	$(MAKE) --no-print-directory -n gds | $(PYTHON) scripts/stamps_unchanged.py
+	$(MAKE) --no-print-directory -n r11-gds | $(PYTHON) scripts/stamps_unchanged.py
+
 # SLVT share of logic cells by unit
 .PHONY: vt-by-unit
 vt-by-unit: $(CHECK_DB)

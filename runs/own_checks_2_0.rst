@@ -262,3 +262,14 @@ every pin shape of a database, signal and supply (the M7 supply pins are the gri
 shapes. eco-6's final database and g12-1's global route database both equal it. With one edge of the ``dclk`` pin
 moved by 2 database units in a scratch copy of the list, the check printed the missing and the moved shape and
 ``FAIL``, with exit status 1.
+
+Release 1.0 and 1.1 stamps
+--------------------------
+
+The grade changes files that releases 1.0 and 1.1 also read: the Makefile (the schedule file as a setting), the
+release 1.1 make file (the copy of the patched sources as a shared recipe) and the own checks. ``make
+stamps-unchanged`` writes every stage stamp of ``make gds`` and ``make r11-gds`` afresh from the current tree in a
+scratch folder and compares each with the build's (``scripts/stamps_unchanged.py``). On route-11's and eco-6's
+builds (final DEFs with MD5 3883f52f... and 1e439bbd..., the released files) at commit 54bc13e's tree plus this
+script, all 12 stamps of 1.0 and all 17 of 1.1 were unchanged. With ``FLOORPLAN_CHANNEL=11`` on the command line it
+reported the floorplan stamp as changed and exited with status 1.
