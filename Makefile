@@ -250,13 +250,16 @@ export ROUTE_SHIFT_HOLD_MARGIN = 10
 # ROUTE_BRIDGE_HOLD_MARGIN (ps) is added to that margin on the register pairs from the dclk delay chain to other
 # clock paths in scan shift (the register bridge), where route-8 lost 11.8 ps between the estimate and extraction.
 export ROUTE_BRIDGE_HOLD_MARGIN = 15
+# GRT_SCRIPT runs the global route stage, flow/global_route.tcl itself or a script that sources it.
+GRT_SCRIPT ?= flow/global_route.tcl
 $(BUILD_DIR)/grt.stamp: $(BUILD_DIR)/cts.odb FORCE
-	@$(STAMP) $@ $< flow/global_route.tcl flow/grt_mode.tcl $(SHIFT_SDC_FILE) $(BACKEND_INPUTS) $(call settings_of,ROUTE)
+	@$(STAMP) $@ $< $(sort flow/global_route.tcl $(GRT_SCRIPT)) flow/grt_mode.tcl $(SHIFT_SDC_FILE) $(BACKEND_INPUTS) \
+	  $(call settings_of,ROUTE)
 
 # Route, balance the clock gates and repair in function; repair hold in scan shift; check and repair
 # function again, with the stage report
 $(BUILD_DIR)/grt.odb: $(BUILD_DIR)/grt.stamp
-	$(OPENROAD_RUN) -log $(BUILD_DIR)/grt.log flow/global_route.tcl
+	$(OPENROAD_RUN) -log $(BUILD_DIR)/grt.log $(GRT_SCRIPT)
 	GRT_MODE=shift GRT_IN=$(BUILD_DIR)/grt_balanced.odb GRT_OUT=$(BUILD_DIR)/grt_shift.odb SDC_FILE=$(SHIFT_SDC_FILE) \
 	  $(OPENROAD_RUN) -log $(BUILD_DIR)/grt_shift.log flow/grt_mode.tcl
 	GRT_MODE=func GRT_IN=$(BUILD_DIR)/grt_shift.odb GRT_OUT=$@ GRT_REPORT=1 \

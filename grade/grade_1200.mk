@@ -17,10 +17,15 @@ G12_SCHEDULE = grade/skew_schedule.csv
 # hold ate a scan hop's whole FF hold margin in run g12-1, and the repairs swap them after the last shift-mode check.
 # ROUTE_BALANCE_WINDOW: 10 ps late of the mean, not 28, because in g12-1 a gated branch left at the late edge drifted
 # 21 ps further in the repairs after the balancing, to 348.7 ps of insertion and 78.8 ps of skew at SS.
+# RC_FILE: global route's estimate corrected against extraction (runs/estimate_correlation.rst). Placement's
+# estimate stays the platform's. ROUTE_SETUP_MARGIN: the largest optimistic error of the corrected estimate over
+# the worst 500 endpoints, 43.1 ps on route-11, against 80 ps without the correction.
+# GRT_SCRIPT: the flow's global route with a refreshed estimate ahead of each balancing buffer (EST-0104 in g12-2).
 G12_DONT_USE = $(DONT_USE_CELLS) *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
 G12_FLOW = DESIGN_JSON=$(G12_SRC)/design.json BUILD_DIR=$(G12_BUILD) SDC_FILE=$(G12_SDC) \
   SKEW_SCHEDULE=$(G12_SCHEDULE) SYNTH_CLOCK_PERIOD_PS=833 'FLOORPLAN_DIE_SIZE=178.2 89.1' \
-  'DONT_USE_CELLS=$(G12_DONT_USE)' 'ROUTE_BALANCE_WINDOW=28 10'
+  'DONT_USE_CELLS=$(G12_DONT_USE)' 'ROUTE_BALANCE_WINDOW=28 10' RC_FILE=grade/estimate_rc.tcl ROUTE_SETUP_MARGIN=45 \
+  GRT_SCRIPT=grade/global_route.tcl
 g12_make = $(MAKE) --no-print-directory $(1) $(G12_FLOW)
 
 .PHONY: grade-1200-src grade-1200-synth grade-1200-place grade-1200-cts grade-1200-grt grade-1200-route \
@@ -76,6 +81,18 @@ grade-1200-signoff: grade-1200-gds
 	  $(MAKE) --no-print-directory grade-1200-views || status=1; exit $$status
 
 grade-1200: grade-1200-signoff
+
+# Global route's estimate against extraction: the fit on route-11's build (1.0) that writes grade/estimate_rc.tcl,
+# and its check on eco-6's (1.1), each into a scratch folder of its own
+G12_ESTIMATE = $(G12_DIR)/estimate
+ESTIMATE_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) -python grade/estimate_fit.py
+.PHONY: grade-1200-estimate-fit grade-1200-estimate-check
+grade-1200-estimate-fit:
+	$(ESTIMATE_RUN) fit --name route-11 --db build/ste/grt.odb --routed build/ste/route.odb --spef build/ste/route.spef \
+	  --rc grade/estimate_rc.tcl --work $(G12_ESTIMATE)/route-11 --report $(G12_ESTIMATE)/route-11/report.txt
+grade-1200-estimate-check:
+	$(ESTIMATE_RUN) check --name eco-6 --db build/r11/ste/final.odb --spef build/r11/ste/final.spef \
+	  --rc grade/estimate_rc.tcl --work $(G12_ESTIMATE)/eco-6 --report $(G12_ESTIMATE)/eco-6/report.txt
 
 # Worst paths by class at a stage (G12_STAGE, default place), at SS in function
 G12_STAGE ?= place
