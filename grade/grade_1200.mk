@@ -20,7 +20,7 @@ G12_SCHEDULE = grade/skew_schedule.csv
 # RC_FILE: global route's estimate corrected against extraction (runs/estimate_correlation.rst). Placement's
 # estimate stays the platform's. ROUTE_SETUP_MARGIN: the largest optimistic error of the corrected estimate over
 # the worst 500 endpoints, 43.1 ps on route-11, against 80 ps without the correction.
-# GRT_SCRIPT: the flow's global route with a refreshed estimate ahead of each balancing buffer (EST-0104 in g12-2).
+# GRT_SCRIPT: the flow's global route with the balancing's upstream moves made after its buffers (EST-0104 in g12-2).
 G12_DONT_USE = $(DONT_USE_CELLS) *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
 G12_FLOW = DESIGN_JSON=$(G12_SRC)/design.json BUILD_DIR=$(G12_BUILD) SDC_FILE=$(G12_SDC) \
   SKEW_SCHEDULE=$(G12_SCHEDULE) SYNTH_CLOCK_PERIOD_PS=833 'FLOORPLAN_DIE_SIZE=178.2 89.1' \
