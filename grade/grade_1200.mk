@@ -46,22 +46,9 @@ grade-1200-src: $(G12_SRC)/.applied
 
 # The stages, each through the flow's own rule in the grade's build folder
 # The targets are phony, since the sub-make's stamps decide what reruns.
-grade-1200-synth: $(G12_SRC)/.applied
-	$(call g12_make,synth)
-grade-1200-place: $(G12_SRC)/.applied
-	$(call g12_make,place)
-grade-1200-cts: $(G12_SRC)/.applied
-	$(call g12_make,cts)
-grade-1200-grt: $(G12_SRC)/.applied
-	$(call g12_make,grt)
-grade-1200-route: $(G12_SRC)/.applied
-	$(call g12_make,route)
-grade-1200-eco: $(G12_SRC)/.applied
-	$(call g12_make,eco)
-grade-1200-final: $(G12_SRC)/.applied
-	$(call g12_make,final)
-grade-1200-gds: $(G12_SRC)/.applied
-	$(call g12_make,gds)
+G12_STAGES = synth place cts grt route eco final gds
+$(addprefix grade-1200-,$(G12_STAGES)): grade-1200-%: $(G12_SRC)/.applied
+	$(call g12_make,$*)
 
 # Sign-off of the grade: the sign-off command, the project's own checks and the views, all run before the verdict
 # G12_MAKE_EXTRA passes more arguments to the own checks' and the views' make runs, for example -o FILE for each
