@@ -538,9 +538,10 @@ them.
   sign-off's window. At FF the offset scales to about -12 ps, so the FF window is the easier one.
 * mclk insertion and skew at the unscheduled flip-flops were 348.7 and 78.8 ps at g12-1's global route, against
   limits of 350 and 80 ps. Both came from one late gated branch (``register_file.read_gate_part2``) that the
-  balancing had left at 327.2 ps and that the repairs after it pushed later. The grade's balancing window is
-  therefore 28 ps early and 10 ps late of the mean, so that a branch that drifts by 20 ps after the balancing still
-  leaves both figures inside their limits.
+  balancing had left at 327.2 ps and that the repairs after it pushed later. A window of 28 ps early and 10 ps
+  late, tried in run g12-2, moved 144 gates upstream onto shared nets and gave 387.5 and 108.0 ps, so the window
+  stays 1.0's 28 ps either side, and the gates are to be balanced again after the repairs at global route, with
+  arrivals estimated afresh.
 * The tap valid inputs end at ``tap_capture.valid_gate``, whose clock pin is about 80 ps ahead of the flip-flops'
   mean. Their 428 ps budget is therefore less that lead at the gate, and the taps are judged after the tree and at
   global route, not at placement.

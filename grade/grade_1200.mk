@@ -15,8 +15,6 @@ G12_SCHEDULE = grade/skew_schedule.csv
 # FLOORPLAN_DIE_SIZE: release 1.0's outline, 178.20 x 89.10 um, which 1.0's floorplan sized from its netlist.
 # G12_DONT_USE: SLVT flip-flops and latches are barred, because their faster clock-to-output and longer scan-input
 # hold ate a scan hop's whole FF hold margin in run g12-1, and the repairs swap them after the last shift-mode check.
-# ROUTE_BALANCE_WINDOW: 10 ps late of the mean, not 28, because in g12-1 a gated branch left at the late edge drifted
-# 21 ps further in the repairs after the balancing, to 348.7 ps of insertion and 78.8 ps of skew at SS.
 # RC_FILE: global route's estimate corrected against extraction (runs/estimate_correlation.rst). Placement's
 # estimate stays the platform's. ROUTE_SETUP_MARGIN: the largest optimistic error of the corrected estimate over
 # the worst 500 endpoints, 43.1 ps on route-11, against 80 ps without the correction.
@@ -24,7 +22,7 @@ G12_SCHEDULE = grade/skew_schedule.csv
 G12_DONT_USE = $(DONT_USE_CELLS) *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
 G12_FLOW = DESIGN_JSON=$(G12_SRC)/design.json BUILD_DIR=$(G12_BUILD) SDC_FILE=$(G12_SDC) \
   SKEW_SCHEDULE=$(G12_SCHEDULE) SYNTH_CLOCK_PERIOD_PS=833 'FLOORPLAN_DIE_SIZE=178.2 89.1' \
-  'DONT_USE_CELLS=$(G12_DONT_USE)' 'ROUTE_BALANCE_WINDOW=28 10' RC_FILE=grade/estimate_rc.tcl ROUTE_SETUP_MARGIN=45 \
+  'DONT_USE_CELLS=$(G12_DONT_USE)' RC_FILE=grade/estimate_rc.tcl ROUTE_SETUP_MARGIN=45 \
   GRT_SCRIPT=grade/global_route.tcl
 g12_make = $(MAKE) --no-print-directory $(1) $(G12_FLOW)
 

@@ -393,6 +393,17 @@ tree the clocks are ideal. A dash means the stage that gives the figure was not 
      - -
      - 7,183 at global route
      - ``g12_1.rst``
+   * - g12-2 (release 2.0)
+     - 07be29b (flow 7dcf69e, global route script 40085d8), mclk 833 ps
+     - global route, 23, SLVT flip-flops barred, balancing window 28/10 ps, corrected estimate with a 45 ps margin;
+       stopped there, mclk insertion 387.5 ps and skew 108.0 ps at SS
+     - +3.5 placed, +10.7 after the tree, +45.0 at global route (corrected estimate)
+     - 0
+     - +5.1 at global route
+     - 0
+     - -
+     - 7,235 at global route
+     - ``g12_2.rst``
 
 Other records
 -------------
