@@ -36,9 +36,11 @@ check_views: VIEWS PASS: 0 of 27 checks failed
 
 Release 2.0, the 1.2 GHz speed grade (`mclk` at 833 ps), is in progress and not signed off. It builds release 1.1's
 sources anew in 1.0's outline with `make grade-1200` (`grade/`, `signoff/ste_1200.toml`), and its plan and review
-are in `doc/plan.rst` and `doc/design_review.rst`. Its first run, g12-1 (`runs/g12_1.rst`), met +8.0 ps at
-placement and +60.4 ps on global route's estimate with 1.33% SLVT; its detailed route was running at this commit.
-Run g12-2 adds the review's fixes (SLVT flip-flops barred, a 28/10 ps clock balancing window).
+are in `doc/plan.rst` and `doc/design_review.rst`. Run g12-1 (`runs/g12_1.rst`), with 1.0's settings at 833 ps, met
++8.0 ps at placement and +60.4 ps on global route's estimate with 1.33% SLVT; its detailed route was running at this
+commit. Run g12-2 (`runs/g12_2.rst`) added the review's fixes and the corrected estimate
+(`runs/estimate_correlation.rst`); it met +45.0 ps at its margin, but its balancing window of 28/10 ps broke the
+clock limits (387.5 ps insertion, 108.0 ps skew), so it was not routed.
 
 Open or weak in 1.0 and 1.1:
 
