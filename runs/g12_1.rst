@@ -219,5 +219,114 @@ insertion of 348.7 ps and skew of 78.8 ps at SS at the unscheduled flip-flops, a
 By unit (``make vt-by-unit`` on the global route database), the packer holds 359 SLVT cells (4.35% of its 8,258),
 the event queue 172 (1.86%) and the clock tree 100 (4.68%). No other unit passes 1.2%.
 
-The picture ``runs/g12-1-place.png`` is the placed design. The detailed route of this run was started from the
-global route database at commit 1691ba3's flow.
+The picture ``runs/g12-1-place.png`` is the placed design.
+
+Detailed route and ECO
+----------------------
+
+The detailed route started from the global route database and reached 0 violations after eight passes
+(22,943, 4,373, 3,881, 135, 4, 1, 1 and 0 violations), in 3 h 57 min beside run g12-2. Setup at SS on the
+extracted wires was +12.1 ps, 48.3 ps below global route's estimate (route-11: 59.3 ps), so the ECO swapped no cell
+and found no hold path to repair. Fill and GDS followed without error.
+
+.. list-table:: Worst path of each class on the final database (extracted)
+   :header-rows: 1
+
+   * - Class
+     - Global route (ps)
+     - Final (ps)
+     - Cell, wire, skew (ps)
+   * - request selection (worst of all)
+     - 73.4
+     - 12.0
+     - 599.5, 120.4, -57.4
+   * - register reads
+     - 61.9
+     - 17.9
+     - 654.8, 50.1, -74.3
+   * - packer fill select
+     - 63.3
+     - 37.2
+     - 569.8, 129.7, -70.4
+   * - register writes
+     - 61.7
+     - 41.6
+     - 586.1, 116.8, -51.0
+   * - ring out
+     - 62.7
+     - 43.9
+     - 281.7, 23.2, port
+   * - reset release
+     - 60.4
+     - 44.7
+     - 516.3, 59.0, -138.2
+   * - correlation update
+     - 79.8
+     - 67.6
+     - 649.9, 32.2, -62.0
+   * - taps
+     - 62.0
+     - 68.9
+     - 197.2, 8.0, port
+   * - address cache update
+     - 67.4
+     - 73.1
+     - 597.8, 42.5, -90.0
+   * - macro inputs
+     - 66.6
+     - 75.0
+     - 520.1, 133.3, -38.6
+   * - packer word write
+     - 73.4
+     - 76.1
+     - 578.9, 111.6, -37.9
+   * - filter stage
+     - 107.8
+     - 85.5
+     - 593.3, 27.7, -83.0
+   * - ring in
+     - 92.5
+     - 91.0
+     - 132.4, 35.3, port
+   * - correlation loop, address cache loop
+     - 205.9, 220.2
+     - 214.9, 225.1
+     - 508.6, 23.6, -43.0
+
+The request selection, which the review expected to need an RTL change, is the worst routed path but meets with
+12.0 ps. The register reads lose 44 ps from global route to extraction, as the estimate's check predicted for the
+register bridge. The packer's fill select, 1.0's worst class, keeps 37.2 ps.
+
+.. list-table:: Final database against the grade's targets (flow's report and own checks)
+   :header-rows: 1
+
+   * - Target
+     - Figure
+     - Verdict
+   * - setup at SS, hold at FF
+     - +12.1 ps, +6.6 ps
+     - met
+   * - mclk insertion at SS
+     - 346.1 ps (limit 350)
+     - met
+   * - mclk skew at SS and FF
+     - 85.1 and 45.6 ps (limit 80)
+     - missed
+   * - skew schedule within 20 ps of plan
+     - 2 of 715 pins off: address cache way 1's clocks at +28.5 and +27.5 ps
+     - missed
+   * - SLVT share of logic cells
+     - 1.33% (740 of 55,665)
+     - met
+   * - hold buffers and delay cells
+     - 5.71%
+     - met
+
+The two misses have one cause. The tree stage left ``delaybuf_107_mclk`` driving 6 clock buffers, among them the
+leaf of ``register_file.read_gate_part2`` and the buffer of address cache way 1's clocks. The balancing at global
+route then moved 19 filter clock gates' clock pins upstream onto its output net, which grew to 25 loads, and every
+branch behind it arrived 21 to 28 ps later: way 1 at 317.5 ps against its plan of 289 ps, and the read gate's
+registers at the latest arrival. The balancing judges each move from the arrivals before any move, so it never sees
+the load that the moves add to a shared net. g12-2's narrower window made the same error much larger.
+
+The sign-off command's run on this build is in the section below.

@@ -385,13 +385,14 @@ tree the clocks are ideal. A dash means the stage that gives the figure was not 
      - ``release_1_1_clean.rst``
    * - g12-1 (release 2.0)
      - 07be29b (flow 1691ba3), 1.1's sources, mclk 833 ps
-     - global route, 23, 1.0's margins; detailed route running at this commit
-     - +8.0 placed, +10.8 after the tree, +60.4 at global route (estimate, margin 60)
+     - make grade-1200-gds, 23, 1.0's margins; ECO with 0 swaps and 0 hold buffers; mclk skew 85.1 ps and two
+       schedule pins miss
+     - +8.0 placed, +60.4 at global route (estimate, margin 60), +12.1 routed and final
      - 0
-     - +10.1 at global route
+     - +6.6 at FF (flow's figure)
      - 0
-     - -
-     - 7,183 at global route
+     - 22,943, 4,373, 3,881, 135, 4, 1, 1, 0 in eight passes
+     - 7,183
      - ``g12_1.rst``
    * - g12-2 (release 2.0)
      - 07be29b (flow 7dcf69e, global route script 40085d8), mclk 833 ps
