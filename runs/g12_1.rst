@@ -329,4 +329,53 @@ branch behind it arrived 21 to 28 ps later: way 1 at 317.5 ps against its plan o
 registers at the latest arrival. The balancing judges each move from the arrivals before any move, so it never sees
 the load that the moves add to a shared net. g12-2's narrower window made the same error much larger.
 
-The sign-off command's run on this build is in the section below.
+Sign-off run
+------------
+
+``signoff run signoff/ste_1200.toml -D build=build/g12/ste`` on this build (commit 54bc13e's configuration, 21 min)
+ended with these lines:
+
+::
+
+   FAIL  clocks       14 of 16 items passed, 1237 s
+           fail slew/func/TT: 80.596 ps (at most 60), debug_reset_sync.release_stage[1]$_DFF_PN0_/CLK; 3 of 6506 pins over
+           fail slew/shift/TT: 80.596 ps (at most 60), debug_reset_sync.release_stage[1]$_DFF_PN0_/CLK; 3 of 6506 pins over
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for ste-2.0: run once with --record, and commit it
+   SIGNOFF FAIL ste-2.0 (not signed off): 27 passed; failed: clocks, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other group passed, among them the bench on RTL and the netlists (17 of 17 runs, the workload at mclk 943 ps,
+as the power check notes), equivalence and rtl on the grade's netlist, slack in both modes at SS, TT and FF, the
+port budgets, crossings, electrical rules, drc (on 36 of 162 windows), power and ir. The record check fails because
+no grade run has been recorded. The clock slew fails at three dclk-side pins behind the debug reset synchronizer,
+which 1.0 met (42.8 ps at TT), and its cause was not read in this run. The project's own checks and the views were
+not run on this build, because its settings are no longer the grade's.
+
+.. list-table:: Sign-off figures of g12-1 beside release 1.1 (eco-6, from eco-7's identical build)
+   :header-rows: 1
+
+   * - Figure
+     - 1.1, eco-6 (943 ps)
+     - 2.0, g12-1 (833 ps)
+   * - setup at SS, TT, FF (function)
+     - +8.5, +211.5, +253.2 ps
+     - +12.1, +118.2, +154.9 ps
+   * - hold at SS, TT, FF (worst of both modes)
+     - +11.9, +9.8, +7.1 ps
+     - +20.7, +11.6, +6.6 ps
+   * - power at TT with the workload's activity
+     - 82.27 mW
+     - 84.01 mW
+   * - leakage at TT
+     - 1.237 mW
+     - 1.246 mW
+   * - static IR drop
+     - 1.98%
+     - 2.03% (macros at 1.7 mW)
+   * - placed cells, logic cells
+     - 53,873
+     - 55,665, 41,637
+
+The power figures of both releases come from the workload run at 943 ps, so the grade's figure leaves out the
+higher rate. Scaled by 943/833 on internal and switching power, as the plan does for the drop, it would be about
+93 mW.

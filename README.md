@@ -36,11 +36,13 @@ check_views: VIEWS PASS: 0 of 27 checks failed
 
 Release 2.0, the 1.2 GHz speed grade (`mclk` at 833 ps), is in progress and not signed off. It builds release 1.1's
 sources anew in 1.0's outline with `make grade-1200` (`grade/`, `signoff/ste_1200.toml`), and its plan and review
-are in `doc/plan.rst` and `doc/design_review.rst`. Run g12-1 (`runs/g12_1.rst`), with 1.0's settings at 833 ps, met
-+8.0 ps at placement and +60.4 ps on global route's estimate with 1.33% SLVT; its detailed route was running at this
-commit. Run g12-2 (`runs/g12_2.rst`) added the review's fixes and the corrected estimate
-(`runs/estimate_correlation.rst`); it met +45.0 ps at its margin, but its balancing window of 28/10 ps broke the
-clock limits (387.5 ps insertion, 108.0 ps skew), so it was not routed.
+are in `doc/plan.rst` and `doc/design_review.rst`. Run g12-1 (`runs/g12_1.rst`, flow of 07be29b with 1.0's
+settings at 833 ps) was routed to GDS: setup +12.1 ps at SS and hold +6.6 ps at FF once extracted (flow's figures),
+1.33% SLVT, 5.71% hold cells, no ECO change. It misses mclk skew (85.1 ps against 80) and two schedule pins, both
+because the clock balancing moved 19 gates onto one upstream clock net. Run g12-2 (`runs/g12_2.rst`) added the
+review's fixes and the corrected estimate (`runs/estimate_correlation.rst`); its 28/10 ps balancing window broke the
+clock limits at global route (387.5 ps insertion, 108.0 ps skew), so it was not routed. The next run needs a
+balancing that sees the load its moves add.
 
 Open or weak in 1.0 and 1.1:
 
@@ -56,32 +58,33 @@ Open or weak in 1.0 and 1.1:
 ## Targets and measured results
 
 Figures are from the sign-off report and own checks of the column's build unless a cell names another run (in full
-in `runs/release_1_0.rst` and `runs/release_1_1.rst`). The 2.0 column gives the grade's target where it differs.
+in `runs/release_1_0.rst` and `runs/release_1_1.rst`). The 2.0 column gives the grade's target where it differs, and the figures of run g12-1, the grade's best
+routed build so far, which is not a release (`runs/g12_1.rst`).
 
 | target | specification | 1.0, route-11 | 1.1, eco-6 | 2.0 |
 |---|---|---|---|---|
-| mclk setup at SS (0.63 V, 100 C) | 943 ps, slack >= 0 | +8.8 ps (+0.8 ps routed, before 14 SLVT swaps) | +8.5 ps, no swap | 833 ps: not measured |
-| hold, both modes | >= 0 | +7.6 ps at FF | +7.1 ps at FF | not measured |
-| uncertainty, OCV | setup 3%, hold 8 ps, OCV 5% (10% on SRAMs) | in the SDC, checks pass | as 1.0 | not measured |
-| crossings | one mclk period, 943 ps | checks pass | as 1.0 | 833 ps: not measured |
-| throughput | 1 event per mclk cycle | 1.0000, no drops, RTL and netlist | as 1.0 | not measured |
-| ring | one mclk register stage | one, checked by the bench (132a89f) | as 1.0 | not measured |
-| SLVT share | <= 28% of cells | 0.3% (184 cells) | 0.3% (184 cells) | not measured |
-| mclk insertion, skew | <= 350 ps, <= 80 ps | 321.1 ps, 61.6 ps at SS | 321.4 ps, 61.8 ps at SS | not measured |
-| skew schedule (715 pins) | <= 150 ps, achieved within 20 ps at SS and FF | within 17.2 ps (SS), 10.6 ps (FF) | within 17.1 ps, 10.5 ps | not measured |
-| hold buffers and delay cells | < 8% of cell area | 4.57% (4,393 cells) | 4.57% (4,393 cells) | not measured |
-| static IR drop | <= 2.5% per rail, 1.5 mW per macro | 1.93% VDD, 1.98% VSS | 1.98% | 1.7 mW per macro: not measured |
-| clock slew | <= 60 ps | 42.8 ps at TT | as 1.0 | not measured |
-| slew, capacitance | 0.32 ns, 23.04 fF | 0 pins over (0.305 ns, 15.4 fF) | as 1.0 | not measured |
-| RTL against netlist | every register proved | rtl and equiv pass | rtl and equiv pass | not measured |
-| utilization, outline | 53% at start, 2:1, die <= 15,878 um2 | 52.5% (route-4), 178.20 x 89.10 um | as 1.0 | 1.0's outline: not measured |
-| placed instances (estimate) | about 49,000 | 53,845 cells | 53,873 cells | not measured |
-| bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% of mutants | pass, 100%, 97.9%, 29 of 30, 19 of 20 | as 1.0 | not measured |
-| scan chains | 16, flushed by simulation | 16, shift simulation passes | 16, 6,490 flip-flops, passes | not measured |
-| routing, DRC, LVS | no violations | 0 router violations, checks pass | as 1.0 | not measured |
-| power at TT, workload | reported | 82.3 mW | 82.3 mW | not measured |
+| mclk setup at SS (0.63 V, 100 C) | 943 ps, slack >= 0 | +8.8 ps (+0.8 ps routed, before 14 SLVT swaps) | +8.5 ps, no swap | 833 ps: +12.1 ps (g12-1, no swap) |
+| hold, both modes | >= 0 | +7.6 ps at FF | +7.1 ps at FF | +6.6 ps at FF (g12-1) |
+| uncertainty, OCV | setup 3%, hold 8 ps, OCV 5% (10% on SRAMs) | in the SDC, checks pass | as 1.0 | in the SDC, checks pass (g12-1) |
+| crossings | one mclk period, 943 ps | checks pass | as 1.0 | 833 ps: checks pass (g12-1) |
+| throughput | 1 event per mclk cycle | 1.0000, no drops, RTL and netlist | as 1.0 | 1.0000 at 943 ps, RTL and netlist (g12-1) |
+| ring | one mclk register stage | one, checked by the bench (132a89f) | as 1.0 | one, checked by the bench (g12-1) |
+| SLVT share | <= 28% of logic cells | 0.34% (184 of 53,845) | 0.34% (184 of 53,873) | 1.33% of logic cells (740, g12-1) |
+| mclk insertion, skew | <= 350 ps, <= 80 ps | 321.1 ps, 61.6 ps at SS | 321.4 ps, 61.8 ps at SS | 346.1 ps, **85.1 ps** at SS: skew missed (g12-1) |
+| skew schedule (715 pins) | <= 150 ps, achieved within 20 ps at SS and FF | within 17.2 ps (SS), 10.6 ps (FF) | within 17.1 ps, 10.5 ps | **2 pins off** (way 1's clocks, +28.5 ps) (g12-1) |
+| hold buffers and delay cells | < 8% of cell area | 4.57% (4,393 cells) | 4.57% (4,393 cells) | 5.71% (g12-1) |
+| static IR drop | <= 2.5% per rail, 1.5 mW per macro | 1.93% VDD, 1.98% VSS | 1.98% | 1.7 mW per macro: 2.03% (g12-1) |
+| clock slew | <= 60 ps | 42.8 ps at TT | as 1.0 | **80.6 ps** at TT, 3 dclk-side pins: missed (g12-1) |
+| slew, capacitance | 0.32 ns, 23.04 fF | 0 pins over (0.305 ns, 15.4 fF) | as 1.0 | electrical checks pass (g12-1) |
+| RTL against netlist | every register proved | rtl and equiv pass | rtl and equiv pass | rtl and equiv pass (g12-1) |
+| utilization, outline | 53% at start, 2:1, die <= 15,878 um2 | 52.5% (route-4), 178.20 x 89.10 um | as 1.0 | 1.0's outline and pins (pin check, g12-1's global route) |
+| placed instances (estimate) | about 49,000 | 53,845 cells | 53,873 cells | 55,665 cells (g12-1) |
+| bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% of mutants | pass, 100%, 97.9%, 29 of 30, 19 of 20 | as 1.0 | pass (g12-1) |
+| scan chains | 16, flushed by simulation | 16, shift simulation passes | 16, 6,490 flip-flops, passes | not run |
+| routing, DRC, LVS | no violations | 0 router violations, checks pass | as 1.0 | 0 router violations, checks pass (g12-1) |
+| power at TT, workload | reported | 82.3 mW | 82.3 mW | 84.0 mW, leakage 1.246 mW (1.1: 1.237), workload at 943 ps (g12-1) |
 | ECO goals | from the plan | | met, 240 nets rerouted | |
-| sign-off | SIGNOFF PASS | pass, 29 checks | pass, 30 checks (eco-7 the same) | not signed off |
+| sign-off | SIGNOFF PASS | pass, 29 checks | pass, 30 checks (eco-7 the same) | not signed off: g12-1 FAIL, 27 passed, clocks and record failed |
 
 ## Build and test
 
