@@ -95,6 +95,10 @@ routed build so far, which is not a release (`runs/g12_1.rst`).
 | `make r11` | release 1.1 in `build/r11`: 1.0 if absent, the ECO, its sign-off, own checks and views (eco-7: 6 h 2 min) |
 | `make grade-1200-src`, `-synth`, `-place`, `-cts`, `-grt`, `-route`, `-eco`, `-final`, `-gds` | release 2.0 in `build/g12` at 833 ps (`constraints/ste_1200_func.sdc`, sign-off `signoff/ste_1200.toml`) |
 | `make grade-1200-worst-paths` | the grade's worst paths by class at a stage (`G12_STAGE`, default `place`) |
+| `make grade-1200` | the grade to GDS, its sign-off, own checks (`signoff/pending-2.0`) and views |
+| `make grade-1200-estimate-fit`, `-estimate-check` | global route's estimate fitted on route-11 and checked on eco-6 |
+| `make stamps-unchanged` | 1.0's and 1.1's stage stamps written afresh and compared with their builds |
+| `make pin-check`, `make vt-by-unit` | a database's outline and pins against 1.0's, and its SLVT share by unit |
 | `make views`, `make check-views` | 1.0's hand-off views in `build/ste/views/`, each read back |
 | `make worst-paths` | the worst setup and hold paths of both modes |
 
