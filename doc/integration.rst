@@ -524,3 +524,27 @@ frozen check compares it with that database. For the top, this means:
 
 The release 1.1 figures come from the sign-off command, the own checks and ``make clock-report`` on run eco-6's
 build, and the release 1.0 figures from route-11's, as in the sections above (``runs/release_1_1.rst``).
+
+Release 2.0: the 1.2 GHz speed grade
+------------------------------------
+
+Release 2.0 is release 1.1's function built anew for mclk at 833 ps at SS, 0.63 V, 100 C. It is not signed off yet,
+and its views have not been built, so this section gives what changes for the top, and the figures of run g12-1,
+the grade's best routed build so far (``runs/g12_1.rst``), which is not a release.
+
+- Outline, pins, pin order and layers, supply pins and straps, and the macro row are release 1.0's. The own check
+  ``pins_as_1_0`` compares every pin shape with route-11's, and g12-1's database equals it. The abstract can stand
+  in 1.0's place. The netlist, the placement and every clock tree are new.
+- Constraints: the functional SDC is ``constraints/ste_1200_func.sdc``, 1.0's with mclk at 833 ps, its setup
+  uncertainty at 25 ps and the crossings bounded by 833 ps. The ring (470 ps in and out), tap (380 ps), trace and
+  register port budgets are unchanged, because the neighbours have given no new figures. Scan shift is unchanged.
+- The port registers are planned 20 ps ahead of the mean mclk arrival (1.0: 25 ps), so that their tolerance stays
+  inside 5% of the period. In g12-1 the mclk port registers lay within 30.3 ps of the mean at SS.
+- mclk insertion at SS was 346.1 ps in g12-1, and the mean arrival 294.5 ps at SS and 171.3 ps at FF, against 1.0's
+  321.1 ps and 290.1 and 169.1 ps. The top's tree must allow for the grade's own figures, which the views will give.
+- Timing models must be written from the grade's final database with its own constraints, one corner to a session,
+  and read back, as for 1.0 (``make grade-1200-views``). 1.0's or 1.1's models don't serve the grade.
+- Power: the grade's sign-off counts 1.7 mW for each macro (1.5 mW at 1.06 GHz, scaled with the rate). g12-1 drew
+  84.0 mW at TT, with 1.246 mW of leakage (1.1: 82.3 and 1.237 mW), from the workload's activity at 943 ps, since
+  the locked bench runs mclk at that period. Scaled to 833 ps the total is about 93 mW. Its static drop at the
+  feed points of 1.0's grid was 2.03%, within 2.5%.
