@@ -1,6 +1,6 @@
 # Global route of the grade
 # Release 1.0's global route (flow/global_route.tcl), with the clock gates' upstream moves made after the balancing
-# buffers are in.
+# buffers are in, and the balancing in two passes with a cap on the moves onto one net.
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/clock_tree.tcl
@@ -60,99 +60,111 @@ estimate_parasitics -global_routing
 # where it brings the gate's registers nearer the window.
 lassign $::env(ROUTE_BALANCE_WINDOW) early late
 set balance_cell BUFx2_ASAP7_75t_L
-search_clocks
-set arrivals [flop_arrivals mclk ss]
-set centre [mean [dict values $arrivals]]
-set low [expr {$centre - $early}]
-set high [expr {$centre + $late}]
-puts [format "grt: balancing mclk gates into %.1f to %.1f ps at SS" $low $high]
 
-# Group the registers by their nearest clock gate
-set groups {}
-dict for {pin arrival} $arrivals {
-  foreach cell [clock_path [sta::sta_to_db_inst [$pin instance]]] {
-    if {[string match ICG* [[$cell getMaster] getName]]} {
-      dict lappend groups [$cell getName] $arrival
-      break
+# Balance in two passes, with at most three gates moved onto one upstream net in each
+# A move adds its gate's load to the upstream net and slows every branch that it drives, which the arrivals read
+# before the pass don't show. In run g12-1 one pass moved 19 gates onto delaybuf_107_mclk's net, and the branches
+# behind it, address cache way 1's clocks among them, arrived 21 to 28 ps late. The second pass reads the
+# arrivals afresh.
+set moves_per_net 3
+for {set pass 1} {$pass <= 2} {incr pass} {
+  search_clocks
+  set arrivals [flop_arrivals mclk ss]
+  set centre [mean [dict values $arrivals]]
+  set low [expr {$centre - $early}]
+  set high [expr {$centre + $late}]
+  puts [format "grt: pass %d, balancing mclk gates into %.1f to %.1f ps at SS" $pass $low $high]
+
+  # Group the registers by their nearest clock gate
+  set groups {}
+  dict for {pin arrival} $arrivals {
+    foreach cell [clock_path [sta::sta_to_db_inst [$pin instance]]] {
+      if {[string match ICG* [[$cell getMaster] getName]]} {
+        dict lappend groups [$cell getName] $arrival
+        break
+      }
     }
   }
+
+  # Choose and make the change for each gate outside the window
+  global_route -start_incremental
+  set changes 0
+  set skips {}
+  set moved_onto {}
+  dict for {name values} $groups {
+    set first [tcl::mathfunc::min {*}$values]
+    set last [tcl::mathfunc::max {*}$values]
+    set error [expr {max(0.0, $low - $first) + max(0.0, $last - $high)}]
+    if {$error == 0.0} continue
+    set gate [$block findInst $name]
+    set clock_pin [$gate findITerm CLK]
+
+    # Collect the candidate shifts: buffers skipped upstream, or buffers added
+    set options {}
+    if {$last > $high} {
+      set net [$clock_pin getNet]
+      set shift 0.0
+      for {set skipped 1} {$skipped <= 2} {incr skipped} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        set input [[$driver getInst] findITerm A]
+        set shift [expr {$shift - [clock_arrival [sta_pin $driver] mclk ss] + [clock_arrival [sta_pin $input] mclk ss]}]
+        set net [$input getNet]
+        if {[dict exists $moved_onto [$net getName]] && [dict get $moved_onto [$net getName]] >= $moves_per_net} break
+        lappend options [list $shift skip $net $skipped]
+      }
+    } else {
+      for {set added 1} {$added <= 3} {incr added} {
+        lappend options [list [expr {$added * $::env(ROUTE_BALANCE_BUFFER_DELAY)}] add {} $added]
+      }
+    }
+    set best {}
+    foreach option $options {
+      set shift [lindex $option 0]
+      set option_error [expr {max(0.0, $low - $first - $shift) + max(0.0, $last + $shift - $high)}]
+      if {$option_error < $error - 1.0 && (![llength $best] || $option_error < [lindex $best 0])} {
+        set best [concat [list $option_error] $option]
+      }
+    }
+    if {![llength $best]} {
+      puts [format "grt: %s left at %.1f to %.1f ps" $name $first $last]
+      continue
+    }
+    lassign $best option_error shift kind net count
+
+    # Move the gate's clock pin upstream, or insert the buffers at the gate
+    if {$kind eq "skip"} {
+      lappend skips $clock_pin $net
+      dict incr moved_onto [$net getName]
+    } else {
+      lassign [$gate getLocation] x y
+      set location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+      for {set index 0} {$index < $count} {incr index} {
+        set buffer_name clkbuf_balance${pass}_[regsub -all {[^A-Za-z0-9]+} $name _]_$index
+        insert_buffer -buffer_cell $balance_cell -net [[$clock_pin getNet] getName] -load_pins [list [sta_pin $clock_pin]] \
+          -location $location -buffer_name $buffer_name -net_name ${buffer_name}_net
+      }
+    }
+    incr changes
+    puts [format "grt: %s %s %d buffers, %.1f to %.1f ps moved by %+.1f ps" $name \
+      [expr {$kind eq "skip" ? "skips" : "adds"}] $count $first $last $shift]
+  }
+
+  # Move the clock pins upstream once every buffer is in
+  # insert_buffer stops with EST-0104 (inconsistent parasitics state) once a clock pin has been moved in the
+  # database, as in run g12-2, so the moves wait until the loop has inserted every buffer.
+  foreach {clock_pin net} $skips {
+    $clock_pin disconnect
+    $clock_pin connect $net
+  }
+
+  # Legalize the new buffers and route the changed nets
+  detailed_placement
+  set overflow [overflow_of [list global_route -end_incremental -verbose -congestion_report_file $build/grt_congestion.rpt]]
+  global_connect
+  estimate_parasitics -global_routing
+  puts "grt: pass $pass, $changes clock gates balanced"
 }
-
-# Choose and make the change for each gate outside the window
-global_route -start_incremental
-set changes 0
-set skips {}
-dict for {name values} $groups {
-  set first [tcl::mathfunc::min {*}$values]
-  set last [tcl::mathfunc::max {*}$values]
-  set error [expr {max(0.0, $low - $first) + max(0.0, $last - $high)}]
-  if {$error == 0.0} continue
-  set gate [$block findInst $name]
-  set clock_pin [$gate findITerm CLK]
-
-  # Collect the candidate shifts: buffers skipped upstream, or buffers added
-  set options {}
-  if {$last > $high} {
-    set net [$clock_pin getNet]
-    set shift 0.0
-    for {set skipped 1} {$skipped <= 2} {incr skipped} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
-      set input [[$driver getInst] findITerm A]
-      set shift [expr {$shift - [clock_arrival [sta_pin $driver] mclk ss] + [clock_arrival [sta_pin $input] mclk ss]}]
-      set net [$input getNet]
-      lappend options [list $shift skip $net $skipped]
-    }
-  } else {
-    for {set added 1} {$added <= 3} {incr added} {
-      lappend options [list [expr {$added * $::env(ROUTE_BALANCE_BUFFER_DELAY)}] add {} $added]
-    }
-  }
-  set best {}
-  foreach option $options {
-    set shift [lindex $option 0]
-    set option_error [expr {max(0.0, $low - $first - $shift) + max(0.0, $last + $shift - $high)}]
-    if {$option_error < $error - 1.0 && (![llength $best] || $option_error < [lindex $best 0])} {
-      set best [concat [list $option_error] $option]
-    }
-  }
-  if {![llength $best]} {
-    puts [format "grt: %s left at %.1f to %.1f ps" $name $first $last]
-    continue
-  }
-  lassign $best option_error shift kind net count
-
-  # Move the gate's clock pin upstream, or insert the buffers at the gate
-  if {$kind eq "skip"} {
-    lappend skips $clock_pin $net
-  } else {
-    lassign [$gate getLocation] x y
-    set location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
-    for {set index 0} {$index < $count} {incr index} {
-      set buffer_name clkbuf_balance_[regsub -all {[^A-Za-z0-9]+} $name _]_$index
-      insert_buffer -buffer_cell $balance_cell -net [[$clock_pin getNet] getName] -load_pins [list [sta_pin $clock_pin]] \
-        -location $location -buffer_name $buffer_name -net_name ${buffer_name}_net
-    }
-  }
-  incr changes
-  puts [format "grt: %s %s %d buffers, %.1f to %.1f ps moved by %+.1f ps" $name \
-    [expr {$kind eq "skip" ? "skips" : "adds"}] $count $first $last $shift]
-}
-
-# Move the clock pins upstream once every buffer is in
-# insert_buffer stops with EST-0104 (inconsistent parasitics state) once a clock pin has been moved in the
-# database, as in run g12-2, so the moves wait until the loop has inserted every buffer.
-foreach {clock_pin net} $skips {
-  $clock_pin disconnect
-  $clock_pin connect $net
-}
-
-# Legalize the new buffers and route the changed nets
-detailed_placement
-set overflow [overflow_of [list global_route -end_incremental -verbose -congestion_report_file $build/grt_congestion.rpt]]
-global_connect
-estimate_parasitics -global_routing
-puts "grt: $changes clock gates balanced"
 
 # Repair what the routed wires moved, route the changed nets again, and repeat while anything fails
 set ss [sta::find_scene ss]
