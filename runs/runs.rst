@@ -405,6 +405,17 @@ tree the clocks are ideal. A dash means the stage that gives the figure was not 
      - -
      - 7,235 at global route
      - ``g12_2.rst``
+   * - g12-3 (release 2.0)
+     - 07be29b (flow b97a114), on g12-2's clock tree
+     - global route, 23, two-pass balancing with at most three moves onto a net, window 28/28 ps, corrected
+       estimate with a 45 ps margin; not routed yet
+     - +45.3 at global route (corrected estimate)
+     - 0
+     - +5.1 at global route
+     - 0
+     - -
+     - 7,168 at global route
+     - ``g12_3.rst``
 
 Other records
 -------------

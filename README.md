@@ -41,8 +41,9 @@ settings at 833 ps) was routed to GDS: setup +12.1 ps at SS and hold +6.6 ps at 
 1.33% SLVT, 5.71% hold cells, no ECO change. It misses mclk skew (85.1 ps against 80) and two schedule pins, both
 because the clock balancing moved 19 gates onto one upstream clock net. Run g12-2 (`runs/g12_2.rst`) added the
 review's fixes and the corrected estimate (`runs/estimate_correlation.rst`); its 28/10 ps balancing window broke the
-clock limits at global route (387.5 ps insertion, 108.0 ps skew), so it was not routed. The next run needs a
-balancing that sees the load its moves add.
+clock limits at global route (387.5 ps insertion, 108.0 ps skew), so it was not routed. Run g12-3
+(`runs/g12_3.rst`) balanced in two passes with at most three moves onto one net and met +45.3 ps at its margin with
+336.8 ps insertion and 56.7 ps skew at global route; its detailed route is the next step.
 
 Open or weak in 1.0 and 1.1:
 
