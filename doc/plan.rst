@@ -540,8 +540,10 @@ them.
   limits of 350 and 80 ps. Both came from one late gated branch (``register_file.read_gate_part2``) that the
   balancing had left at 327.2 ps and that the repairs after it pushed later. A window of 28 ps early and 10 ps
   late, tried in run g12-2, moved 144 gates upstream onto shared nets and gave 387.5 and 108.0 ps, so the window
-  stays 1.0's 28 ps either side, and the gates are to be balanced again after the repairs at global route, with
-  arrivals estimated afresh.
+  stays 1.0's 28 ps either side. The cause in both runs was load: each gate moved upstream adds its load to the
+  upstream net and slows every branch behind it, which arrivals read before the moves don't show. The grade's
+  global route therefore balances in two passes, moving at most three gates onto one net in each and reading the
+  arrivals afresh for the second. Run g12-3 then had 336.8 ps of insertion and 56.7 ps of skew at global route.
 * The tap valid inputs end at ``tap_capture.valid_gate``, whose clock pin is about 80 ps ahead of the flip-flops'
   mean. Their 428 ps budget is therefore less that lead at the gate, and the taps are judged after the tree and at
   global route, not at placement.
