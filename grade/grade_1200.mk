@@ -43,10 +43,18 @@ $(G12_SRC)/.applied: $(G12_PATCHES) $(R11_SOURCES) $(R11_SRC)/.applied
 grade-1200-src: $(G12_SRC)/.applied
 
 # The stages, each through the flow's own rule in the grade's build folder
-# The targets are phony, since the sub-make's stamps decide what reruns.
-G12_STAGES = synth place cts grt route eco final gds
-$(addprefix grade-1200-,$(G12_STAGES)): grade-1200-%: $(G12_SRC)/.applied
+# The targets are phony, since the sub-make's stamps decide what reruns. The stages up to global route run on the
+# flow's 8 threads. Detailed route and the stages after it run on G12_ROUTE_THREADS, after global route has been
+# made on 8, since detailed route took about 4 hours on 8 threads at this size. The router's result depends on its
+# thread count, and the stamps do not record it, so the count is fixed here for every build of the grade.
+G12_ROUTE_THREADS = 14
+G12_EARLY_STAGES = synth place cts grt
+G12_LATE_STAGES = route eco final gds
+$(addprefix grade-1200-,$(G12_EARLY_STAGES)): grade-1200-%: $(G12_SRC)/.applied
 	$(call g12_make,$*)
+$(addprefix grade-1200-,$(G12_LATE_STAGES)): grade-1200-%: $(G12_SRC)/.applied
+	$(call g12_make,grt)
+	$(call g12_make,$*) THREADS=$(G12_ROUTE_THREADS)
 
 # Sign-off of the grade: the sign-off command, the project's own checks and the views, all run before the verdict
 # G12_MAKE_EXTRA passes more arguments to the own checks' and the views' make runs, for example -o FILE for each
