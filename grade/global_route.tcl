@@ -1,6 +1,7 @@
 # Global route of the grade
 # Release 1.0's global route (flow/global_route.tcl), with the clock gates' upstream moves made after the balancing
-# buffers are in, and the balancing in two passes with a cap on the moves onto one net.
+# buffers are in, the balancing in two passes with a cap on the moves onto one net, and a buffer for the far loads
+# of the dclk and tclk leaves.
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/clock_tree.tcl
@@ -31,6 +32,68 @@ proc overflow_of {command} {
   }
   return $overflow
 }
+
+# Give the far loads of the dclk and tclk leaves a buffer of their own
+# In run g12-1 sign-off read 80.6 ps of clock slew at TT (its limit is 60) at three dclk flip-flop clock pins, the
+# debug reset synchronizer's among them. The tree builder hangs that synchronizer and the second stage of
+# main_reset_debug_sync on one dclk leaf whose loads lie 41 and 61 um from its buffer, at the die's lower edge. dclk
+# and tclk clock few registers spread over the die, so their leaves reach farther than mclk's, whose clock gates
+# bound their registers to 40 um. Each load of such a leaf farther than leaf_reach from its driver joins the first
+# group whose centre lies within leaf_reach of it, and each group gets a buffer at its centre. Its flip-flops then
+# take the buffer's delay, about 10 ps at SS, on clocks of 1.25 and 10 ns, and the hold repairs that follow see it.
+set leaf_reach 30.0
+set leaf_cell BUFx4_ASAP7_75t_L
+set units [$block getDbUnitsPerMicron]
+search_clocks
+set leaf_nets {}
+foreach clock {dclk tclk} {
+  foreach {pin arrival} [flop_arrivals $clock ss] {
+    set net [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
+    set net [$net getNet]
+    if {[lsearch -exact $leaf_nets $net] < 0} { lappend leaf_nets $net }
+  }
+}
+set leaf_count 0
+foreach net $leaf_nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [$driver getAvgXY] found dx dy
+  set groups {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    set x [expr {double($x) / $units}]
+    set y [expr {double($y) / $units}]
+    if {abs($x - $dx / double($units)) + abs($y - $dy / double($units)) <= $leaf_reach} continue
+    set joined 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] cx cy members
+      if {abs($x - $cx) + abs($y - $cy) <= $leaf_reach} {
+        lappend members [list $iterm $x $y]
+        set cx [mean [lmap member $members { lindex $member 1 }]]
+        set cy [mean [lmap member $members { lindex $member 2 }]]
+        lset groups $index [list $cx $cy $members]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} { lappend groups [list $x $y [list [list $iterm $x $y]]] }
+  }
+  set index 0
+  foreach group $groups {
+    lassign $group cx cy members
+    set buffer_name clkbuf_reach_[regsub -all {[^A-Za-z0-9]+} [$net getName] _]_$index
+    set pins [lmap member $members { sta_pin [lindex $member 0] }]
+    insert_buffer -buffer_cell $leaf_cell -net [$net getName] -load_pins $pins -location [list $cx $cy] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net
+    puts [format "grt: %s drives %d loads of %s from %.1f, %.1f um" $buffer_name [llength $members] [$net getName] \
+      $cx $cy]
+    incr index
+    incr leaf_count
+  }
+}
+if {$leaf_count > 0} { detailed_placement }
+puts "grt: $leaf_count buffers for far loads of dclk and tclk leaves"
 
 # Route, and stop on any overflow
 set overflow [overflow_of [list global_route -congestion_iterations 100 -allow_congestion -verbose \
