@@ -88,11 +88,15 @@ grade-1200-estimate-check:
 	  --rc grade/estimate_rc.tcl --work $(G12_ESTIMATE)/eco-6 --report $(G12_ESTIMATE)/eco-6/report.txt
 
 # Worst paths by class at a stage (G12_STAGE, default place), at SS in function
+# The report runs in a sub-make with the grade's settings, so that the timing views are read from the grade's own
+# build folder and not from 1.0's.
 G12_STAGE ?= place
+.PHONY: grade-1200-worst-paths-run
 grade-1200-worst-paths:
-	WORST_CLASS_DB=$(G12_BUILD)/$(G12_STAGE).odb WORST_CLASS_OUT=$(G12_BUILD)/$(G12_STAGE)_classes.rpt \
-	  BUILD_DIR=$(G12_BUILD) SDC_FILE=$(G12_SDC) $(OPENROAD_RUN) -log $(G12_BUILD)/$(G12_STAGE)_classes.log \
-	  grade/worst_classes.tcl
+	$(call g12_make,grade-1200-worst-paths-run) G12_STAGE=$(G12_STAGE)
+grade-1200-worst-paths-run: $(SETUP_LIBS) $(HOLD_LIBS)
+	WORST_CLASS_DB=$(BUILD_DIR)/$(G12_STAGE).odb WORST_CLASS_OUT=$(BUILD_DIR)/$(G12_STAGE)_classes.rpt \
+	  $(OPENROAD_RUN) -log $(BUILD_DIR)/$(G12_STAGE)_classes.log grade/worst_classes.tcl
 
 # CI of the grade
 include grade/ci.mk
