@@ -527,7 +527,15 @@ Skew schedule
 
 The schedule is planned anew from the grade's tree-stage timing at 833 ps. Its planned arrivals at SS and FF are
 taken from the grade's own tree for each group, and the clock report holds every scheduled pin within 20 ps of
-them.
+them. The grade's tree (run g12-4's tree stage, built up to the macros with the same inputs as every later grade
+run) puts the flip-flops' mean arrival at 297.9 ps at SS and 174.5 ps at FF, where 1.0's schedule had 289 and 167.
+``grade/skew_schedule.csv`` therefore hangs the table macros at 298 ps at SS, with 178 ps planned at FF (the tree
+stage gave the macros 0.6 ps at FF for each ps at SS), since 1.0's 289 ps would have launched them 9 ps ahead of
+the flip-flops. The port groups' planned arrivals, which the clock report only checks, are the tree stage's achieved
+means on the placement estimate, read with the clock report's own script: ring inputs 292 and 182 ps, tap request
+data 277 and 167, tap response data 295 and 179, tap directory data 300 and 180, tap valids 302 and 182. The tree
+advances a group only by the buffers that it can take out ahead of it, so most groups sit nearer the mean than
+their -20 ps offset, all inside sign-off's window.
 
 * The table macros stay at offset 0. No worst path starts at a macro, the loops keep about 200 ps at 833 ps, and an
   early macro clock takes time from the macros' write side one for one. If the macros' input side fails at the
@@ -544,6 +552,12 @@ them.
   upstream net and slows every branch behind it, which arrivals read before the moves don't show. The grade's
   global route therefore balances in two passes, moving at most three gates onto one net in each and reading the
   arrivals afresh for the second. Run g12-3 then had 336.8 ps of insertion and 56.7 ps of skew at global route.
+* The dclk and tclk trees clock few registers spread over the die, so their leaves reach farther than mclk's, whose
+  clock gates bound their registers to 40 um. In g12-1 sign-off read 80.6 ps of clock slew at TT (limit 60) at
+  three dclk clock pins at the debug reset synchronizer. On the grade's tree that synchronizer and the second
+  stage of ``main_reset_debug_sync`` hang on one dclk leaf whose loads lie 41 and 61 um from its buffer, at the
+  die's lower edge. The grade's global route gives each group of dclk or tclk leaf loads more than 30 um from the
+  leaf's driver a buffer of its own at the group's centre, before routing (2 buffers on that leaf).
 * The tap valid inputs end at ``tap_capture.valid_gate``, whose clock pin is about 80 ps ahead of the flip-flops'
   mean. Their 428 ps budget is therefore less that lead at the gate, and the taps are judged after the tree and at
   global route, not at placement.

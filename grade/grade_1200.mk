@@ -87,6 +87,16 @@ grade-1200-estimate-check:
 	$(ESTIMATE_RUN) check --name eco-6 --db build/r11/ste/final.odb --spef build/r11/ste/final.spef \
 	  --rc grade/estimate_rc.tcl --work $(G12_ESTIMATE)/eco-6 --report $(G12_ESTIMATE)/eco-6/report.txt
 
+# The same check on the grade's own final database and its extraction, in a sub-make with the grade's settings and
+# constraints; G12_RUN names the run in the report
+G12_RUN ?= grade
+.PHONY: grade-1200-estimate-grade grade-1200-estimate-grade-run
+grade-1200-estimate-grade:
+	$(call g12_make,grade-1200-estimate-grade-run) G12_RUN=$(G12_RUN)
+grade-1200-estimate-grade-run: $(SETUP_LIBS) $(HOLD_LIBS)
+	$(ESTIMATE_RUN) check --name $(G12_RUN) --db $(BUILD_DIR)/final.odb --spef $(BUILD_DIR)/final.spef \
+	  --rc grade/estimate_rc.tcl --work $(BUILD_DIR)/estimate --report $(BUILD_DIR)/estimate/report.txt
+
 # Worst paths by class at a stage (G12_STAGE, default place), at SS in function
 # The report runs in a sub-make with the grade's settings, so that the timing views are read from the grade's own
 # build folder and not from 1.0's.
