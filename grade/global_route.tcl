@@ -1,7 +1,7 @@
 # Global route of the grade
 # Release 1.0's global route (flow/global_route.tcl), with the clock gates' upstream moves made after the balancing
-# buffers are in, the balancing in two passes with a cap on the moves onto one net, and a buffer for the far loads
-# of the dclk and tclk leaves.
+# buffers are in, the balancing in two passes with a cap on the moves onto one net, a buffer for the far loads
+# of the dclk and tclk leaves, and the clock trees held from the repairs after the balancing.
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/clock_tree.tcl
@@ -228,6 +228,23 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   estimate_parasitics -global_routing
   puts "grt: pass $pass, $changes clock gates balanced"
 }
+
+# Keep the timing repairs off the clock trees from here on
+# In run g12-4 the repair rounds below swapped 7 cells that drive clock nets to SLVT, the clock multiplexer and two
+# trunk buffers among them, once the balancing had read the arrivals. The swaps sped up whole branches: the packer's
+# packet gate, left at 280.0 to 284.6 ps by the balancing, ended at 249.1 to 253.7 ps, and mclk skew at global
+# route rose to 73.3 ps, against 56.7 ps in g12-3. Every instance that drives a clock net is therefore marked
+# don't-touch once the balancing is done. The mark is kept in the database, so that the repairs in scan shift and
+# function that follow, and the ECO, leave the trees as balanced too.
+set held 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  [$driver getInst] setDoNotTouch 1
+  incr held
+}
+puts "grt: $held clock net drivers held from the repairs"
 
 # Repair what the routed wires moved, route the changed nets again, and repeat while anything fails
 set ss [sta::find_scene ss]
