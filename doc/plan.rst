@@ -531,11 +531,15 @@ them. The grade's tree (run g12-4's tree stage, built up to the macros with the 
 run) puts the flip-flops' mean arrival at 297.9 ps at SS and 174.5 ps at FF, where 1.0's schedule had 289 and 167.
 ``grade/skew_schedule.csv`` therefore hangs the table macros at 298 ps at SS, with 178 ps planned at FF (the tree
 stage gave the macros 0.6 ps at FF for each ps at SS), since 1.0's 289 ps would have launched them 9 ps ahead of
-the flip-flops. The port groups' planned arrivals, which the clock report only checks, are the tree stage's achieved
-means on the placement estimate, read with the clock report's own script: ring inputs 292 and 182 ps, tap request
-data 277 and 167, tap response data 295 and 179, tap directory data 300 and 180, tap valids 302 and 182. The tree
-advances a group only by the buffers that it can take out ahead of it, so most groups sit nearer the mean than
-their -20 ps offset, all inside sign-off's window.
+the flip-flops. The port groups' planned arrivals, which the clock report only checks and no stage reads, are the group means
+that the clock report's own script read at global route on the corrected estimate, before detailed routing (run
+g12-5): ring inputs 293 and 177 ps, tap request data 283 and 166, tap response data 305 and 178, tap directory data
+312 and 181, tap valids 322 and 187. A first plan from the tree stage's placement estimate (292, 277, 295, 300 and
+302 ps at SS) read the trees early: at global route the flip-flops' mean was 310.2 ps against 297.9 at the tree
+stage, and the tap valids arrived 19.7 ps after that plan. The macros stay planned at 298 ps, the arrival that the
+tree stage hangs them at, and arrived at 304.3 to 308.3 ps at global route. The tree advances a group only by the
+buffers that it can take out ahead of it, so the ring inputs sit 17.6 ps ahead of the mean and the tap groups
+between 27 ps ahead and 11.5 ps after it, all inside sign-off's window of 41.6 ps.
 
 * The table macros stay at offset 0. No worst path starts at a macro, the loops keep about 200 ps at 833 ps, and an
   early macro clock takes time from the macros' write side one for one. If the macros' input side fails at the
