@@ -416,6 +416,18 @@ tree the clocks are ideal. A dash means the stage that gives the figure was not 
      - -
      - 7,168 at global route
      - ``g12_3.rst``
+   * - g12-4 (release 2.0)
+     - 464ea64, ``make grade-1200`` in a clean clone with an empty build folder (a first start at 4483b08 stopped
+       after the tree stage)
+     - global route, 23, macros planned at 298 ps, 2 far-load buffers on the dclk leaves; stopped 15 minutes into
+       detailed routing: the repairs had swapped 7 clock drivers to SLVT, mclk skew 73.3 ps at global route
+     - +3.5 placed, +10.7 after the tree, +44.8 at global route (corrected estimate)
+     - 0
+     - +10.0 at global route
+     - 0
+     - -
+     - 7,158 at global route
+     - ``g12_4.rst``
 
 Other records
 -------------
