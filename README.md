@@ -42,8 +42,13 @@ settings at 833 ps) was routed to GDS: setup +12.1 ps at SS and hold +6.6 ps at 
 because the clock balancing moved 19 gates onto one upstream clock net. Run g12-2 (`runs/g12_2.rst`) added the
 review's fixes and the corrected estimate (`runs/estimate_correlation.rst`); its 28/10 ps balancing window broke the
 clock limits at global route (387.5 ps insertion, 108.0 ps skew), so it was not routed. Run g12-3
-(`runs/g12_3.rst`) balanced in two passes with at most three moves onto one net and met +45.3 ps at its margin with
-336.8 ps insertion and 56.7 ps skew at global route; its detailed route is the next step.
+(`runs/g12_3.rst`) balanced in two passes with at most three moves onto one net. Run g12-4 (`runs/g12_4.rst`,
+`make grade-1200` in a clean clone of 464ea64) planned the macros at the grade's own flip-flop mean (298 ps) and
+buffered the far loads of the dclk leaves behind g12-1's clock slew miss, but its repairs swapped 7 clock drivers
+to SLVT (skew 73.3 ps at global route). Run g12-5 (`runs/g12_5.rst`, g12-4's tree, commit 61eee73, which holds the
+clock drivers don't-touch after the balancing) routed with 0 violations: setup +34.5 ps at SS, mclk insertion
+327.0 ps and skew 62.3 ps at SS, 1.2% SLVT, 5.38% hold cells, hold -0.8 ps at FF before its hold ECO, which is
+running.
 
 Open or weak in 1.0 and 1.1:
 
