@@ -46,9 +46,11 @@ clock limits at global route (387.5 ps insertion, 108.0 ps skew), so it was not 
 `make grade-1200` in a clean clone of 464ea64) planned the macros at the grade's own flip-flop mean (298 ps) and
 buffered the far loads of the dclk leaves behind g12-1's clock slew miss, but its repairs swapped 7 clock drivers
 to SLVT (skew 73.3 ps at global route). Run g12-5 (`runs/g12_5.rst`, g12-4's tree, commit 61eee73, which holds the
-clock drivers don't-touch after the balancing) routed with 0 violations: setup +34.5 ps at SS, mclk insertion
-327.0 ps and skew 62.3 ps at SS, 1.2% SLVT, 5.38% hold cells, hold -0.8 ps at FF before its hold ECO, which is
-running.
+clock drivers don't-touch after the balancing) was routed to GDS with 0 violations: final setup +33.9 ps at SS and
+hold +3.0 ps at FF (flow's figures, after a shift-mode hold ECO of 3 buffers), mclk insertion 327.1 ps and skew
+62.4 ps at SS, 1.18% SLVT, 5.38% hold cells, and every own check passes on its final database (skew schedule
+within 16.5 ps at SS and 11.7 ps at FF). Its sign-off with `--record` and its views are running; 2.0 is not signed
+off until `--release` passes.
 
 Open or weak in 1.0 and 1.1:
 
