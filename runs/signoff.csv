@@ -31,3 +31,19 @@ ste-1.1,setup_slack_ns,0.008525
 ste-1.1,synth_cells,45515
 ste-1.1,timed_endpoints,29186
 ste-1.1,wire_length_um,447384
+ste-2.0,bench_events_per_cycle,1
+ste-2.0,bench_traffic_end_ns,23246
+ste-2.0,bench_traffic_start_ns,3915
+ste-2.0,cell_area_um2,7175.5
+ste-2.0,core_area_um2,14741.5
+ste-2.0,die_area_um2,15877.6
+ste-2.0,excepted_endpoints,218
+ste-2.0,exceptions,15
+ste-2.0,hold_slack_ns,0.002844
+ste-2.0,max_delays_ns,0.833
+ste-2.0,period_ns,0.833
+ste-2.0,power_mw,83.8392
+ste-2.0,setup_slack_ns,0.035345
+ste-2.0,synth_cells,45515
+ste-2.0,timed_endpoints,29142
+ste-2.0,wire_length_um,456143
