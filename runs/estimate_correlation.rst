@@ -378,8 +378,8 @@ Not checked
   (``ROUTE_HOLD_MARGIN``, the register bridge's extra hold in scan shift) was not compared with extraction.
 - Scan shift, and the clock gate balancing in ``flow/global_route.tcl``, whose window was set from the platform's
   estimate and will see later clocks with the corrected one.
-- The grade's own database, which has no routed build yet. Eco-6 is route-11 with 31 cells added, 3 removed and
-  240 nets rerouted, so it checks the fit on the same placement, not an independent one.
+- Eco-6 is route-11 with 31 cells added, 3 removed and 240 nets rerouted, so it checks the fit on the same
+  placement, not an independent one. The grade's own routed build is checked in the section below.
 - Which nets make the trace pipeline's pessimism on eco-6. Only one fresh-route detour was traced to a path.
 - Placement's estimate, which the file leaves as the platform sets it.
 
@@ -393,3 +393,23 @@ scratch folder outside the repository. The commands were:
      --work WORK/route-11 --report WORK/route-11/report.txt
    openroad -python -no_splash -exit grade/estimate_fit.py check --name eco-6 --db build/r11/ste/final.odb \
      --spef build/r11/ste/final.spef --rc grade/estimate_rc.tcl --work WORK/eco-6 --report WORK/eco-6/report.txt
+
+Check on the grade's own build (g12-5)
+--------------------------------------
+
+``make grade-1200-estimate-grade G12_RUN=g12-5`` ran the check mode on run g12-5's final database and extraction,
+an independent placement and netlist at 833 ps, with the grade's constraints (4 threads). Over the worst 500
+endpoints by extracted slack at SS:
+
+::
+
+   endpoints           mean  median  spread  max optimistic  max pessimistic  at
+         500 before     0.9    -0.4    40.2            62.5             49.6  register_bridge.hold_read_data[31]$_SDFF_PP0_/D
+         500 after    -27.1   -23.8    38.5            39.0             87.1  register_bridge.hold_read_data[31]$_SDFF_PP0_/D
+
+The corrected estimate's worst optimistic error, 39.0 ps, lies within the grade's 45 ps margin, as it did on
+route-11 (43.1) and eco-6 (35.6). Without the file it would have been 62.5 ps. The correction reads these paths
+23.8 ps pessimistic in the median. Clock nets' Elmore delay is read 0.32 ps longer per load in the median after
+the correction (0.06 before); over the trees' depth the corrected estimate put the flip-flops' mean arrival at
+310.2 ps at global route, against 297.5 ps once routed (``runs/g12_5.rst``), so clock arrivals at global route are
+read late and the fit does not serve them.

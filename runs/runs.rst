@@ -430,14 +430,15 @@ tree the clocks are ideal. A dash means the stage that gives the figure was not 
      - ``g12_4.rst``
    * - g12-5 (release 2.0)
      - 61eee73 (schedule rows f10e6f0), on g12-4's tree in its clone; route and later stages on 14 threads
-     - make grade-1200, 23, clock net drivers held don't-touch after the balancing; routed with 0 violations,
-       hold ECO in progress
-     - +45.1 at global route (corrected estimate), +34.5 routed
+     - make grade-1200, 23, clock net drivers held don't-touch after the balancing; routed with 0 violations, hold
+       ECO of 3 buffers in shift (third attempt after two DRT-1231 stops), fill and GDS; sign-off passes (with
+       --record), own checks and views pass
+     - +45.1 at global route (corrected estimate), +34.5 routed, +35.3 sign-off
      - 0
-     - -0.8 at FF routed, before the hold ECO
+     - +2.8 (sign-off, shift at FF)
      - 0
      - 23,788, 4,770, 3,911, 199, 11, 2, 2, 0 in eight passes
-     - 7,175
+     - 7,176
      - ``g12_5.rst``
 
 Other records

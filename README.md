@@ -46,11 +46,21 @@ clock limits at global route (387.5 ps insertion, 108.0 ps skew), so it was not 
 `make grade-1200` in a clean clone of 464ea64) planned the macros at the grade's own flip-flop mean (298 ps) and
 buffered the far loads of the dclk leaves behind g12-1's clock slew miss, but its repairs swapped 7 clock drivers
 to SLVT (skew 73.3 ps at global route). Run g12-5 (`runs/g12_5.rst`, g12-4's tree, commit 61eee73, which holds the
-clock drivers don't-touch after the balancing) was routed to GDS with 0 violations: final setup +33.9 ps at SS and
-hold +3.0 ps at FF (flow's figures, after a shift-mode hold ECO of 3 buffers), mclk insertion 327.1 ps and skew
-62.4 ps at SS, 1.18% SLVT, 5.38% hold cells, and every own check passes on its final database (skew schedule
-within 16.5 ps at SS and 11.7 ps at FF). Its sign-off with `--record` and its views are running; 2.0 is not signed
-off until `--release` passes.
+clock drivers don't-touch after the balancing) was routed to GDS with 0 violations and a shift-mode hold ECO of 3
+buffers. `signoff run signoff/ste_1200.toml -D build=build/g12/ste --record` on it printed `SIGNOFF PASS ste-2.0:
+27 passed` (setup +35.3 ps at SS, hold +2.8 ps at FF, clock slew 58.8 ps at TT), its own checks passed and its
+views passed (`VIEWS PASS: 0 of 27 checks failed`). It is not a clean-checkout build, since its tree came from
+g12-4's commit; 2.0 is released only with `--release` on a clean `make grade-1200`.
+
+Open or weak in 2.0 (g12-5):
+
+- No clean-checkout `make grade-1200` of the release commit has run to its end (g12-4 was stopped at global route).
+- Port skew at sign-off was 41.5 ps against a window of 41.65 ps, and clock slew 58.8 ps against 60 ps.
+- The bench runs mclk at 943 ps (the locked cases), so the 833 ps clock ratios are not simulated and the power's
+  activity is the slower rate's (83.84 mW; about 93 mW scaled to 833 ps, an estimate).
+- The hold ECO's incremental route stopped twice on DRT-1231 (a pin without access point) before its third and last
+  attempt routed.
+- Global route's corrected estimate reads clock arrivals about 12 ps late (mean 310.2 ps against 297.5 routed).
 
 Open or weak in 1.0 and 1.1:
 
@@ -66,33 +76,33 @@ Open or weak in 1.0 and 1.1:
 ## Targets and measured results
 
 Figures are from the sign-off report and own checks of the column's build unless a cell names another run (in full
-in `runs/release_1_0.rst` and `runs/release_1_1.rst`). The 2.0 column gives the grade's target where it differs, and the figures of run g12-1, the grade's best
-routed build so far, which is not a release (`runs/g12_1.rst`).
+in `runs/release_1_0.rst` and `runs/release_1_1.rst`). The 2.0 column gives the grade's target where it differs, and the figures of run g12-5, the grade's best
+routed build so far (`runs/g12_5.rst`), which is not a release.
 
 | target | specification | 1.0, route-11 | 1.1, eco-6 | 2.0 |
 |---|---|---|---|---|
-| mclk setup at SS (0.63 V, 100 C) | 943 ps, slack >= 0 | +8.8 ps (+0.8 ps routed, before 14 SLVT swaps) | +8.5 ps, no swap | 833 ps: +12.1 ps (g12-1, no swap) |
-| hold, both modes | >= 0 | +7.6 ps at FF | +7.1 ps at FF | +6.6 ps at FF (g12-1) |
-| uncertainty, OCV | setup 3%, hold 8 ps, OCV 5% (10% on SRAMs) | in the SDC, checks pass | as 1.0 | in the SDC, checks pass (g12-1) |
-| crossings | one mclk period, 943 ps | checks pass | as 1.0 | 833 ps: checks pass (g12-1) |
-| throughput | 1 event per mclk cycle | 1.0000, no drops, RTL and netlist | as 1.0 | 1.0000 at 943 ps, RTL and netlist (g12-1) |
-| ring | one mclk register stage | one, checked by the bench (132a89f) | as 1.0 | one, checked by the bench (g12-1) |
-| SLVT share | <= 28% of logic cells | 0.34% (184 of 53,845) | 0.34% (184 of 53,873) | 1.33% of logic cells (740, g12-1) |
-| mclk insertion, skew | <= 350 ps, <= 80 ps | 321.1 ps, 61.6 ps at SS | 321.4 ps, 61.8 ps at SS | 346.1 ps, **85.1 ps** at SS: skew missed (g12-1) |
-| skew schedule (715 pins) | <= 150 ps, achieved within 20 ps at SS and FF | within 17.2 ps (SS), 10.6 ps (FF) | within 17.1 ps, 10.5 ps | **2 pins off** (way 1's clocks, +28.5 ps) (g12-1) |
-| hold buffers and delay cells | < 8% of cell area | 4.57% (4,393 cells) | 4.57% (4,393 cells) | 5.71% (g12-1) |
-| static IR drop | <= 2.5% per rail, 1.5 mW per macro | 1.93% VDD, 1.98% VSS | 1.98% | 1.7 mW per macro: 2.03% (g12-1) |
-| clock slew | <= 60 ps | 42.8 ps at TT | as 1.0 | **80.6 ps** at TT, 3 dclk-side pins: missed (g12-1) |
-| slew, capacitance | 0.32 ns, 23.04 fF | 0 pins over (0.305 ns, 15.4 fF) | as 1.0 | electrical checks pass (g12-1) |
-| RTL against netlist | every register proved | rtl and equiv pass | rtl and equiv pass | rtl and equiv pass (g12-1) |
-| utilization, outline | 53% at start, 2:1, die <= 15,878 um2 | 52.5% (route-4), 178.20 x 89.10 um | as 1.0 | 1.0's outline and pins (pin check, g12-1's global route) |
-| placed instances (estimate) | about 49,000 | 53,845 cells | 53,873 cells | 55,665 cells (g12-1) |
-| bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% of mutants | pass, 100%, 97.9%, 29 of 30, 19 of 20 | as 1.0 | pass (g12-1) |
-| scan chains | 16, flushed by simulation | 16, shift simulation passes | 16, 6,490 flip-flops, passes | not run |
-| routing, DRC, LVS | no violations | 0 router violations, checks pass | as 1.0 | 0 router violations, checks pass (g12-1) |
-| power at TT, workload | reported | 82.3 mW | 82.3 mW | 84.0 mW, leakage 1.246 mW (1.1: 1.237), workload at 943 ps (g12-1) |
+| mclk setup at SS (0.63 V, 100 C) | 943 ps, slack >= 0 | +8.8 ps (+0.8 ps routed, before 14 SLVT swaps) | +8.5 ps, no swap | 833 ps: +35.3 ps (g12-5, no swap) |
+| hold, both modes | >= 0 | +7.6 ps at FF | +7.1 ps at FF | +2.8 ps at FF (g12-5) |
+| uncertainty, OCV | setup 3%, hold 8 ps, OCV 5% (10% on SRAMs) | in the SDC, checks pass | as 1.0 | in the SDC, checks pass (g12-5) |
+| crossings | one mclk period, 943 ps | checks pass | as 1.0 | 833 ps: checks pass (g12-5) |
+| throughput | 1 event per mclk cycle | 1.0000, no drops, RTL and netlist | as 1.0 | 1.0000 at 943 ps, RTL and netlist (g12-5) |
+| ring | one mclk register stage | one, checked by the bench (132a89f) | as 1.0 | one, checked by the bench (g12-5) |
+| SLVT share | <= 28% of logic cells | 0.34% (184 of 53,845) | 0.34% (184 of 53,873) | 1.18% of logic cells (652 of 55,414, g12-5) |
+| mclk insertion, skew | <= 350 ps, <= 80 ps | 321.1 ps, 61.6 ps at SS | 321.4 ps, 61.8 ps at SS | 327.1 ps, 62.4 ps at SS (g12-5) |
+| skew schedule (715 pins) | <= 150 ps, achieved within 20 ps at SS and FF | within 17.2 ps (SS), 10.6 ps (FF) | within 17.1 ps, 10.5 ps | within 16.5 ps (SS), 11.7 ps (FF) (g12-5) |
+| hold buffers and delay cells | < 8% of cell area | 4.57% (4,393 cells) | 4.57% (4,393 cells) | 5.38% (5,295 cells, g12-5) |
+| static IR drop | <= 2.5% per rail, 1.5 mW per macro | 1.93% VDD, 1.98% VSS | 1.98% | 1.7 mW per macro: 2.05% (g12-5) |
+| clock slew | <= 60 ps | 42.8 ps at TT | as 1.0 | 58.8 ps at TT (g12-5; g12-1 missed with 80.6) |
+| slew, capacitance | 0.32 ns, 23.04 fF | 0 pins over (0.305 ns, 15.4 fF) | as 1.0 | electrical checks pass (g12-5) |
+| RTL against netlist | every register proved | rtl and equiv pass | rtl and equiv pass | rtl and equiv pass (g12-5) |
+| utilization, outline | 53% at start, 2:1, die <= 15,878 um2 | 52.5% (route-4), 178.20 x 89.10 um | as 1.0 | 1.0's outline and pins (pin check, g12-5) |
+| placed instances (estimate) | about 49,000 | 53,845 cells | 53,873 cells | 55,414 cells (g12-5) |
+| bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% of mutants | pass, 100%, 97.9%, 29 of 30, 19 of 20 | as 1.0 | pass (g12-5) |
+| scan chains | 16, flushed by simulation | 16, shift simulation passes | 16, 6,490 flip-flops, passes | 16, 6,490 flip-flops, passes (g12-5) |
+| routing, DRC, LVS | no violations | 0 router violations, checks pass | as 1.0 | 0 router violations, checks pass (g12-5) |
+| power at TT, workload | reported | 82.3 mW | 82.3 mW | 83.84 mW, leakage 1.246 mW (1.1: 1.237), workload at 943 ps (g12-5) |
 | ECO goals | from the plan | | met, 240 nets rerouted | |
-| sign-off | SIGNOFF PASS | pass, 29 checks | pass, 30 checks (eco-7 the same) | not signed off: g12-1 FAIL, 27 passed, clocks and record failed |
+| sign-off | SIGNOFF PASS | pass, 29 checks | pass, 30 checks (eco-7 the same) | g12-5: PASS with --record, 27 passed; not released |
 
 ## Build and test
 
@@ -104,7 +114,7 @@ routed build so far, which is not a release (`runs/g12_1.rst`).
 | `make grade-1200-src`, `-synth`, `-place`, `-cts`, `-grt`, `-route`, `-eco`, `-final`, `-gds` | release 2.0 in `build/g12` at 833 ps (`constraints/ste_1200_func.sdc`, sign-off `signoff/ste_1200.toml`) |
 | `make grade-1200-worst-paths` | the grade's worst paths by class at a stage (`G12_STAGE`, default `place`) |
 | `make grade-1200` | the grade to GDS, its sign-off, own checks (`signoff/pending-2.0`) and views |
-| `make grade-1200-estimate-fit`, `-estimate-check` | global route's estimate fitted on route-11 and checked on eco-6 |
+| `make grade-1200-estimate-fit`, `-estimate-check`, `-estimate-grade` | global route's estimate fitted on route-11, checked on eco-6 and on the grade's own build |
 | `make stamps-unchanged` | 1.0's and 1.1's stage stamps written afresh and compared with their builds |
 | `make pin-check`, `make vt-by-unit` | a database's outline and pins against 1.0's, and its SLVT share by unit |
 | `make views`, `make check-views` | 1.0's hand-off views in `build/ste/views/`, each read back |
