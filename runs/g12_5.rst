@@ -222,5 +222,15 @@ window at 833 ps is 41.65 ps), power 83.84 mW at TT with 1.246 mW of leakage (1.
 drop 2.05%, 0 router and drc violations (drc on its sampled windows). Its lock item is not applicable because the
 clone that it ran in has no lock folder beside it; CI compares the lock.
 
+Then, with that row committed (commit 7cf0254), ``signoff run signoff/ste_1200.toml -D build=build/g12/ste
+--release --out build/signoff/g12-5-release`` on the same build ended::
+
+   SIGNOFF PASS ste-2.0: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
 ``make grade-1200-views`` built and read back the grade's views: ``check_views: VIEWS PASS: 0 of 27 checks
 failed``.
+
+g12-5 is not a clean-checkout build: its stages up to the tree ran at commit 464ea64, and global route onward at
+61eee73. The files that changed between them are the grade's global route script, its make file's report targets
+and the schedule's checked-only rows, so a clean ``make grade-1200`` of a later commit should give the same tree;
+that run has not been made.

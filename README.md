@@ -34,7 +34,8 @@ own checks: passed
 check_views: VIEWS PASS: 0 of 27 checks failed
 ```
 
-Release 2.0, the 1.2 GHz speed grade (`mclk` at 833 ps), is in progress and not signed off. It builds release 1.1's
+Release 2.0, the 1.2 GHz speed grade (`mclk` at 833 ps), passes sign-off on run g12-5's build but is not released:
+the clean-checkout build of its commit has not run yet. It builds release 1.1's
 sources anew in 1.0's outline with `make grade-1200` (`grade/`, `signoff/ste_1200.toml`), and its plan and review
 are in `doc/plan.rst` and `doc/design_review.rst`. Run g12-1 (`runs/g12_1.rst`, flow of 07be29b with 1.0's
 settings at 833 ps) was routed to GDS: setup +12.1 ps at SS and hold +6.6 ps at FF once extracted (flow's figures),
@@ -47,10 +48,18 @@ clock limits at global route (387.5 ps insertion, 108.0 ps skew), so it was not 
 buffered the far loads of the dclk leaves behind g12-1's clock slew miss, but its repairs swapped 7 clock drivers
 to SLVT (skew 73.3 ps at global route). Run g12-5 (`runs/g12_5.rst`, g12-4's tree, commit 61eee73, which holds the
 clock drivers don't-touch after the balancing) was routed to GDS with 0 violations and a shift-mode hold ECO of 3
-buffers. `signoff run signoff/ste_1200.toml -D build=build/g12/ste --record` on it printed `SIGNOFF PASS ste-2.0:
-27 passed` (setup +35.3 ps at SS, hold +2.8 ps at FF, clock slew 58.8 ps at TT), its own checks passed and its
-views passed (`VIEWS PASS: 0 of 27 checks failed`). It is not a clean-checkout build, since its tree came from
-g12-4's commit; 2.0 is released only with `--release` on a clean `make grade-1200`.
+buffers. On it `signoff run signoff/ste_1200.toml -D build=build/g12/ste --record` passed and wrote the grade's
+row of `runs/signoff.csv` (commit 7cf0254), then the release run at that commit printed:
+
+```
+SIGNOFF PASS ste-2.0: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+own checks: passed
+check_views: [  63.0 s] VIEWS PASS: 0 of 27 checks failed
+```
+
+The lock item is not applicable there because the build's clone had no lock beside it; CI compares the lock. g12-5
+is not a clean-checkout build, since its tree came from g12-4's commit (the same inputs up to the tree); 2.0 is
+released once `make grade-1200` on a clean checkout of the release commit repeats it.
 
 Open or weak in 2.0 (g12-5):
 
@@ -61,6 +70,7 @@ Open or weak in 2.0 (g12-5):
 - The hold ECO's incremental route stopped twice on DRT-1231 (a pin without access point) before its third and last
   attempt routed.
 - Global route's corrected estimate reads clock arrivals about 12 ps late (mean 310.2 ps against 297.5 routed).
+- The table macros' routed clocks arrive 1 to 6 ps before the flip-flops' mean, where the plan has no early launch.
 
 Open or weak in 1.0 and 1.1:
 
@@ -102,7 +112,7 @@ routed build so far (`runs/g12_5.rst`), which is not a release.
 | routing, DRC, LVS | no violations | 0 router violations, checks pass | as 1.0 | 0 router violations, checks pass (g12-5) |
 | power at TT, workload | reported | 82.3 mW | 82.3 mW | 83.84 mW, leakage 1.246 mW (1.1: 1.237), workload at 943 ps (g12-5) |
 | ECO goals | from the plan | | met, 240 nets rerouted | |
-| sign-off | SIGNOFF PASS | pass, 29 checks | pass, 30 checks (eco-7 the same) | g12-5: PASS with --record, 27 passed; not released |
+| sign-off | SIGNOFF PASS | pass, 29 checks | pass, 30 checks (eco-7 the same) | g12-5: PASS with --release, 28 passed; no clean-checkout build yet, not released |
 
 ## Build and test
 
