@@ -234,3 +234,13 @@ g12-5 is not a clean-checkout build: its stages up to the tree ran at commit 464
 61eee73. The files that changed between them are the grade's global route script, its make file's report targets
 and the schedule's checked-only rows, so a clean ``make grade-1200`` of a later commit should give the same tree;
 that run has not been made.
+
+Releases 1.0 and 1.1
+--------------------
+
+``make stamps-unchanged`` needs route-11's and eco-6's build folders, which this machine did not have in this
+session, so it was not run. In its place, the stamp commands that ``make -n gds`` and ``make -n r11-gds`` write
+for 1.0's 12 and 1.1's 17 stages were compared as text between commit 07c4dd8 (where ``make stamps-unchanged``
+last passed against both builds) and commit 399f249: the 29 commands are the same, and no file under ``flow/``,
+``constraints/``, ``eco/``, ``rtl/``, ``tb/``, ``model/``, ``scripts/``, the make file or ``design.json`` changed
+between them. Every change of this session lies in the grade's own files.

@@ -71,6 +71,8 @@ Open or weak in 2.0 (g12-5):
   attempt routed.
 - Global route's corrected estimate reads clock arrivals about 12 ps late (mean 310.2 ps against 297.5 routed).
 - The table macros' routed clocks arrive 1 to 6 ps before the flip-flops' mean, where the plan has no early launch.
+- `make stamps-unchanged` was not run after g12-3 (no 1.0 or 1.1 build on this machine); 1.0's and 1.1's 29 stamp
+  commands are the same text as at 07c4dd8, where it passed, and no file they read changed (`runs/g12_5.rst`).
 
 Open or weak in 1.0 and 1.1:
 
