@@ -532,77 +532,6 @@ Release 2.0 is release 1.1's function built anew for mclk at 833 ps at SS, 0.63 
 This section gives what changes for the top, with the figures of run g12-5 (``runs/g12_5.rst``), the grade's best
 routed build, whose sign-off passed and whose views were built and read back (``make grade-1200-views``).
 
-- Outline, pins, pin order and layers, supply pins and straps, macros and their clock pins are those of release 1.0.
-  Its abstract (``ste.lef``) can be used in place of 1.0's.
-- No cell of release 1.0 moved or changed size. The ECO added 31 cells (the three switch flip-flops and their
-  logic) and removed 3, on sites that were free, and rerouted 240 nets; the mclk tree gained the three
-  flip-flops as sinks of the ``CONTROL`` register's clock gate, and no tree cell changed.
-- The views must be those of release 1.1, not mixed with 1.0's: ``make r11-views`` builds them into
-  ``build/r11/ste/views/`` and reads them back (``VIEWS PASS: 0 of 27 checks failed`` on run eco-6's build). The
-  abstract is identical to release 1.0's. The netlist and SPEF change with the new cells and nets. The resolved SDC
-  files hold the same budgets, but count the mclk budgets in function from
-  ``trace_pipeline.packer.accumulator[66]`` (1.0: ``filter_bank.filter_limit[88]``) and the shift budgets from
-  ``fifo_word[62]`` (1.0: ``fifo_word[1]``), the registers nearest the mean arrival of release 1.1's tree. The timing models are written
-  from release 1.1's database. The skew schedule with its achieved arrivals is ``runs/skew_schedule_achieved_1_1.csv``.
-- Scan: chain 3 is three flip-flops longer (454 flip-flops in all). The switch flip-flops follow
-  ``filter_bank.trace_enable`` in the order ``request_off``, ``response_off``, ``directory_off``, ahead of the
-  chain's next flip-flop, ``filter_bank.matcher[0].match.enable``. The chain's first and last flip-flops are
-  unchanged, and so is the chain of every other domain and strip. Test patterns for chain 3 must be generated again.
-  The shift simulation of release 1.1's final netlist passed through all 16 chains and 6,490 flip-flops.
-
-.. list-table:: Release 1.1 against release 1.0, sign-off figures
-   :header-rows: 1
-
-   * - Figure
-     - Release 1.0 (route-11)
-     - Release 1.1 (eco-6)
-   * - setup at SS in function
-     - +8.8 ps
-     - +8.5 ps (the same path; no new cell on it)
-   * - hold at FF, function and shift
-     - +7.6 ps, +7.6 ps
-     - +7.1 ps, +7.1 ps (``filter_bank.trace_enable``)
-   * - hold at SS, function and shift
-     - +17.8 ps, +10.9 ps
-     - +18.5 ps, +11.9 ps
-   * - mclk insertion and skew at SS (unscheduled flip-flops)
-     - 321.1 ps, 61.6 ps
-     - 321.4 ps, 61.8 ps
-   * - mclk insertion and skew at FF
-     - 186.0 ps, 35.0 ps
-     - 186.2 ps, 35.2 ps
-   * - mclk mean arrival at SS and FF
-     - 290.1 ps, 169.1 ps
-     - 290.2 ps, 169.2 ps
-   * - tclk and dclk insertion at SS
-     - 280.6 ps, 343.7 ps
-     - 280.7 ps, 343.7 ps
-   * - skew schedule: worst macro pin and port register against plan, SS
-     - 12.7 ps, 17.2 ps
-     - 13.0 ps, 17.1 ps
-   * - flip-flops on scan chains
-     - 6,487
-     - 6,490
-   * - placed cells, cell area
-     - 53,845, 7,010.4 um2
-     - 53,873, 7,013.5 um2
-   * - power at TT with the workload's activity
-     - 82.3 mW
-     - 82.3 mW
-   * - static IR drop at the feed points
-     - 1.98%
-     - 1.98%
-
-The release 1.1 figures come from the sign-off command, the own checks and ``make clock-report`` on run eco-6's
-build, and the release 1.0 figures from route-11's, as in the sections above (``runs/release_1_1.rst``).
-
-Release 2.0: the 1.2 GHz speed grade
-------------------------------------
-
-Release 2.0 is release 1.1's function built anew for mclk at 833 ps at SS, 0.63 V, 100 C. It is not signed off yet,
-and its views have not been built, so this section gives what changes for the top, and the figures of run g12-1,
-the grade's best routed build so far (``runs/g12_1.rst``), which is not a release.
-
 - Outline, pins, pin order and layers, supply pins and straps, and the macro row are release 1.0's. The own check
   ``pins_as_1_0`` compares every pin shape with route-11's, and g12-5's final database equals it. The abstract can stand
   in 1.0's place. The netlist, the placement and every clock tree are new.

@@ -197,7 +197,9 @@ edge of dclk at which ``reg_req`` is 1 while the port is idle, and passes it int
 synchronizer. Cycle *W* is the mclk cycle that begins at the third rising edge of mclk after that dclk edge. In
 silicon the synchronizer can resolve one mclk edge later, which makes *W* one cycle later. The written values hold
 from cycle *W* + 1 on. ``reg_ack`` rises only after cycle *W*, at the specified clock periods at the third rising
-edge of dclk after the edge that took the request.
+edge of dclk after the edge that took the request. At the specified clock periods the port is idle from the third
+rising edge of dclk after the one that raised ``reg_ack``, once ``reg_ack`` has fallen, and after a dclk reset from
+the third rising edge after dclk leaves reset, once mclk has finished any access that it had seen.
 
 * Release 1.1, the switches. A switch's new value applies to every event issued in cycle *W* + 1 or later, and its
   old value to every event issued in cycle *W* or earlier. An event is issued 3 to 10 mclk cycles after it is
@@ -340,8 +342,9 @@ A drop at S3 keeps the decoder in step with the encoder:
   newer request of that ID is ahead of them.
 * If the dropped request was a miss, the way it filled becomes invalid. A request at S2 or S1 in that cycle that hit
   this way, through the bypass, becomes a miss that fills the same way again. Its packet is then a miss packet for
-  that way, and the way stays valid. If no such request exists, requests issued from the cycle after the drop on
-  see the way invalid.
+  that way, and the way stays valid. If no such request exists, requests issued in the drop cycle or later see
+  the way invalid, and a request at S2 or S1 in that cycle that misses in the set chooses its victim with the way
+  still valid.
 
 A drop of a response or directory packet changes no state.
 
@@ -400,9 +403,11 @@ Trace port
 
 A word is transferred at a rising edge of tclk at which ``trace_valid`` and ``trace_ready`` are both 1. Once
 ``trace_valid`` is 1, it and ``trace_data`` hold until the transfer. ``trace_ready`` may change at any time. Words
-leave in the order in which they were written. The FIFO holds 64 words, and its full and empty flags are set at
-once and released through two flip-flops of the other clock, so that the port can send one word in every tclk cycle
-while the FIFO is not empty.
+leave in the order in which they were written. The FIFO holds 64 words, and the read side two more, one read ahead
+and the one that the port offers, so up to 66 words can be written and not yet transferred. The FIFO's full and
+empty flags are set at once and released through two flip-flops of the other clock, so that the port can send one
+word in every tclk cycle while the FIFO is not empty. A word written to an empty FIFO is offered from the fourth
+rising edge of tclk after the mclk edge that writes it, or the fifth where the synchronizer resolves late.
 
 Register port
 -------------
@@ -528,7 +533,10 @@ An access to an address that the map doesn't list is acknowledged, reads 0 and w
    ``REQ_SEEN + RSP_SEEN + DIR_SEEN = RSP_QUEUE_DROPS + DIR_QUEUE_DROPS + PACKER_DROPS + UNTRACED + TRACED``
 
 A read of a counter in mid-traffic returns its value at some cycle during the access. A counter clear and an
-increment in the same cycle leave the counter at 0.
+increment in the same cycle leave the counter at 0. An event adds to its ``*_SEEN`` counter, or to its queue drop
+counter, in the second cycle after it is presented, and to ``TRACED``, ``UNTRACED`` or ``PACKER_DROPS`` in the cycle
+after its S3 cycle (a cancelled event with the request whose drop cancels it). A word adds to ``WORDS`` in the cycle
+after it is written.
 
 Resets
 ------
@@ -545,23 +553,29 @@ follows that edge. No port accepts a transfer while the logic behind it is in re
    * - ``mrst_n``
      - Clears the capture, queue, pipeline, packer, registers and counters, and invalidates the whole address cache
        and correlation table. ``CONTROL`` returns to 0, which sets the switches of release 1.1 to 0. Taps are
-       ignored until the first cycle after reset, whose events are taken with timestamp 0. Words still in the FIFO
-       are lost. The read side clears its pointer, and writes wait until it has done so. A word that the trace port
-       already offers stays offered until it is taken. The first word after the reset has the restart flag. While
-       mclk is in reset the register port never acknowledges. A request pending across the reset is performed once,
-       after the reset ends, and its read data never comes from a register in reset. The ring stage has no reset and
-       keeps forwarding.
+       ignored until the first cycle after reset, whose events are taken with timestamp 0. Words still in the FIFO,
+       the one read ahead included, are lost. The read side clears its pointer, and writes wait until it has done
+       so: mclk sees the FIFO full until the second rising edge of mclk after the later of the edge at which mclk
+       leaves reset and the second rising edge of tclk after ``mrst_n`` rises. A word that the trace port already
+       offers stays offered until it is taken. The first word after the reset has the restart flag. While mclk is
+       in reset the register port never acknowledges. A request pending across the reset is performed once, after
+       the reset ends, and its read data never comes from a register in reset. The ring stage has no reset and keeps
+       forwarding.
    * - ``trst_n``
      - Empties the FIFO and lowers ``trace_valid``. The words in the FIFO and in the packer are lost. mclk sees the
-       FIFO full while the reset lasts, so every packet at S3 is dropped and counted. In the cycle after mclk sees
-       the release (cycle *R*), the whole cache and table are invalidated and the packer is emptied. This takes
-       effect between the events issued in cycles *R* - 1 and *R*, and wipes every update of earlier events, whose
-       later drops change no state. Packets at S3 from the cycle in which mclk sees the reset up to *R* + 2 are
-       dropped, no count or pad packet is admitted and no word is written, since their lookups may predate the
-       invalidation. The stream then restarts on a word boundary with the restart flag, a count packet if anything
-       was dropped, and an absolute timestamp. The registers and the counters keep their values, the switches of
-       release 1.1 included, so the switches apply to the restarted stream as before. An entry that a switched-off
-       event left valid is invalidated at *R* like every other.
+       FIFO full from the reset until the second rising edge of mclk after the later of the start of cycle *R* and
+       the second rising edge of tclk after ``trst_n`` rises, so every packet at S3 is dropped and counted. In cycle
+       *R*, the mclk cycle that begins at the second rising edge of mclk after ``trst_n`` rises, the whole cache and
+       table are invalidated and the packer is emptied. This takes effect between the events issued in cycles
+       *R* - 1 and *R*, and wipes every update of earlier events, whose later drops change no state. Packets at S3 from
+       the cycle in which mclk sees the reset up to *R* + 2 are dropped, no count or pad packet is admitted and no
+       word is written, since their lookups may predate the invalidation. The stream then restarts on a word
+       boundary with the restart flag, a count packet if anything was dropped, and an absolute timestamp. The
+       registers and the counters keep their values, the switches of release 1.1 included, so the switches apply to
+       the restarted stream as before. An entry that a switched-off event left valid is invalidated at *R* like
+       every other. A trace port reset that falls in cycle *R* of the previous one can act before or after that cycle's
+       invalidation, so the events issued between the two cycles *R* are either dropped and counted or find no
+       entry.
    * - ``drst_n``
      - Abandons the dclk side of a register transfer and lowers ``reg_ack``. If mclk has already seen the request, it
        finishes the access without a second one. The port takes a new request only after the mclk side is idle.

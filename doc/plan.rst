@@ -255,7 +255,7 @@ Power grid
 
 The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that carry the block's supply pins. Nothing is drawn on
 M8 or M9. The macros draw 9 x 1.5 mW = 13.5 mW in the south band, which is 21 mA at 0.63 V, so the M7 straps over the
-macro row are wider and denser than elsewhere: 0.544 um at a 4.32 um pitch, against 0.416 um at 10.8 um over the
+macro row are wider and denser than elsewhere: 0.544 um at a 2.16 um pitch, against 0.416 um at 10.8 um over the
 logic. Both sets are supply pins. The static drop must stay within 2.5% of 0.63 V, which is 15.8 mV on
 each rail. The drop depends on where the top feeds the block, so the integration notes require an M8 pair at most
 40 um apart with one pair over the macro row, and the feed points of the drop analysis are set where those straps
