@@ -377,3 +377,6 @@ include eco/release_1_1.mk
 
 # Release 2.0, the 1.2 GHz speed grade: release 1.1's sources built anew by this flow at 833 ps
 include grade/grade_1200.mk
+
+# Release 1.2: release 1.1's sources with the clock and reset crossings mended, built anew by this flow at 943 ps
+include crossing/release_1_2.mk

@@ -1,0 +1,100 @@
+# Release 1.2: release 1.1's function with the clock and reset crossings mended
+# Release 1.1's sources (1.0's RTL with 1.1's patches), with crossing/rtl.patch after them, built anew by this flow
+# in a build folder of their own, with mclk at 1.0's 943 ps and 1.0's constraints. The outline and pins are 1.0's,
+# so that the block drops into the same place in the top. The flow's settings are the 1.2 GHz grade's (global
+# route's corrected estimate and its clock balancing, no SLVT flip-flops or latches, the grade's skew schedule),
+# passed on the sub-make's command line, so that 1.0's, 1.1's and the grade's stages and stamps stay as they are.
+
+R12_DIR ?= build/r12
+R12_SRC = $(R12_DIR)/src
+R12_BUILD = $(R12_DIR)/ste
+R12_PATCHES = $(R11_PATCHES) crossing/rtl.patch
+R12_SDC = constraints/ste_1_2_func.sdc
+R12_FLOW = DESIGN_JSON=$(R12_SRC)/design.json BUILD_DIR=$(R12_BUILD) SDC_FILE=$(R12_SDC) SKEW_SCHEDULE=$(G12_SCHEDULE) \
+  'FLOORPLAN_DIE_SIZE=178.2 89.1' 'DONT_USE_CELLS=$(G12_DONT_USE)' RC_FILE=grade/estimate_rc.tcl \
+  ROUTE_SETUP_MARGIN=45 GRT_SCRIPT=grade/global_route.tcl
+r12_make = $(MAKE) --no-print-directory $(1) $(R12_FLOW)
+
+.PHONY: r12-src r12-synth r12-place r12-cts r12-grt r12-route r12-eco r12-final r12-gds r12-ci \
+  r12-reset-crossings r12-reset-crossings-1-1
+
+# Copy the sources and apply 1.1's patches and the mend
+# 1.1's bench patch points the bench, its cases and the model at 1.1's copy, which holds the same files, so that
+# copy is made first.
+$(R12_SRC)/.applied: $(R12_PATCHES) $(R11_SOURCES) $(R11_SRC)/.applied
+	$(call copy_patched_sources,$(R12_SRC),$(R12_PATCHES),r12)
+	$(PYTHON) -c 'import json, sys; path, sdc = sys.argv[1:]; design = json.load(open(path)); \
+	  design["flow"]["sdc"] = [sdc]; open(path, "w").write(json.dumps(design, indent=2) + "\n")' \
+	  $(R12_SRC)/design.json $(R12_SDC)
+	touch $@
+
+r12-src: $(R12_SRC)/.applied
+
+# The stages, each through the flow's own rule in the release's build folder, on the grade's thread counts: 8 up to
+# global route, R12_ROUTE_THREADS from detailed route on. The router's result depends on its thread count, and the
+# stamps do not record it, so the count is fixed here for every build of the release.
+R12_ROUTE_THREADS = 14
+R12_EARLY_STAGES = synth place cts grt
+R12_LATE_STAGES = route eco final gds
+$(addprefix r12-,$(R12_EARLY_STAGES)): r12-%: $(R12_SRC)/.applied
+	$(call r12_make,$*)
+$(addprefix r12-,$(R12_LATE_STAGES)): r12-%: $(R12_SRC)/.applied
+	$(call r12_make,grt)
+	$(call r12_make,$*) THREADS=$(R12_ROUTE_THREADS)
+
+# Sign-off of release 1.2: the sign-off command, the project's own checks and the views, all run before the verdict
+.PHONY: r12-signoff r12-own-checks r12-views r12
+R12_MAKE_EXTRA ?=
+r12-own-checks: r12-gds
+	$(PYTHON) scripts/own_checks.py --build $(R12_BUILD) --pending signoff/pending-1.2 \
+	  --make-args "$(R12_FLOW) $(R12_MAKE_EXTRA)"
+
+r12-views: r12-gds
+	$(call r12_make,views check-views) $(R12_MAKE_EXTRA)
+
+r12-signoff: r12-gds
+	status=0; signoff run signoff/ste_1_2.toml -D build=$(R12_BUILD) || status=1; \
+	  $(MAKE) --no-print-directory r12-own-checks || status=1; \
+	  $(MAKE) --no-print-directory r12-views || status=1; exit $$status
+
+r12: r12-signoff
+
+# The reset crossing check on the synthesized netlist of release 1.2, and on release 1.1's, where it fails on the
+# faults that 1.2 mends
+RESET_CROSSING_CHECK = $(PYTHON) scripts/reset_crossing_check.py
+r12-reset-crossings: r12-synth | $(SETUP_LIBS)
+	$(RESET_CROSSING_CHECK) $(R12_BUILD)/synth.v --liberty $(SETUP_LIBS) $(MACRO_LIBS)
+r12-reset-crossings-1-1: r11-synth | $(SETUP_LIBS)
+	$(RESET_CROSSING_CHECK) $(R11_SYNTH)/synth.v --liberty $(SETUP_LIBS) $(MACRO_LIBS)
+
+# CI of release 1.2: the patched sources' model tests, the sign-off command's source checks, and the reset
+# crossing check on the synthesized netlist
+r12-ci: $(R11_SRC)/.applied $(R12_SRC)/.applied
+	cd $(R12_SRC) && $(PYTHON) -m pytest -q tests/test_model.py && $(PYTHON) model/gen_cases.py --check
+	signoff run signoff/ste_1_2.toml --only lock,design,bench
+	$(MAKE) --no-print-directory r12-reset-crossings
+	$(MAKE) --no-print-directory r12-fifo-stress R12_FIFO_SEEDS=30
+
+# Stress bench of release 1.2's trace FIFO: random clocks, traffic and reset pulses, run with the block's
+# synchronizer and with a model whose first stage resolves an input that changed within 100 ps of the edge one edge
+# late at random (tests/fifo/synchronizer_late.sv). R12_FIFO_SEEDS seeds of each, 300 reset pulses a seed.
+R12_FIFO_SEEDS ?= 100
+R12_FIFO_DIR = $(R12_DIR)/fifo_stress
+R12_FIFO_RTL = $(addprefix $(R12_SRC)/rtl/,trace_fifo.sv reset_synchronizer.sv clock_gate.sv memory_64x64.sv) \
+  $(R12_SRC)/tb/macros/fakeregfile_64x64.sv
+.PHONY: r12-fifo-stress
+r12-fifo-stress: $(R12_SRC)/.applied
+	@mkdir -p $(R12_FIFO_DIR)
+	rm -f $(R12_FIFO_DIR)/*.vvp
+	iverilog -g2012 -o $(R12_FIFO_DIR)/block.vvp -s trace_fifo_stress_tb tests/fifo/trace_fifo_stress_tb.sv \
+	  $(R12_FIFO_RTL) $(R12_SRC)/rtl/synchronizer.sv
+	iverilog -g2012 -o $(R12_FIFO_DIR)/late.vvp -s trace_fifo_stress_tb tests/fifo/trace_fifo_stress_tb.sv \
+	  $(R12_FIFO_RTL) tests/fifo/synchronizer_late.sv
+	@status=0; for model in block late; do passed=0; \
+	  for seed in $$(seq 1 $(R12_FIFO_SEEDS)); do \
+	    vvp -n $(R12_FIFO_DIR)/$$model.vvp +seed=$$seed +resets=300 >$(R12_FIFO_DIR)/$$model.$$seed.log 2>&1; \
+	    if grep -q "^FIFO-STRESS PASS" $(R12_FIFO_DIR)/$$model.$$seed.log; then passed=$$((passed + 1)); \
+	    else status=1; echo "r12-fifo-stress: $$model synchronizer, seed $$seed:"; \
+	      grep -m 5 "FAIL" $(R12_FIFO_DIR)/$$model.$$seed.log || echo "  no verdict line"; fi; done; \
+	  echo "r12-fifo-stress: $$model synchronizer: $$passed of $(R12_FIFO_SEEDS) seeds pass"; done; \
+	  if [ $$status -eq 0 ]; then echo "r12-fifo-stress: PASS"; else echo "r12-fifo-stress: FAIL"; fi; exit $$status
