@@ -53,16 +53,16 @@ pdn: $(BUILD_DIR)/pdn.odb
 global_place: $(BUILD_DIR)/global_place.odb
 place: $(BUILD_DIR)/place.odb
 
-# CI: release 1.0's part and the 1.2 GHz grade's part run side by side, each into its own log in build/ci, which
-# is printed once both have ended. 1.0's part runs the model tests, the sign-off command's lock, design, bench,
+# CI: release 1.0's part, the 1.2 GHz grade's part and release 1.2's part (r12-ci) run side by side, each into its
+# own log in build/ci, which is printed once all have ended. 1.0's part runs the model tests, the sign-off command's lock, design, bench,
 # coverage and mutants groups, the four-state check, the flow through global placement with its checks and the
 # floorplan rules, the early sign-off checks on the placed database, and release 1.1's patched sources with their
 # model tests and the lock, design and bench groups of its configuration. The grade's part is grade-1200-ci.
 # Both patched source copies are made before the parts start, because the grade's part reads 1.1's copy.
 ci:
-	$(MAKE) --no-print-directory r11-src grade-1200-src
+	$(MAKE) --no-print-directory r11-src grade-1200-src r12-src
 	@mkdir -p build/ci
-	@echo "ci: release 1.0 and the 1.2 GHz grade side by side, logs in build/ci"
+	@echo "ci: release 1.0, the 1.2 GHz grade and release 1.2 side by side, logs in build/ci"
 	@start=$$(date +%s); \
 	( ( set -ex; \
 	    $(PYTHON) -m pytest -q tests/test_model.py; \
@@ -77,13 +77,19 @@ ci:
 	( $(MAKE) --no-print-directory grade-1200-ci >build/ci/grade_1200.log 2>&1; \
 	  status=$$?; echo "ci: grade 1200 ended after $$(($$(date +%s) - start)) s, exit status $$status"; exit $$status ) & \
 	grade=$$!; \
+	( $(MAKE) --no-print-directory r12-ci >build/ci/release_1_2.log 2>&1; \
+	  status=$$?; echo "ci: release 1.2 ended after $$(($$(date +%s) - start)) s, exit status $$status"; exit $$status ) & \
+	mended=$$!; \
 	wait $$release; release_status=$$?; \
 	wait $$grade; grade_status=$$?; \
-	for log in build/ci/release_1_0.log build/ci/grade_1200.log; do echo "ci: ===== $$log"; cat $$log; done; \
+	wait $$mended; mended_status=$$?; \
+	for log in build/ci/release_1_0.log build/ci/grade_1200.log build/ci/release_1_2.log; do \
+	  echo "ci: ===== $$log"; cat $$log; done; \
 	if [ $$release_status -ne 0 ]; then echo "ci: FAIL release 1.0, see build/ci/release_1_0.log"; fi; \
 	if [ $$grade_status -ne 0 ]; then echo "ci: FAIL grade 1200, see build/ci/grade_1200.log"; fi; \
-	[ $$release_status -eq 0 ] && [ $$grade_status -eq 0 ]
-	@echo "ci: 11 passed, 0 failed"
+	if [ $$mended_status -ne 0 ]; then echo "ci: FAIL release 1.2, see build/ci/release_1_2.log"; fi; \
+	[ $$release_status -eq 0 ] && [ $$grade_status -eq 0 ] && [ $$mended_status -eq 0 ]
+	@echo "ci: 15 passed, 0 failed"
 
 # Worst paths of the loops and the filter at a stage (REPORT_STAGE, default place)
 REPORT_STAGE ?= place

@@ -543,7 +543,11 @@ Resets
 
 Each reset is asserted asynchronously and released through two flip-flops of its own clock. A domain leaves reset
 at the second rising edge of its clock after its reset input rises, and the first cycle after reset is the one that
-follows that edge. No port accepts a transfer while the logic behind it is in reset.
+follows that edge. No port accepts a transfer while the logic behind it is in reset. In release 1.2 mclk sees
+``trst_n``, and dclk sees ``mrst_n``, from the second rising edge of its own clock after the reset falls (the third
+where a synchronizer resolves late) to the fourth after it rises; in releases 1.0 and 1.1 from the moment the reset
+falls to the second edge after it rises. tclk sees ``mrst_n`` only through the trace FIFO's clear. The figures below
+are release 1.2's where the releases differ.
 
 .. list-table::
    :header-rows: 1
@@ -554,18 +558,26 @@ follows that edge. No port accepts a transfer while the logic behind it is in re
      - Clears the capture, queue, pipeline, packer, registers and counters, and invalidates the whole address cache
        and correlation table. ``CONTROL`` returns to 0, which sets the switches of release 1.1 to 0. Taps are
        ignored until the first cycle after reset, whose events are taken with timestamp 0. Words still in the FIFO,
-       the one read ahead included, are lost. The read side clears its pointer, and writes wait until it has done
-       so: mclk sees the FIFO full until the second rising edge of mclk after the later of the edge at which mclk
-       leaves reset and the second rising edge of tclk after ``mrst_n`` rises. A word that the trace port already
-       offers stays offered until it is taken. The first word after the reset has the restart flag. While mclk is
-       in reset the register port never acknowledges. A request pending across the reset is performed once, after
-       the reset ends, and its read data never comes from a register in reset. The ring stage has no reset and keeps
+       the one read ahead included, are lost; words that tclk reads before it sees the FIFO's clear request, from
+       the second or third rising edge of tclk after ``mrst_n`` falls, still leave. The read side clears its
+       pointer, and writes wait until it has done so: the clear request falls at the first rising edge of mclk after
+       mclk leaves reset at which mclk sees the read side's acknowledge (the third after ``mrst_n`` rises once the
+       reset has lasted a few cycles of both clocks), and mclk sees the FIFO full until the third rising edge of
+       mclk after the third rising edge of tclk after that edge (1.0 and 1.1: until the second rising edge of mclk
+       after the later of the edge at which mclk leaves reset and the second rising edge of tclk after ``mrst_n``
+       rises). A word that the trace port already offers stays offered until it is taken. The first word after the
+       reset has the restart flag. While the register port sees mclk in reset it never acknowledges; an acknowledge
+       that it gives at an earlier dclk edge answers an access that mclk performed before the reset. A request
+       pending across the reset is performed once, after the reset ends, and its read data never comes from a
+       register in reset. The ring stage has no reset and keeps
        forwarding.
    * - ``trst_n``
      - Empties the FIFO and lowers ``trace_valid``. The words in the FIFO and in the packer are lost. mclk sees the
-       FIFO full from the reset until the second rising edge of mclk after the later of the start of cycle *R* and
-       the second rising edge of tclk after ``trst_n`` rises, so every packet at S3 is dropped and counted. In cycle
-       *R*, the mclk cycle that begins at the second rising edge of mclk after ``trst_n`` rises, the whole cache and
+       FIFO full from the cycle in which it sees the reset until the third rising edge of mclk after the third rising
+       edge of tclk after the fifth rising edge of mclk after ``trst_n`` rises (1.0 and 1.1: from the reset until the
+       second rising edge of mclk after the later of the start of cycle *R* and the second rising edge of tclk after
+       ``trst_n`` rises), so every packet at S3 is dropped and counted. In cycle *R*, the mclk cycle that begins at
+       the fourth rising edge of mclk after ``trst_n`` rises (1.0 and 1.1: the second), the whole cache and
        table are invalidated and the packer is emptied. This takes effect between the events issued in cycles
        *R* - 1 and *R*, and wipes every update of earlier events, whose later drops change no state. Packets at S3 from
        the cycle in which mclk sees the reset up to *R* + 2 are dropped, no count or pad packet is admitted and no

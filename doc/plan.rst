@@ -182,20 +182,30 @@ ports. A read returns the data before a same-edge write of the same address.
 Trace FIFO
 ~~~~~~~~~~
 
-The trace FIFO is the memory-based mixed-clock FIFO of "System Level Power and Performance Modeling of GALS
-Point-to-point Communication Interfaces", Section 4.1. The write and read pointers are 7-bit Gray counts (six address
-bits and a wrap bit) and are compared asynchronously. Full is asserted at once, by the asynchronous set of its
-two-flop synchronizer in mclk, and released through the two flops. Empty is handled the same way in tclk. The write
-side therefore never overruns, the read side never reads an empty FIFO, and only the release of each flag pays the
-synchronizer's latency. The flag synchronizers use flip-flops with asynchronous set and reset, and stay outside the
-scan chains.
+The trace FIFO keeps its words in the macro, and each side keeps a 7-bit Gray count (six address bits and a wrap
+bit). Each side passes its Gray count into the other clock through a two-flop synchronizer for each bit and compares
+its own count with the other's as it sees it: full in mclk, empty in tclk. Full is set by the write that fills the
+FIFO, in the same cycle, and released two mclk edges after a read; empty is set by the read that empties it and
+released two tclk edges after a write. The write side therefore never overruns, the read side never reads an empty
+FIFO, only the release of each flag pays the synchronizer's latency, and every path through a flag is a path from one
+flip-flop to another of one clock, which the timer checks like any other. While words move, one bit of a count
+changes at a time; a count jumps to 0 only in a clear, while both sides hold.
 
-A tclk reset empties the FIFO. mclk sees it through its own reset synchronizer as a full FIFO (``trace_down``),
-resets its write pointer, and restarts the stream after the release as the interface specification states. An mclk
-reset clears the write pointer. The read side sees that reset through a reset synchronizer in tclk, clears its
-pointer while it lasts, and keeps any word already offered on the trace port until it is taken. The write side holds
-the FIFO full until a synchronized copy of that clear has fallen, so that writes resume only after the read pointer
-is known to be 0.
+A clear of both pointers is a four-phase handshake that the write side leads. An mclk reset, or a tclk reset as mclk
+sees it (``trace_down``), raises the write side's request, which it holds while the reset lasts. The read side clears
+its pointer and the word read ahead while it sees the request, and acknowledges one tclk cycle later. The write side
+clears its pointer while it sees the acknowledge, lowers the request once the resets have ended, and writes again
+once the acknowledge has fallen. The read side reads again one cycle after it sees the request fall, and after a tclk
+reset only once it has seen a request rise and fall after that reset. The write pointer is therefore cleared only
+after the read side has stopped reading, neither side moves its pointer until both are cleared, a count bit that its
+synchronizer resolves one edge late is covered by the read side's extra cycle, and a request begins only after the
+acknowledge of the one before it has fallen. A word that the port already offers stays offered until it is taken,
+since only the tclk reset clears the port.
+
+Releases 1.0 and 1.1 compared the two counts asynchronously and set each flag through the asynchronous set of its
+synchronizer's flops, and cleared the pointers from the raw resets of the other domain. That flag path into the packer
+and the read side was timed by nothing, and the raw resets reached registers that they do not clear (interface
+specification, Resets). Release 1.2 builds the FIFO as above.
 
 Register bridge
 ---------------
@@ -206,15 +216,25 @@ copies the held write flag, address and data into its own registers, decodes the
 performs the access in the cycle after, so that every crossing is a path from one flip-flop to another. It then
 returns an acknowledge level through a synchronizer. Read data waits in an mclk holding register that no
 reset clears and is captured in dclk when the synchronized acknowledge rises. The crossings are ``synchronizer`` for
-the two levels and ``qualified`` for the held address, data and read data.
+the two levels and ``qualified`` for the held address, data and read data. The dclk side sees an mclk reset through a reset synchronizer of dclk
+and a two-flop synchronizer behind it (release 1.2), so that its state and read data gates take that reset only at
+dclk edges; it gives no acknowledge from the second or third dclk edge after ``mrst_n`` falls until the fourth after
+it rises.
 
 Resets
 ------
 
 Each domain has its own reset, asserted asynchronously and released through a two-flop ``reset_synchronizer``. Every
-other flip-flop uses a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one. The reset
-synchronizers and the FIFO flag synchronizers are the only flip-flops outside the scan chains. The ring stage has no
-reset.
+other flip-flop uses a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one. A domain that must
+see another domain's reset (mclk sees ``trst_n`` as ``trace_down``, dclk sees ``mrst_n``) takes it through a reset
+synchronizer of its own clock, which holds even a short pulse until its second edge after the release, and a two-flop
+``synchronizer`` behind it: it sees the assertion at its second or third rising edge after the reset falls and the
+release at its fourth after the reset rises, and no register or clock gate takes the reset as data at any other time.
+tclk sees ``mrst_n`` only through the trace FIFO's handshake. The reset synchronizers are the only flip-flops outside
+the scan chains (in releases 1.0 and 1.1 also the FIFO flag synchronizers). The ring stage has no reset.
+``scripts/reset_crossing_check.py`` fails on any register, latch, clock gate or macro input of the synthesized
+netlist whose data or enable cone holds another domain's reset asserted at once, other than the first stage of a
+synchronizer, and on any asynchronous set or clear driven from logic.
 
 Scan
 ----
@@ -424,6 +444,31 @@ The 1.1 case of the ``registers`` run writes ``0xFFFFFFFF`` to ``CONTROL``, read
 writes ``0x00000001`` before its probes. The 1.0 case can't be kept, because under 1.1 its write of ``0xFFFFFFFF``
 switches every channel off and none of its probes would be traced. The design review (section Release 1.1
 review) lists the bench runs of release 1.1 with the findings that they cover.
+
+Release 1.2: the crossings mended
+---------------------------------
+
+Release 1.2 is release 1.1's function with the trace FIFO and the reset crossings built as in the sections Trace
+FIFO, Register bridge and Resets above. Its RTL is release 1.1's sources with ``crossing/rtl.patch`` applied after
+1.1's patches. It changes no register, port or packet, and ``ID`` reads as in release 1.1. Only the edges at which a
+domain sees another domain's reset move (interface specification, Resets).
+
+It is built anew at 943 ps in release 1.0's outline and pins, in ``build/r12`` with ``make r12``
+(``crossing/release_1_2.mk``), by the same flow with the grade's settings: global route's corrected estimate and its
+clock balancing, no SLVT flip-flops or latches, and the grade's skew schedule (``grade/skew_schedule.csv``), whose
+port rows lie 20 ps ahead of the mean arrival. Its functional constraints (``constraints/ste_1_2_func.sdc``) are
+1.0's with the reasons of the FIFO's crossings stated for the new FIFO; its sign-off configuration is
+``signoff/ste_1_2.toml``. Releases 1.0, 1.1 and 2.0 keep their files and stamps; 2.0 builds 1.1's sources and takes
+the patch when its work resumes.
+
+Besides the block's bench, three checks cover the mend. ``make r12-reset-crossings`` runs
+``scripts/reset_crossing_check.py`` on the synthesized netlist; on release 1.1's netlist (``make
+r12-reset-crossings-1-1``) it fails on 1,291 inputs, among them ``offered``, the output gate of ``trace_data``, the
+packer's drop count and accumulator controls and the bridge's state and read data gates, and on the four flag flops
+set from logic. ``make r12-fifo-stress`` runs the FIFO with its reset synchronizers (``tests/fifo/``) under random
+clock periods, traffic, ``trace_ready`` and 300 reset pulses a seed, once with the block's synchronizer and once with
+a model whose first stage resolves an input that changed within 100 ps of the edge one edge late at random. The
+full-flag paths are timed by the sign-off timer like any other register path.
 
 Release 2.0: 1.2 GHz speed grade
 --------------------------------
