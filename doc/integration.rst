@@ -119,7 +119,10 @@ Resets
 ------
 
 ``mrst_n``, ``trst_n`` and ``drst_n`` are active low and asserted asynchronously. Each is released through a two-flop
-synchronizer in every domain that it reaches, and you may drive them from any clock or from none. A domain leaves
+synchronizer in every domain that it reaches, and you may drive them from any clock or from none. In release 1.2 a
+domain that sees another domain's reset takes it through a reset synchronizer and a two-flop synchronizer of its own
+clock, so that it sees both the assertion and the release at its own edges, and tclk sees ``mrst_n`` only through the
+trace FIFO's clear handshake (interface specification, Resets, for the edges). A domain leaves
 reset at the second rising edge of its clock after the reset input rises. Every other flip-flop with a reset takes it
 synchronously. Keep each clock that a reset reaches running while the reset is asserted and through its release.
 
