@@ -440,6 +440,28 @@ tree the clocks are ideal. A dash means the stage that gives the figure was not 
      - 23,788, 4,770, 3,911, 199, 11, 2, 2, 0 in eight passes
      - 7,176
      - ``g12_5.rst``
+   * - g12-6 (release 2.0, clean checkout)
+     - f4178b4, fresh clone, empty home; route and later stages on 14 threads
+     - make grade-1200; routed with 0 violations (route report equal to g12-5's), setup ECO no swap, shift hold ECO's
+       first incremental route stopped on DRT-1231 at g12-5's pin; stopped in its second attempt at session end
+     - +34.5 routed
+     - 0
+     - -0.8 routed, before the hold ECO
+     - 0
+     - 0 after eight passes
+     - 7,175
+     - ``g12_6.rst``
+   * - r12-1 (release 1.2)
+     - ca6b00d (``crossing/rtl.patch`` on 1.1's sources); route on 14 threads
+     - make r12-grt, then make r12-gds; global route with 0 overflow; detailed route paused for g12-6 and not
+       finished at session end
+     - +2.5 placed, +17.0 after the tree, +32.4 at global route (corrected estimate, margin 45)
+     - 0
+     - +5.0 at global route
+     - 0
+     - -
+     - 7,184
+     - ``r12_1.rst``
 
 Other records
 -------------

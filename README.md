@@ -35,7 +35,9 @@ check_views: VIEWS PASS: 0 of 27 checks failed
 ```
 
 Release 2.0, the 1.2 GHz speed grade (`mclk` at 833 ps), passes sign-off on run g12-5's build but is not released:
-the clean-checkout build of its commit has not run yet. It builds release 1.1's
+the clean-checkout build of its commit has not run to its end. Run g12-6 (`runs/g12_6.rst`, `make grade-1200` in a
+fresh clone of f4178b4) routed to a report equal to g12-5's line for line and was stopped by the session's end in
+the shift-mode hold ECO's second attempt, after the first stopped on DRT-1231 at g12-5's pin. It builds release 1.1's
 sources anew in 1.0's outline with `make grade-1200` (`grade/`, `signoff/ste_1200.toml`), and its plan and review
 are in `doc/plan.rst` and `doc/design_review.rst`. Run g12-1 (`runs/g12_1.rst`, flow of 07be29b with 1.0's
 settings at 833 ps) was routed to GDS: setup +12.1 ps at SS and hold +6.6 ps at FF once extracted (flow's figures),
@@ -61,9 +63,23 @@ The lock item is not applicable there because the build's clone had no lock besi
 is not a clean-checkout build, since its tree came from g12-4's commit (the same inputs up to the tree); 2.0 is
 released once `make grade-1200` on a clean checkout of the release commit repeats it.
 
+Release 1.2 mends the trace FIFO and the reset crossings of 1.1 (`doc/plan.rst`, sections Trace FIFO, Register
+bridge, Resets and Release 1.2). The FIFO's flags come from Gray counts passed through two-flop synchronizers, so
+every path through a flag is a timed register path; both pointers are cleared by a four-phase handshake; and mclk
+takes `trst_n`, dclk `mrst_n`, through a reset synchronizer and a two-flop synchronizer of its own clock. Its
+sources (`crossing/rtl.patch` on 1.1's, commit ca6b00d) pass the locked bench (17 of 17 runs), coverage and
+mutants, the four-state check, `make r12-reset-crossings` (0 failures; 1,291 on 1.1's netlist) and `make
+r12-fifo-stress`. **Release 1.2 is not signed off:** run r12-1 (`runs/r12_1.rst`, `make r12` at 943 ps in 1.0's
+outline) reached detailed route with global route at +32.4 ps setup, +5.0 ps hold and no overflow, and was stopped
+by the session's end. Its sign-off, own checks and views have not run. 1.2 needs none of 1.1's netlist ECO scripts (`eco/`,
+besides its source patches); they stay in the tree, outside 1.2's build, and run with `make r11` (eco-7 ran them at
+e99dbe8).
+
 Open or weak in 2.0 (g12-5):
 
-- No clean-checkout `make grade-1200` of the release commit has run to its end (g12-4 was stopped at global route).
+- No clean-checkout `make grade-1200` of the release commit has run to its end (g12-6 was stopped in the hold ECO).
+- 2.0 builds 1.1's sources and so keeps 1.1's FIFO and reset crossing faults below; it takes `crossing/rtl.patch`
+  when its work resumes.
 - Port skew at sign-off was 41.5 ps against a window of 41.65 ps, and clock slew 58.8 ps against 60 ps.
 - The bench runs mclk at 943 ps (the locked cases), so the 833 ps clock ratios are not simulated and the power's
   activity is the slower rate's (83.84 mW; about 93 mW scaled to 833 ps, an estimate).
@@ -76,6 +92,11 @@ Open or weak in 2.0 (g12-5):
 
 Open or weak in 1.0 and 1.1:
 
+- The trace FIFO's full and empty flags are set through asynchronous sets from the pointer comparison, and that
+  path into the packer and the read side is timed by nothing; an mclk reset asserted at a tclk edge can offer a
+  taken word again or a mixed word; `trst_n` reaches the packer's drop count and the counters, and `mrst_n` the
+  register bridge's gates, as data between edges. `make r12-reset-crossings-1-1` lists 1,291 such inputs and the
+  four flag flops. Release 1.2 mends them and is not signed off yet.
 - The drc deck ran on 36 of the die's 162 windows only, and the kit has no LVS deck.
 - The macros' Liberty is typical only, so paths through a macro, power and IR drop are estimates.
 - Global route's parasitic estimate is left uncorrected in 1.0's flow, with a 60 ps setup margin in its place.
@@ -120,9 +141,12 @@ routed build so far (`runs/g12_5.rst`), which is not a release.
 
 | command | what it does |
 |---|---|
-| `make ci` | CI of 1.0 (with 1.1's patched sources) and of the grade (`make grade-1200-ci`) side by side, logs in `build/ci` |
+| `make ci` | CI of 1.0 (with 1.1's patched sources), of the grade (`make grade-1200-ci`) and of 1.2 (`make r12-ci`) side by side, logs in `build/ci` |
 | `make signoff` | release 1.0 in `build/ste` to GDS, its sign-off, own checks and views (route-10: 2 h 52 min) |
 | `make r11` | release 1.1 in `build/r11`: 1.0 if absent, the ECO, its sign-off, own checks and views (eco-7: 6 h 2 min) |
+| `make r12` | release 1.2 in `build/r12`: 1.1's sources with `crossing/rtl.patch` built anew at 943 ps, its sign-off, own checks and views |
+| `make r12-reset-crossings`, `-1-1` | the reset crossing check on 1.2's synthesized netlist, and on 1.1's, where it fails |
+| `make r12-fifo-stress` | the trace FIFO under random clocks, traffic and reset pulses, with the block's synchronizer and a late-resolving one |
 | `make grade-1200-src`, `-synth`, `-place`, `-cts`, `-grt`, `-route`, `-eco`, `-final`, `-gds` | release 2.0 in `build/g12` at 833 ps (`constraints/ste_1200_func.sdc`, sign-off `signoff/ste_1200.toml`) |
 | `make grade-1200-worst-paths` | the grade's worst paths by class at a stage (`G12_STAGE`, default `place`) |
 | `make grade-1200` | the grade to GDS, its sign-off, own checks (`signoff/pending-2.0`) and views |
