@@ -62,10 +62,13 @@ r12: r12-signoff
 # The reset crossing check on the synthesized netlist of release 1.2, and on release 1.1's, where it fails on the
 # faults that 1.2 mends
 RESET_CROSSING_CHECK = $(PYTHON) scripts/reset_crossing_check.py
-r12-reset-crossings: r12-synth | $(SETUP_LIBS)
-	$(RESET_CROSSING_CHECK) $(R12_BUILD)/synth.v --liberty $(SETUP_LIBS) $(MACRO_LIBS)
-r12-reset-crossings-1-1: r11-synth | $(SETUP_LIBS)
-	$(RESET_CROSSING_CHECK) $(R11_SYNTH)/synth.v --liberty $(SETUP_LIBS) $(MACRO_LIBS)
+# Each reads the Liberty files that its synthesis unpacked into its own build folder.
+r12-reset-crossings: r12-synth
+	$(RESET_CROSSING_CHECK) $(R12_BUILD)/synth.v --liberty $(subst $(LIB_DIR),$(R12_BUILD)/lib,$(SETUP_LIBS)) \
+	  $(MACRO_LIBS)
+r12-reset-crossings-1-1: r11-synth
+	$(RESET_CROSSING_CHECK) $(R11_SYNTH)/synth.v --liberty $(subst $(LIB_DIR),$(R11_SYNTH)/lib,$(SETUP_LIBS)) \
+	  $(MACRO_LIBS)
 
 # CI of release 1.2: the patched sources' model tests, the sign-off command's source checks, and the reset
 # crossing check on the synthesized netlist
