@@ -77,6 +77,7 @@ r12-ci: $(R11_SRC)/.applied $(R12_SRC)/.applied
 	signoff run signoff/ste_1_2.toml --only lock,design,bench
 	$(MAKE) --no-print-directory r12-reset-crossings
 	$(MAKE) --no-print-directory r12-fifo-stress R12_FIFO_SEEDS=30
+	$(MAKE) --no-print-directory r12-reset-edges r12-reset-edges-bad
 
 # Stress bench of release 1.2's trace FIFO: random clocks, traffic and reset pulses, run with the block's
 # synchronizer and with a model whose first stage resolves an input that changed within 100 ps of the edge one edge
@@ -101,3 +102,36 @@ r12-fifo-stress: $(R12_SRC)/.applied
 	      grep -m 5 "FAIL" $(R12_FIFO_DIR)/$$model.$$seed.log || echo "  no verdict line"; fi; done; \
 	  echo "r12-fifo-stress: $$model synchronizer: $$passed of $(R12_FIFO_SEEDS) seeds pass"; done; \
 	  if [ $$status -eq 0 ]; then echo "r12-fifo-stress: PASS"; else echo "r12-fifo-stress: FAIL"; fi; exit $$status
+
+# Reset edges of release 1.2 on its RTL: trst_n and mrst_n pulsed 40 times at random, off the clocks' edges, and the
+# edges at which each domain sees them counted against the interface specification's figures
+# (tests/resets/reset_edges_tb.sv). r12-reset-edges-bad runs the bench on a copy whose mclk copy of trst_n passes
+# three flops instead of two, and passes only if the bench fails there.
+R12_EDGES_DIR = $(R12_DIR)/reset_edges
+r12_rtl_files = $(shell $(PYTHON) -c 'import json, os, sys; d = os.path.dirname(sys.argv[1]); \
+  print(" ".join(f if os.path.isfile(f) else os.path.normpath(os.path.join(d, f)) \
+  for f in json.load(open(sys.argv[1]))["files"]))' \
+  $(R12_SRC)/design.json)
+.PHONY: r12-reset-edges r12-reset-edges-bad
+r12-reset-edges: $(R12_SRC)/.applied
+	@mkdir -p $(R12_EDGES_DIR)
+	rm -f $(R12_EDGES_DIR)/good.vvp
+	iverilog -g2012 -o $(R12_EDGES_DIR)/good.vvp -s reset_edges_tb $(r12_rtl_files) $(R12_SRC)/tb/macros/*.sv \
+	  tests/resets/reset_edges_tb.sv 2>&1 | grep -v "sorry: constant selects" || true
+	vvp -n $(R12_EDGES_DIR)/good.vvp | tee $(R12_EDGES_DIR)/good.log
+	grep -q "^RESET-EDGES PASS" $(R12_EDGES_DIR)/good.log
+
+r12-reset-edges-bad: $(R12_SRC)/.applied
+	@mkdir -p $(R12_EDGES_DIR)/bad
+	rm -f $(R12_EDGES_DIR)/bad.vvp
+	$(PYTHON) -c 'import sys; text = open(sys.argv[1]).read(); old = ".STAGES      (2),\n    .RESET_VALUE (1'"'"'b1)\n  ) trace_down_sync"; \
+	  assert text.count(old) == 1, "trace_down_sync not found"; \
+	  open(sys.argv[2], "w").write(text.replace(old, old.replace("(2)", "(3)")))' \
+	  $(R12_SRC)/rtl/ste.sv $(R12_EDGES_DIR)/bad/ste.sv
+	iverilog -g2012 -o $(R12_EDGES_DIR)/bad.vvp -s reset_edges_tb \
+	  $(filter-out %/rtl/ste.sv,$(r12_rtl_files)) $(R12_EDGES_DIR)/bad/ste.sv $(R12_SRC)/tb/macros/*.sv \
+	  tests/resets/reset_edges_tb.sv 2>&1 | grep -v "sorry: constant selects" || true
+	vvp -n $(R12_EDGES_DIR)/bad.vvp > $(R12_EDGES_DIR)/bad.log
+	head -5 $(R12_EDGES_DIR)/bad.log
+	grep -q "^RESET-EDGES FAIL" $(R12_EDGES_DIR)/bad.log
+	@echo "r12-reset-edges-bad: the bench fails on the copy with a three-flop trace_down_sync, as it must"

@@ -332,8 +332,11 @@ chains are stitched by location after global placement, and their lengths depend
 simulation of the final netlist passed through all 16 chains and 6,487 flip-flops in run route-11, whose chain
 lengths the table gives.
 
-SDFH passes each bit inverted, so a chain of odd length inverts its data. The reset synchronizers and the FIFO flag
-synchronizers are on no chain. ``scan_in`` and ``scan_out`` pass through AND gates with ``scan_mode``. In function
+SDFH passes each bit inverted, so a chain of odd length inverts its data. The reset synchronizers are on no chain,
+nor, in releases 1.0 and 1.1, the FIFO flag synchronizers. In release 1.2 the two-flop synchronizers (the FIFO's
+Gray pointer bits and clear handshake, and the copies of ``trst_n`` in mclk and ``mrst_n`` in dclk) have no
+asynchronous reset and are scan flip-flops on the chains of their clock, each stage followed by the next, and no
+chain ends on a first stage (``flow/scan_stitch.tcl`` stops the build otherwise). ``scan_in`` and ``scan_out`` pass through AND gates with ``scan_mode``. In function
 ``scan_in`` is therefore ignored and ``scan_out`` is 0. In shift, ``ring_out``, ``trace_valid``, ``trace_data``,
 ``reg_ack`` and ``reg_rdata`` follow the scan data in their registers.
 

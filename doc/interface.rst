@@ -559,7 +559,8 @@ are release 1.2's where the releases differ.
        and correlation table. ``CONTROL`` returns to 0, which sets the switches of release 1.1 to 0. Taps are
        ignored until the first cycle after reset, whose events are taken with timestamp 0. Words still in the FIFO,
        the one read ahead included, are lost; words that tclk reads before it sees the FIFO's clear request, from
-       the second or third rising edge of tclk after ``mrst_n`` falls, still leave. The read side clears its
+       the second rising edge of tclk after the first rising edge of mclk after ``mrst_n`` falls (the third where the
+synchronizer resolves late), still leave. The read side clears its
        pointer, and writes wait until it has done so: the clear request falls at the first rising edge of mclk after
        mclk leaves reset at which mclk sees the read side's acknowledge (the third after ``mrst_n`` rises once the
        reset has lasted a few cycles of both clocks), and mclk sees the FIFO full until the third rising edge of
@@ -597,6 +598,8 @@ Scan
 
 In shift mode (``scan_mode`` and ``scan_en`` at 1) dclk clocks every register, and the sixteen chains run from
 ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 13 hold the mclk registers, chain 14 the tclk registers and chain 15
-the dclk registers. The reset synchronizers and the FIFO flag synchronizers are not on a chain. The chains pass each
+the dclk registers. The reset synchronizers are not on a chain, nor, in releases 1.0 and 1.1, the FIFO flag
+synchronizers. In release 1.2 the two-flop synchronizers of the FIFO's pointers and clear handshake and of the
+foreign resets are on the chains of their clock, each stage followed by the next. The chains pass each
 bit inverted through a scan flip-flop, so a chain of odd length inverts its data. In functional mode ``scan_in`` is
 ignored and ``scan_out`` is 0.

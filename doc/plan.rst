@@ -467,8 +467,13 @@ r12-reset-crossings-1-1``) it fails on 1,291 inputs, among them ``offered``, the
 packer's drop count and accumulator controls and the bridge's state and read data gates, and on the four flag flops
 set from logic. ``make r12-fifo-stress`` runs the FIFO with its reset synchronizers (``tests/fifo/``) under random
 clock periods, traffic, ``trace_ready`` and 300 reset pulses a seed, once with the block's synchronizer and once with
-a model whose first stage resolves an input that changed within 100 ps of the edge one edge late at random. The
-full-flag paths are timed by the sign-off timer like any other register path.
+a model whose first stage resolves an input that changed within 100 ps of the edge one edge late at random. ``make
+r12-reset-edges`` pulses ``trst_n`` and ``mrst_n`` 40 times each on the block's RTL, off the clocks' edges, and
+counts the edges at which mclk, tclk and dclk see each reset, cycle *R* begins, the clear request falls and mclk
+stops seeing the FIFO full, against the interface specification's figures for synchronizers that resolve on time;
+``make r12-reset-edges-bad`` shows it failing on a copy whose mclk copy of ``trst_n`` passes three flops. The
+figures where a synchronizer resolves late are from the RTL's structure, not simulated. The full-flag paths are
+timed by the sign-off timer like any other register path.
 
 Release 2.0: 1.2 GHz speed grade
 --------------------------------

@@ -147,6 +147,7 @@ routed build so far (`runs/g12_5.rst`), which is not a release.
 | `make r12` | release 1.2 in `build/r12`: 1.1's sources with `crossing/rtl.patch` built anew at 943 ps, its sign-off, own checks and views |
 | `make r12-reset-crossings`, `-1-1` | the reset crossing check on 1.2's synthesized netlist, and on 1.1's, where it fails |
 | `make r12-fifo-stress` | the trace FIFO under random clocks, traffic and reset pulses, with the block's synchronizer and a late-resolving one |
+| `make r12-reset-edges`, `-bad` | the edges at which each domain sees `trst_n` and `mrst_n` on 1.2's RTL, against the interface's figures; and the bench failing on a copy with a three-flop `trst_n` copy |
 | `make grade-1200-src`, `-synth`, `-place`, `-cts`, `-grt`, `-route`, `-eco`, `-final`, `-gds` | release 2.0 in `build/g12` at 833 ps (`constraints/ste_1200_func.sdc`, sign-off `signoff/ste_1200.toml`) |
 | `make grade-1200-worst-paths` | the grade's worst paths by class at a stage (`G12_STAGE`, default `place`) |
 | `make grade-1200` | the grade to GDS, its sign-off, own checks (`signoff/pending-2.0`) and views |
