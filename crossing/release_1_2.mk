@@ -135,3 +135,14 @@ r12-reset-edges-bad: $(R12_SRC)/.applied
 	head -5 $(R12_EDGES_DIR)/bad.log
 	grep -q "^RESET-EDGES FAIL" $(R12_EDGES_DIR)/bad.log
 	@echo "r12-reset-edges-bad: the bench fails on the copy with a three-flop trace_down_sync, as it must"
+
+# Worst setup paths at SS through the FIFO's flags and from the foreign reset copies, at a stage of release 1.2
+# (R12_STAGE, default final), by grade/worst_classes.tcl with the classes of crossing/flag_classes.tcl
+R12_STAGE ?= final
+.PHONY: r12-flag-paths r12-flag-paths-run
+r12-flag-paths:
+	$(call r12_make,r12-flag-paths-run) R12_STAGE=$(R12_STAGE)
+r12-flag-paths-run: $(SETUP_LIBS) $(HOLD_LIBS)
+	WORST_CLASS_DB=$(BUILD_DIR)/$(R12_STAGE).odb WORST_CLASS_OUT=$(BUILD_DIR)/$(R12_STAGE)_flag_paths.rpt \
+	  WORST_CLASS_SET=crossing/flag_classes.tcl \
+	  $(OPENROAD_RUN) -log $(BUILD_DIR)/$(R12_STAGE)_flag_paths.log grade/worst_classes.tcl

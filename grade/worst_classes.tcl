@@ -62,6 +62,11 @@ set classes [list \
   "crossings into mclk" [list -from $others -to $mclk] \
   "any mclk path" [list -from $mclk -to $mclk]]
 
+# WORST_CLASS_SET, where given, names a file that sets the classes in place of these
+if {[info exists ::env(WORST_CLASS_SET)] && $::env(WORST_CLASS_SET) ne ""} {
+  source $::env(WORST_CLASS_SET)
+}
+
 # Split the worst path of a selection into cell and wire delay
 # The worst end of the selection comes from find_timing_paths, over every path group, and its points from
 # report_checks in JSON between its start and end. Increments that end on an output pin (and a start register's
