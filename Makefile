@@ -283,13 +283,19 @@ export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 3
 # ECO_HOLD_TRIGGER (ps): the hold ECO runs when the worst hold of its mode is under this figure
 export ECO_HOLD_TRIGGER = 0
+# HOLD_ECO_PINS_FILE, where a build sets it, names a file of pins at which an earlier run of the same shift hold ECO
+# stopped with DRT-1231; their wires are taken off from the first attempt on, and the file is an input of the stage.
+# 1.0, 1.1 and the grade leave it empty, which leaves their commands and stamps as they were.
+HOLD_ECO_PINS_FILE ?=
+HOLD_ECO_PINS_INPUT = $(if $(HOLD_ECO_PINS_FILE), $(HOLD_ECO_PINS_FILE))
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/route.odb FORCE
-	@$(STAMP) $@ $< flow/eco.tcl flow/eco_hold.tcl $(SHIFT_SDC_FILE) $(BACKEND_INPUTS) $(RCX_RULES) $(call settings_of,ECO)
+	@$(STAMP) $@ $< flow/eco.tcl flow/eco_hold.tcl $(SHIFT_SDC_FILE) $(BACKEND_INPUTS) $(RCX_RULES) $(call settings_of,ECO)$(HOLD_ECO_PINS_INPUT)
 
 # Run the hold ECO of one mode: mode, input, output, constraints
 # The router can stop with DRT-1231 on a pin beside the new cells, so the ECO is run again, up to three times,
 # with the wires of every pin that it named taken off too.
-eco_hold = pins=; for attempt in 1 2 3; do \
+eco_hold = pins=$(if $(and $(HOLD_ECO_PINS_FILE),$(filter shift,$(1))),$$(cat $(HOLD_ECO_PINS_FILE))); \
+	for attempt in 1 2 3; do \
 	  ECO_MODE=$(1) ECO_IN=$(2) ECO_OUT=$(3) SDC_FILE=$(4) ECO_RETRY_PINS="$$pins" \
 	    $(OPENROAD_RUN) -log $(BUILD_DIR)/eco_$(1).log flow/eco_hold.tcl >$(BUILD_DIR)/eco_$(1).out 2>&1; \
 	  status=$$?; cat $(BUILD_DIR)/eco_$(1).out; [ $$status = 0 ] && break; \
