@@ -462,6 +462,17 @@ tree the clocks are ideal. A dash means the stage that gives the figure was not 
      - -
      - 7,184
      - ``r12_1.rst``
+   * - r12-2 (release 1.2)
+     - 1cba84a (the same stage inputs as r12-1), on r12-1's stages up to global route; route on 14 threads
+     - make r12; routed with 0 violations, no setup swap, shift hold ECO (5 endpoints) stopped once on DRT-1231
+       at a pin it had not touched, second attempt not finished at session end
+     - +28.4 routed
+     - 0
+     - +1.7 routed (function at FF); -5.7 in shift at SS before the hold ECO
+     - 0
+     - 27,519, 5,876, 4,904, 342, 47, 22, 5, 5, 0 in nine passes
+     - 7,184
+     - ``r12_2.rst``
 
 Other records
 -------------

@@ -68,12 +68,15 @@ bridge, Resets and Release 1.2). The FIFO's flags come from Gray counts passed t
 every path through a flag is a timed register path; both pointers are cleared by a four-phase handshake; and mclk
 takes `trst_n`, dclk `mrst_n`, through a reset synchronizer and a two-flop synchronizer of its own clock. Its
 sources (`crossing/rtl.patch` on 1.1's, commit ca6b00d) pass the locked bench (17 of 17 runs), coverage and
-mutants, the four-state check, `make r12-reset-crossings` (0 failures; 1,291 on 1.1's netlist) and `make
-r12-fifo-stress`. **Release 1.2 is not signed off:** run r12-1 (`runs/r12_1.rst`, `make r12` at 943 ps in 1.0's
-outline) reached detailed route with global route at +32.4 ps setup, +5.0 ps hold and no overflow, and was stopped
-by the session's end. Its sign-off, own checks and views have not run. 1.2 needs none of 1.1's netlist ECO scripts (`eco/`,
-besides its source patches); they stay in the tree, outside 1.2's build, and run with `make r11` (eco-7 ran them at
-e99dbe8).
+mutants, the four-state check, `make r12-reset-crossings` (0 failures; 1,291 on 1.1's netlist), `make
+r12-fifo-stress` and `make r12-reset-edges` (40 pulses of each reset, every edge count as the interface gives it).
+**Release 1.2 is not signed off:** run r12-2 (`runs/r12_2.rst`, `make r12` at 1cba84a on r12-1's global route)
+routed with 0 violations at +28.4 ps setup at SS, +1.7 ps hold at FF in function and 329.2 ps mclk insertion (flow's
+figures), with the full-flag paths at +70.2 ps or more (`make r12-flag-paths`); its shift hold ECO stopped once on
+DRT-1231 after 80 minutes, and its second attempt was stopped by the session's end. Sign-off, own checks and views
+of 1.2 have not run. The next build starts the ECO with that pin's wires off (`crossing/eco_shift_pins.txt`). 1.2
+needs none of 1.1's netlist ECO scripts (`eco/`, besides its source patches); they stay in the tree, outside 1.2's
+build, and run with `make r11` (eco-7 ran them at e99dbe8).
 
 Open or weak in 2.0 (g12-5):
 
@@ -147,6 +150,7 @@ routed build so far (`runs/g12_5.rst`), which is not a release.
 | `make r12` | release 1.2 in `build/r12`: 1.1's sources with `crossing/rtl.patch` built anew at 943 ps, its sign-off, own checks and views |
 | `make r12-reset-crossings`, `-1-1` | the reset crossing check on 1.2's synthesized netlist, and on 1.1's, where it fails |
 | `make r12-fifo-stress` | the trace FIFO under random clocks, traffic and reset pulses, with the block's synchronizer and a late-resolving one |
+| `make r12-flag-paths` | worst setup paths at SS through 1.2's FIFO flags and from the foreign reset copies, at a stage (`R12_STAGE`, default `final`) |
 | `make r12-reset-edges`, `-bad` | the edges at which each domain sees `trst_n` and `mrst_n` on 1.2's RTL, against the interface's figures; and the bench failing on a copy with a three-flop `trst_n` copy |
 | `make grade-1200-src`, `-synth`, `-place`, `-cts`, `-grt`, `-route`, `-eco`, `-final`, `-gds` | release 2.0 in `build/g12` at 833 ps (`constraints/ste_1200_func.sdc`, sign-off `signoff/ste_1200.toml`) |
 | `make grade-1200-worst-paths` | the grade's worst paths by class at a stage (`G12_STAGE`, default `place`) |
