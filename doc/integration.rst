@@ -531,6 +531,90 @@ frozen check compares it with that database. For the top, this means:
 The release 1.1 figures come from the sign-off command, the own checks and ``make clock-report`` on run eco-6's
 build, and the release 1.0 figures from route-11's, as in the sections above (``runs/release_1_1.rst``).
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's function with the trace FIFO and the reset crossings mended (the plan, sections Trace
+FIFO, Register bridge, Resets and Release 1.2). Registers, ports, packets and ``ID`` (``0x53540217``) are release
+1.1's. Only the edges at which a domain sees another domain's reset move (interface specification, Resets, and the
+section Resets above). It is built anew, not as an ECO, and it passes the sign-off command on run r12-3's build
+(``runs/r12_3.rst``), whose views were built and read back (``make r12-views``: ``VIEWS PASS: 0 of 27 checks
+failed``). It is not released: that build was not made from an empty build folder, and its skew schedule is open
+(below). For the top:
+
+- Outline, pins, pin order and layers, supply pins and straps, and the macro row are release 1.0's. The own check
+  ``pins_as_1_0`` compares every pin shape with route-11's, and r12-3's final database equals it. The abstract can
+  stand in 1.0's place. The netlist, the placement and every clock tree are new, so views, SPEF and netlist must
+  all be release 1.2's (``make r12-views`` into ``build/r12/ste/views/``), written one corner to a session.
+- Constraints: the functional SDC is ``constraints/ste_1_2_func.sdc``, 1.0's with the reasons of the FIFO's
+  crossings stated for the new FIFO; every port budget is 1.0's. Scan shift is ``constraints/ste_shift.sdc``,
+  unchanged.
+- Clocks: 1.2's trees are later than 1.1's, most of all dclk's. In r12-3 mclk's insertion was 329.1 ps at SS with
+  a mean of 301.0 ps (1.1: 321.4 and 290.2 ps), tclk's 309.9 ps with a mean of 301.6 ps (1.1: 280.7 ps), and dclk's
+  502.1 ps with a mean of 468.8 ps (1.1: 343.7 ps). The top's trees must allow for 1.2's figures, which the views
+  give. Sign-off's mclk port skew was 21.6 ps at SS, against its 47.15 ps window.
+- Skew schedule: the port registers are aimed 20 ps ahead of the flip-flops' mean, as in the grade, and the table
+  macros at 298 ps at SS. The achieved arrivals of r12-3 are ``runs/skew_schedule_achieved_1_2.csv``. The file that
+  1.2 is built with (``grade/skew_schedule.csv``) gives the port groups the grade's own planned arrivals, and
+  against those the 32 tap directory data and 3 tap valid registers arrive 22.3 to 41.4 ps early at SS. Against
+  1.2's own mean every port group lies between 24.0 and 10.6 ps ahead of it at SS. The own check lists this as open
+  (``signoff/pending-1.2``), since 1.2 has no planned port arrivals of its own yet.
+- Scan: the chains are stitched anew, 16 chains and 6,524 flip-flops (1.1: 6,490), with the two-flop synchronizers
+  on the chains of their clock and the reset synchronizers on none (section Scan above). The mclk chains hold 452
+  or 453 flip-flops, the tclk chain 99 and the dclk chain 87. Every test pattern must be generated again. The
+  shift simulation of r12-3's final netlist passed through all 16 chains.
+- Power: 81.94 mW at TT with the workload's activity, 1.240 mW of it leakage, and a static drop of 1.98% at the feed
+  points of 1.0's grid.
+
+.. list-table:: Release 1.2 against release 1.1, sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (eco-6)
+     - Release 1.2 (r12-3)
+   * - setup at SS in function
+     - +8.5 ps
+     - +30.6 ps
+   * - hold at FF, function and shift
+     - +7.1 ps, +7.1 ps
+     - +4.8 ps, +4.8 ps (``trace_fifo.memory.macro/wdata_in[49]``)
+   * - hold at SS, function and shift
+     - +18.5 ps, +11.9 ps
+     - +23.6 ps, +21.4 ps
+   * - mclk insertion and skew at SS (unscheduled flip-flops)
+     - 321.4 ps, 61.8 ps
+     - 329.1 ps, 59.8 ps
+   * - mclk insertion and skew at FF
+     - 186.2 ps, 35.2 ps
+     - 194.6 ps, 36.4 ps
+   * - mclk mean arrival at SS and FF
+     - 290.2 ps, 169.2 ps
+     - 301.0 ps, 176.8 ps
+   * - tclk and dclk insertion at SS
+     - 280.7 ps, 343.7 ps
+     - 309.9 ps, 502.1 ps
+   * - skew schedule: worst macro pin and port register against plan, SS
+     - 13.0 ps, 17.1 ps
+     - 14.7 ps, 41.4 ps (against the grade's plan; open)
+   * - flip-flops on scan chains
+     - 6,490
+     - 6,524
+   * - placed cells, cell area
+     - 53,873, 7,013.5 um2
+     - 55,790, 7,184.7 um2
+   * - hold buffers and delay cells
+     - 4.57% of cell area
+     - 5.79% of cell area
+   * - power at TT with the workload's activity
+     - 82.3 mW
+     - 81.9 mW
+   * - static IR drop at the feed points
+     - 1.98%
+     - 1.98%
+
+The release 1.2 figures come from the sign-off command, the own checks and ``make clock-report`` on run r12-3's
+build (``runs/r12_3.rst``), and the release 1.1 figures from the section above.
+
 Release 2.0: the 1.2 GHz speed grade
 ------------------------------------
 

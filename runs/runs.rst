@@ -473,6 +473,17 @@ tree the clocks are ideal. A dash means the stage that gives the figure was not 
      - 27,519, 5,876, 4,904, 342, 47, 22, 5, 5, 0 in nine passes
      - 7,184
      - ``r12_2.rst``
+   * - r12-3 (release 1.2)
+     - 31aa5be (the same stage inputs as r12-2), on r12-2's routed database; late stages on 14 threads
+     - make r12; shift hold ECO of 5 buffers routed at its first attempt with the seeded pin, function hold ECO no
+       change, GDS; sign-off passes once recorded, views pass, own checks: skew schedule open
+     - +28.5 final, +30.6 at sign-off
+     - 0
+     - +3.7 final, +4.8 at sign-off (FF, both modes)
+     - 0
+     - ECO: 2,237, 1,195, 1,153, 22, 5, 5, 0 in seven passes
+     - 7,185
+     - ``r12_3.rst``
 
 Other records
 -------------
@@ -501,5 +512,6 @@ These records judge a build that the table already lists, or are not of one flow
 
 The data files beside the records are ``signoff.csv`` (the sign-off command's recorded figures, which the release
 bars compare), ``shift_hold_route_6.csv`` and ``shift_hold_route_11.csv`` (hold in scan shift at route-6's failing
-endpoints), ``skew_schedule_achieved.csv`` and ``skew_schedule_achieved_1_1.csv`` (the achieved skew schedule of
-route-11 and eco-6), and the layout pictures of runs place-5, route-6, route-11, eco-4 and eco-6.
+endpoints), ``skew_schedule_achieved.csv``, ``skew_schedule_achieved_1_1.csv`` and ``skew_schedule_achieved_1_2.csv`` (the
+achieved skew schedule of route-11, eco-6 and r12-3), and the layout pictures of runs place-5, route-6, route-11,
+eco-4, eco-6 and r12-3.
