@@ -43,8 +43,12 @@ Sign-off
 
 The only failed item is ``record``: ``runs/signoff.csv`` had no row for ste-1.2. ``signoff run signoff/ste_1_2.toml
 -D build=build/r12/ste --record --out build/signoff/r12-record`` on the same build wrote the row, which the commit
-that adds this record carries; the release run at that commit is in the README's status. The sign-off figures of
-this build (``build/signoff/ste-1.2/report.json``):
+that adds this record carries (3223bb9). At that commit, on the same build, ``signoff run signoff/ste_1_2.toml -D
+build=build/r12/ste --release --out build/signoff/r12-release`` printed::
+
+   SIGNOFF PASS ste-1.2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The sign-off figures of this build (``build/signoff/ste-1.2/report.json``):
 
 ::
 
@@ -127,5 +131,20 @@ packer's accumulator (122 ps at most each), and ends +71.4 ps with 49.9 ps of sk
 
 ``runs/r12-3.png`` is the finishing stage's picture of the filled layout.
 
+The build folder after the run
+------------------------------
+
+After the run, a ``make clock-report`` in ``build/r12/ste`` that named the build folder and the constraints but
+not the rest of 1.2's settings (``R12_FLOW`` in ``crossing/release_1_2.mk``) found the stamps changed from
+synthesis on and rebuilt those stages; it was stopped in the tree stage. ``make r12-cts``
+then rebuilt synthesis to the tree stage with 1.2's settings on 8 threads, as r12-1 had. Its netlist has the same
+hash as r12-1's (``synth.v``, the netlist that sign-off read), and its stage reports equal r12-1's line for line
+except the tree stage's hold at FF (0.2 ps against 0.0 ps), but its tree database differs from r12-1's in content,
+so the stages up to the tree do not repeat byte for byte on this machine. r12-1's tree database was copied back, so
+that global route's stamp, which holds its hash, matches the later stages again; the placement databases in the
+folder are the rebuilt ones. The record and release runs read ``synth.v``, ``final.odb`` and ``final.gds`` with
+the hashes that ``make r12``'s sign-off read (``report.json``, inputs).
+
 Not run or open: a build of 1.2 from an empty build folder (r12-3's stages up to global route were made by r12-1 at
-ca6b00d and its route by r12-2 at 1cba84a, with the same stamps); 1.2's own plan of port arrivals.
+ca6b00d and its route by r12-2 at 1cba84a, with the same stamps); 1.2's own plan of port arrivals; a
+build that repeats r12-1's tree stage exactly.

@@ -70,13 +70,48 @@ takes `trst_n`, dclk `mrst_n`, through a reset synchronizer and a two-flop synch
 sources (`crossing/rtl.patch` on 1.1's, commit ca6b00d) pass the locked bench (17 of 17 runs), coverage and
 mutants, the four-state check, `make r12-reset-crossings` (0 failures; 1,291 on 1.1's netlist), `make
 r12-fifo-stress` and `make r12-reset-edges` (40 pulses of each reset, every edge count as the interface gives it).
-**Release 1.2 is not signed off:** run r12-2 (`runs/r12_2.rst`, `make r12` at 1cba84a on r12-1's global route)
-routed with 0 violations at +28.4 ps setup at SS, +1.7 ps hold at FF in function and 329.2 ps mclk insertion (flow's
-figures), with the full-flag paths at +70.2 ps or more (`make r12-flag-paths`); its shift hold ECO stopped once on
-DRT-1231 after 80 minutes, and its second attempt was stopped by the session's end. Sign-off, own checks and views
-of 1.2 have not run. The next build starts the ECO with that pin's wires off (`crossing/eco_shift_pins.txt`). 1.2
-needs none of 1.1's netlist ECO scripts (`eco/`, besides its source patches); they stay in the tree, outside 1.2's
-build, and run with `make r11` (eco-7 ran them at e99dbe8).
+Run r12-3 (`runs/r12_3.rst`, `make r12` at 31aa5be on the stages of runs r12-1 and r12-2, whose stamps were
+unchanged) took release 1.2 through both hold ECOs, the finishing stage and the GDS: setup +30.6 ps at SS, hold
++4.8 ps at FF in both modes, mclk insertion 329.1 ps and skew 59.8 ps at SS, 0 router violations. On its build
+`signoff run signoff/ste_1_2.toml -D build=build/r12/ste --record` printed the line below and wrote 1.2's row of
+`runs/signoff.csv` (commit 3223bb9). The views printed the second line below. The own checks inside `make r12`
+failed on the skew schedule, and printed the third line once it was listed as open in `signoff/pending-1.2`:
+
+```
+SIGNOFF PASS ste-1.2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+check_views: [ 147.8 s] VIEWS PASS: 0 of 27 checks failed
+own checks: passed, 1 open
+```
+
+At that commit `signoff run signoff/ste_1_2.toml -D build=build/r12/ste --release` on the same build printed:
+
+```
+SIGNOFF PASS ste-1.2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+```
+
+**Release 1.2 is not released.** Its one open own target is the skew schedule: 1.2 is built and checked with the
+grade's schedule file, whose planned arrivals of the port groups come from the grade's own tree, and on 1.2's tree
+the 32 tap directory data registers arrive 22.3 to 23.3 ps and the 3 tap valid registers 41.1 to 41.4 ps ahead of
+those figures at SS (`signoff/pending-1.2`). Every port group lies within 20 ps of the -20 ps offset from 1.2's
+own mean, but 1.2 has no planned port arrivals of its own. And r12-3 is not a build from an empty folder: its
+stages up to global route were made by r12-1 (ca6b00d) and its route by r12-2 (1cba84a). The full-flag paths are
++71.4 ps or more on the final database (`make r12-flag-paths`). 1.2 needs none of 1.1's netlist ECO scripts (`eco/`,
+besides its source patches); they stay in the tree, outside 1.2's build, and run with `make r11` (eco-7 ran them
+at e99dbe8).
+
+Open or weak in 1.2 (r12-3):
+
+- The skew schedule target is open (above), and r12-3 is not a build from an empty folder.
+- Rebuilt with 1.2's settings after the run, synthesis repeated r12-1's netlist exactly but the tree stage's
+  database did not repeat byte for byte (hold at FF 0.2 ps against 0.0 ps at that stage; `runs/r12_3.rst`).
+- The reset edges bench checks the edges of synchronizers that resolve on time; the figures where one resolves a
+  clock late come from the RTL's structure and are not simulated.
+- One mutant of the FIFO's clear, "write pointer cleared at once on an mclk reset", survives `make
+  r12-fifo-stress`: no test separates it from the design.
+- Detailed route took 3 h 20 min (r12-2) and the shift hold ECO's incremental route 2 h 32 min (r12-3) on 14
+  threads, against 78 minutes for the grade's route of about the same size; the cause is not found.
+- The function hold ECO reads the setup ECO's parasitics, which predate the shift ECO's five buffers; it read
+  2.2 ps at FF and changed nothing, and sign-off, on the final extraction, read +4.8 ps.
 
 Open or weak in 2.0 (g12-5):
 
@@ -99,7 +134,7 @@ Open or weak in 1.0 and 1.1:
   path into the packer and the read side is timed by nothing; an mclk reset asserted at a tclk edge can offer a
   taken word again or a mixed word; `trst_n` reaches the packer's drop count and the counters, and `mrst_n` the
   register bridge's gates, as data between edges. `make r12-reset-crossings-1-1` lists 1,291 such inputs and the
-  four flag flops. Release 1.2 mends them and is not signed off yet.
+  four flag flops. Release 1.2 mends them; it passes sign-off on run r12-3's build and is not released.
 - The drc deck ran on 36 of the die's 162 windows only, and the kit has no LVS deck.
 - The macros' Liberty is typical only, so paths through a macro, power and IR drop are estimates.
 - Global route's parasitic estimate is left uncorrected in 1.0's flow, with a 60 ps setup margin in its place.
@@ -112,33 +147,34 @@ Open or weak in 1.0 and 1.1:
 ## Targets and measured results
 
 Figures are from the sign-off report and own checks of the column's build unless a cell names another run (in full
-in `runs/release_1_0.rst` and `runs/release_1_1.rst`). The 2.0 column gives the grade's target where it differs, and the figures of run g12-5, the grade's best
+in `runs/release_1_0.rst` and `runs/release_1_1.rst`). The 1.2 column gives run r12-3's build (`runs/r12_3.rst`),
+which passes sign-off and is not released. The 2.0 column gives the grade's target where it differs, and the figures of run g12-5, the grade's best
 routed build so far (`runs/g12_5.rst`), which is not a release.
 
-| target | specification | 1.0, route-11 | 1.1, eco-6 | 2.0 |
-|---|---|---|---|---|
-| mclk setup at SS (0.63 V, 100 C) | 943 ps, slack >= 0 | +8.8 ps (+0.8 ps routed, before 14 SLVT swaps) | +8.5 ps, no swap | 833 ps: +35.3 ps (g12-5, no swap) |
-| hold, both modes | >= 0 | +7.6 ps at FF | +7.1 ps at FF | +2.8 ps at FF (g12-5) |
-| uncertainty, OCV | setup 3%, hold 8 ps, OCV 5% (10% on SRAMs) | in the SDC, checks pass | as 1.0 | in the SDC, checks pass (g12-5) |
-| crossings | one mclk period, 943 ps | checks pass | as 1.0 | 833 ps: checks pass (g12-5) |
-| throughput | 1 event per mclk cycle | 1.0000, no drops, RTL and netlist | as 1.0 | 1.0000 at 943 ps, RTL and netlist (g12-5) |
-| ring | one mclk register stage | one, checked by the bench (132a89f) | as 1.0 | one, checked by the bench (g12-5) |
-| SLVT share | <= 28% of logic cells | 0.34% (184 of 53,845) | 0.34% (184 of 53,873) | 1.18% of logic cells (652 of 55,414, g12-5) |
-| mclk insertion, skew | <= 350 ps, <= 80 ps | 321.1 ps, 61.6 ps at SS | 321.4 ps, 61.8 ps at SS | 327.1 ps, 62.4 ps at SS (g12-5) |
-| skew schedule (715 pins) | <= 150 ps, achieved within 20 ps at SS and FF | within 17.2 ps (SS), 10.6 ps (FF) | within 17.1 ps, 10.5 ps | within 16.5 ps (SS), 11.7 ps (FF) (g12-5) |
-| hold buffers and delay cells | < 8% of cell area | 4.57% (4,393 cells) | 4.57% (4,393 cells) | 5.38% (5,295 cells, g12-5) |
-| static IR drop | <= 2.5% per rail, 1.5 mW per macro | 1.93% VDD, 1.98% VSS | 1.98% | 1.7 mW per macro: 2.05% (g12-5) |
-| clock slew | <= 60 ps | 42.8 ps at TT | as 1.0 | 58.8 ps at TT (g12-5; g12-1 missed with 80.6) |
-| slew, capacitance | 0.32 ns, 23.04 fF | 0 pins over (0.305 ns, 15.4 fF) | as 1.0 | electrical checks pass (g12-5) |
-| RTL against netlist | every register proved | rtl and equiv pass | rtl and equiv pass | rtl and equiv pass (g12-5) |
-| utilization, outline | 53% at start, 2:1, die <= 15,878 um2 | 52.5% (route-4), 178.20 x 89.10 um | as 1.0 | 1.0's outline and pins (pin check, g12-5) |
-| placed instances (estimate) | about 49,000 | 53,845 cells | 53,873 cells | 55,414 cells (g12-5) |
-| bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% of mutants | pass, 100%, 97.9%, 29 of 30, 19 of 20 | as 1.0 | pass (g12-5) |
-| scan chains | 16, flushed by simulation | 16, shift simulation passes | 16, 6,490 flip-flops, passes | 16, 6,490 flip-flops, passes (g12-5) |
-| routing, DRC, LVS | no violations | 0 router violations, checks pass | as 1.0 | 0 router violations, checks pass (g12-5) |
-| power at TT, workload | reported | 82.3 mW | 82.3 mW | 83.84 mW, leakage 1.246 mW (1.1: 1.237), workload at 943 ps (g12-5) |
-| ECO goals | from the plan | | met, 240 nets rerouted | |
-| sign-off | SIGNOFF PASS | pass, 29 checks | pass, 30 checks (eco-7 the same) | g12-5: PASS with --release, 28 passed; no clean-checkout build yet, not released |
+| target | specification | 1.0, route-11 | 1.1, eco-6 | 1.2, r12-3 | 2.0 |
+|---|---|---|---|---|---|---|
+| mclk setup at SS (0.63 V, 100 C) | 943 ps, slack >= 0 | +8.8 ps (+0.8 ps routed, before 14 SLVT swaps) | +8.5 ps, no swap | +30.6 ps, no swap | 833 ps: +35.3 ps (g12-5, no swap) |
+| hold, both modes | >= 0 | +7.6 ps at FF | +7.1 ps at FF | +4.8 ps at FF | +2.8 ps at FF (g12-5) |
+| uncertainty, OCV | setup 3%, hold 8 ps, OCV 5% (10% on SRAMs) | in the SDC, checks pass | as 1.0 | in the SDC, checks pass | in the SDC, checks pass (g12-5) |
+| crossings | one mclk period, 943 ps | checks pass | as 1.0 | checks pass; FIFO flags are register paths, +71.4 ps | 833 ps: checks pass (g12-5) |
+| throughput | 1 event per mclk cycle | 1.0000, no drops, RTL and netlist | as 1.0 | 1.0000, RTL and netlist | 1.0000 at 943 ps, RTL and netlist (g12-5) |
+| ring | one mclk register stage | one, checked by the bench (132a89f) | as 1.0 | one, checked by the bench | one, checked by the bench (g12-5) |
+| SLVT share | <= 28% of logic cells | 0.34% (184 of 53,845) | 0.34% (184 of 53,873) | 0.43% (239 of 55,790) | 1.18% of logic cells (652 of 55,414, g12-5) |
+| mclk insertion, skew | <= 350 ps, <= 80 ps | 321.1 ps, 61.6 ps at SS | 321.4 ps, 61.8 ps at SS | 329.1 ps, 59.8 ps at SS | 327.1 ps, 62.4 ps at SS (g12-5) |
+| skew schedule (715 pins) | <= 150 ps, achieved within 20 ps at SS and FF | within 17.2 ps (SS), 10.6 ps (FF) | within 17.1 ps, 10.5 ps | 35 pins off the grade's plan, up to 41.4 ps at SS: open | within 16.5 ps (SS), 11.7 ps (FF) (g12-5) |
+| hold buffers and delay cells | < 8% of cell area | 4.57% (4,393 cells) | 4.57% (4,393 cells) | 5.79% (5,702 cells) | 5.38% (5,295 cells, g12-5) |
+| static IR drop | <= 2.5% per rail, 1.5 mW per macro | 1.93% VDD, 1.98% VSS | 1.98% | 1.98% | 1.7 mW per macro: 2.05% (g12-5) |
+| clock slew | <= 60 ps | 42.8 ps at TT | as 1.0 | 25.8 ps at TT | 58.8 ps at TT (g12-5; g12-1 missed with 80.6) |
+| slew, capacitance | 0.32 ns, 23.04 fF | 0 pins over (0.305 ns, 15.4 fF) | as 1.0 | 0 pins over (0.276 ns, 15.7 fF) | electrical checks pass (g12-5) |
+| RTL against netlist | every register proved | rtl and equiv pass | rtl and equiv pass | rtl and equiv pass | rtl and equiv pass (g12-5) |
+| utilization, outline | 53% at start, 2:1, die <= 15,878 um2 | 52.5% (route-4), 178.20 x 89.10 um | as 1.0 | 1.0's outline and pins (pin check) | 1.0's outline and pins (pin check, g12-5) |
+| placed instances (estimate) | about 49,000 | 53,845 cells | 53,873 cells | 55,790 cells | 55,414 cells (g12-5) |
+| bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% of mutants | pass, 100%, 97.9%, 29 of 30, 19 of 20 | as 1.0 | pass, 100%, 98.0%, 29 of 30, 19 of 20 | pass (g12-5) |
+| scan chains | 16, flushed by simulation | 16, shift simulation passes | 16, 6,490 flip-flops, passes | 16, 6,524 flip-flops, passes | 16, 6,490 flip-flops, passes (g12-5) |
+| routing, DRC, LVS | no violations | 0 router violations, checks pass | as 1.0 | 0 router violations, checks pass | 0 router violations, checks pass (g12-5) |
+| power at TT, workload | reported | 82.3 mW | 82.3 mW | 81.94 mW, leakage 1.240 mW | 83.84 mW, leakage 1.246 mW (1.1: 1.237), workload at 943 ps (g12-5) |
+| ECO goals | from the plan | | met, 240 nets rerouted | | |
+| sign-off | SIGNOFF PASS | pass, 29 checks | pass, 30 checks (eco-7 the same) | PASS with --release, 29 checks (3223bb9); one own target open, not released | g12-5: PASS with --release, 28 passed; no clean-checkout build yet, not released |
 
 ## Build and test
 
