@@ -560,11 +560,12 @@ are release 1.2's where the releases differ.
        ignored until the first cycle after reset, whose events are taken with timestamp 0. Words still in the FIFO,
        the one read ahead included, are lost; words that tclk reads before it sees the FIFO's clear request, from
        the second rising edge of tclk after the first rising edge of mclk after ``mrst_n`` falls (the third where the
-synchronizer resolves late), still leave. The read side clears its
-       pointer, and writes wait until it has done so: the clear request falls at the first rising edge of mclk after
-       mclk leaves reset at which mclk sees the read side's acknowledge (the third after ``mrst_n`` rises once the
-       reset has lasted a few cycles of both clocks), and mclk sees the FIFO full until the third rising edge of
-       mclk after the third rising edge of tclk after that edge (1.0 and 1.1: until the second rising edge of mclk
+       synchronizer resolves late), still leave (1.0 and 1.1: none but the word already offered). The read side
+       clears its pointer, and writes wait until it has done so: the clear request falls at the first rising edge
+       of mclk after mclk leaves reset at which mclk sees the read side's acknowledge (the third after ``mrst_n``
+       rises once the reset has lasted a few cycles of both clocks), and mclk sees the FIFO full until the third
+       rising edge of mclk after the third rising edge of tclk after that edge (1.0 and 1.1: until the second rising
+       edge of mclk
        after the later of the edge at which mclk leaves reset and the second rising edge of tclk after ``mrst_n``
        rises). A word that the trace port already offers stays offered until it is taken. The first word after the
        reset has the restart flag. While the register port sees mclk in reset it never acknowledges; an acknowledge
@@ -575,7 +576,8 @@ synchronizer resolves late), still leave. The read side clears its
    * - ``trst_n``
      - Empties the FIFO and lowers ``trace_valid``. The words in the FIFO and in the packer are lost. mclk sees the
        FIFO full from the cycle in which it sees the reset until the third rising edge of mclk after the third rising
-       edge of tclk after the fifth rising edge of mclk after ``trst_n`` rises (1.0 and 1.1: from the reset until the
+       edge of tclk after the fifth rising edge of mclk after ``trst_n`` rises, once the reset has lasted a few cycles
+       of both clocks (1.0 and 1.1: from the reset until the
        second rising edge of mclk after the later of the start of cycle *R* and the second rising edge of tclk after
        ``trst_n`` rises), so every packet at S3 is dropped and counted. In cycle *R*, the mclk cycle that begins at
        the fourth rising edge of mclk after ``trst_n`` rises (1.0 and 1.1: the second), the whole cache and
