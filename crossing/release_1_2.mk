@@ -80,7 +80,7 @@ r12-ci: $(R11_SRC)/.applied $(R12_SRC)/.applied
 	cd $(R12_SRC) && $(PYTHON) -m pytest -q tests/test_model.py && $(PYTHON) model/gen_cases.py --check
 	signoff run signoff/ste_1_2.toml --only lock,design,bench
 	$(MAKE) --no-print-directory r12-reset-crossings
-	$(MAKE) --no-print-directory r12-fifo-stress R12_FIFO_SEEDS=30
+	$(MAKE) --no-print-directory r12-fifo-stress r12-fifo-restart-bad R12_FIFO_SEEDS=30
 	$(MAKE) --no-print-directory r12-reset-edges r12-reset-edges-bad
 
 # Stress bench of release 1.2's trace FIFO: random clocks, traffic and reset pulses, run with the block's
@@ -90,7 +90,11 @@ R12_FIFO_SEEDS ?= 100
 R12_FIFO_DIR = $(R12_DIR)/fifo_stress
 R12_FIFO_RTL = $(addprefix $(R12_SRC)/rtl/,trace_fifo.sv reset_synchronizer.sv clock_gate.sv memory_64x64.sv) \
   $(R12_SRC)/tb/macros/fakeregfile_64x64.sv
-.PHONY: r12-fifo-stress
+.PHONY: r12-fifo-stress r12-fifo-restart-bad
+# Each seed runs once with the default tclk range and 300 pulses, and once with tclk from 500 to 9,000 ps, 100
+# pulses and the restart checked after every pulse (+restart=1): the read side must take words again after each
+# reset at every clock ratio.
+R12_FIFO_RESTART = +resets=100 +tclk_min_ps=500 +tclk_max_ps=9000 +restart=1
 r12-fifo-stress: $(R12_SRC)/.applied
 	@mkdir -p $(R12_FIFO_DIR)
 	rm -f $(R12_FIFO_DIR)/*.vvp
@@ -98,14 +102,30 @@ r12-fifo-stress: $(R12_SRC)/.applied
 	  $(R12_FIFO_RTL) $(R12_SRC)/rtl/synchronizer.sv
 	iverilog -g2012 -o $(R12_FIFO_DIR)/late.vvp -s trace_fifo_stress_tb tests/fifo/trace_fifo_stress_tb.sv \
 	  $(R12_FIFO_RTL) tests/fifo/synchronizer_late.sv
-	@status=0; for model in block late; do passed=0; \
+	@status=0; for model in block late; do for run in mixed restart; do passed=0; \
+	  if [ $$run = mixed ]; then args="+resets=300"; else args="$(R12_FIFO_RESTART)"; fi; \
 	  for seed in $$(seq 1 $(R12_FIFO_SEEDS)); do \
-	    vvp -n $(R12_FIFO_DIR)/$$model.vvp +seed=$$seed +resets=300 >$(R12_FIFO_DIR)/$$model.$$seed.log 2>&1; \
-	    if grep -q "^FIFO-STRESS PASS" $(R12_FIFO_DIR)/$$model.$$seed.log; then passed=$$((passed + 1)); \
-	    else status=1; echo "r12-fifo-stress: $$model synchronizer, seed $$seed:"; \
-	      grep -m 5 "FAIL" $(R12_FIFO_DIR)/$$model.$$seed.log || echo "  no verdict line"; fi; done; \
-	  echo "r12-fifo-stress: $$model synchronizer: $$passed of $(R12_FIFO_SEEDS) seeds pass"; done; \
+	    vvp -n $(R12_FIFO_DIR)/$$model.vvp +seed=$$seed $$args >$(R12_FIFO_DIR)/$$model.$$run.$$seed.log 2>&1; \
+	    if grep -q "^FIFO-STRESS PASS" $(R12_FIFO_DIR)/$$model.$$run.$$seed.log; then passed=$$((passed + 1)); \
+	    else status=1; echo "r12-fifo-stress: $$model synchronizer, $$run, seed $$seed:"; \
+	      grep -m 5 "FAIL" $(R12_FIFO_DIR)/$$model.$$run.$$seed.log || echo "  no verdict line"; fi; done; \
+	  echo "r12-fifo-stress: $$model synchronizer, $$run: $$passed of $(R12_FIFO_SEEDS) seeds pass"; done; done; \
 	  if [ $$status -eq 0 ]; then echo "r12-fifo-stress: PASS"; else echo "r12-fifo-stress: FAIL"; fi; exit $$status
+
+# The restart runs on a copy of the FIFO whose read side acknowledges a clear request during its own reset, as
+# ca6b00d's did: passes only if the bench fails there
+r12-fifo-restart-bad: $(R12_SRC)/.applied
+	@mkdir -p $(R12_FIFO_DIR)/bad
+	$(PYTHON) -c 'import sys; text = open(sys.argv[1]).read(); old = "clear_acknowledge <= clear_request_seen & ~read_reset;"; \
+	  assert text.count(old) == 1, "the acknowledge not found"; \
+	  open(sys.argv[2], "w").write(text.replace(old, "clear_acknowledge <= clear_request_seen;"))' \
+	  $(R12_SRC)/rtl/trace_fifo.sv $(R12_FIFO_DIR)/bad/trace_fifo.sv
+	iverilog -g2012 -o $(R12_FIFO_DIR)/bad.vvp -s trace_fifo_stress_tb tests/fifo/trace_fifo_stress_tb.sv \
+	  $(R12_FIFO_DIR)/bad/trace_fifo.sv $(filter-out %/trace_fifo.sv,$(R12_FIFO_RTL)) $(R12_SRC)/rtl/synchronizer.sv
+	@failed=0; for seed in $$(seq 1 10); do \
+	  vvp -n $(R12_FIFO_DIR)/bad.vvp +seed=$$seed $(R12_FIFO_RESTART) >$(R12_FIFO_DIR)/bad/$$seed.log 2>&1; \
+	  grep -q "^FIFO-STRESS PASS" $(R12_FIFO_DIR)/bad/$$seed.log || failed=$$((failed + 1)); done; \
+	  echo "r12-fifo-restart-bad: the restart runs fail on $$failed of 10 seeds of the copy"; test $$failed -gt 0
 
 # Reset edges of release 1.2 on its RTL: trst_n and mrst_n pulsed 40 times at random, off the clocks' edges, and the
 # edges at which each domain sees them counted against the interface specification's figures

@@ -537,10 +537,13 @@ Release 1.2
 Release 1.2 is release 1.1's function with the trace FIFO and the reset crossings mended (the plan, sections Trace
 FIFO, Register bridge, Resets and Release 1.2). Registers, ports, packets and ``ID`` (``0x53540217``) are release
 1.1's. Only the edges at which a domain sees another domain's reset move (interface specification, Resets, and the
-section Resets above). It is built anew, not as an ECO, and it passes the sign-off command on run r12-3's build
-(``runs/r12_3.rst``), whose views were built and read back (``make r12-views``: ``VIEWS PASS: 0 of 27 checks
-failed``). It is not released: that build was not made from an empty build folder, and its skew schedule is open
-(below). For the top:
+section Resets above). It is built anew, not as an ECO. Run r12-3's build (``runs/r12_3.rst``) passes the sign-off
+command, and its views were built and read back (``make r12-views``: ``VIEWS PASS: 0 of 27 checks failed``), but it
+holds the sources from before the FIFO restart mend: the read side of the FIFO now acknowledges a clear request
+only out of its own reset, so that it restarts after every trace port reset at every ratio of the clocks, and the
+``trst_n`` edges of the clear moved (interface specification, Resets). The mended sources have not been laid out,
+so 1.2 is not released, and the figures below are r12-3's. That build was also not made from an empty build folder,
+and its skew schedule is open (below). For the top:
 
 - Outline, pins, pin order and layers, supply pins and straps, and the macro row are release 1.0's. The own check
   ``pins_as_1_0`` compares every pin shape with route-11's, and r12-3's final database equals it. The abstract can

@@ -574,12 +574,14 @@ are release 1.2's where the releases differ.
        register in reset. The ring stage has no reset and keeps
        forwarding.
    * - ``trst_n``
-     - Empties the FIFO and lowers ``trace_valid``. The words in the FIFO and in the packer are lost. mclk sees the
-       FIFO full from the cycle in which it sees the reset until the third rising edge of mclk after the third rising
-       edge of tclk after the fifth rising edge of mclk after ``trst_n`` rises, once the reset has lasted a few cycles
-       of both clocks (1.0 and 1.1: from the reset until the
-       second rising edge of mclk after the later of the start of cycle *R* and the second rising edge of tclk after
-       ``trst_n`` rises), so every packet at S3 is dropped and counted. In cycle *R*, the mclk cycle that begins at
+     - Empties the FIFO and lowers ``trace_valid``. The words in the FIFO and in the packer are lost. The FIFO's
+       clear request falls at the later of the fifth rising edge of mclk after ``trst_n`` rises and the third rising
+       edge of mclk after the third rising edge of tclk after ``trst_n`` rises (tclk's first edge out of reset, at
+       which it acknowledges the request), and mclk sees the FIFO full from the cycle in which it sees the reset until
+       the third rising edge of mclk after the third rising edge of tclk after the edge at which the request falls,
+       once the reset has lasted a few cycles of both clocks (1.0 and 1.1: from the reset until the second rising
+       edge of mclk after the later of the start of cycle *R* and the second rising edge of tclk after ``trst_n``
+       rises), so every packet at S3 is dropped and counted. In cycle *R*, the mclk cycle that begins at
        the fourth rising edge of mclk after ``trst_n`` rises (1.0 and 1.1: the second), the whole cache and
        table are invalidated and the packer is emptied. This takes effect between the events issued in cycles
        *R* - 1 and *R*, and wipes every update of earlier events, whose later drops change no state. Packets at S3 from

@@ -193,10 +193,13 @@ changes at a time; a count jumps to 0 only in a clear, while both sides hold.
 
 A clear of both pointers is a four-phase handshake that the write side leads. An mclk reset, or a tclk reset as mclk
 sees it (``trace_down``), raises the write side's request, which it holds while the reset lasts. The read side clears
-its pointer and the word read ahead while it sees the request, and acknowledges one tclk cycle later. The write side
-clears its pointer while it sees the acknowledge, lowers the request once the resets have ended, and writes again
-once the acknowledge has fallen. The read side reads again one cycle after it sees the request fall, and after a tclk
-reset only once it has seen a request rise and fall after that reset. The write pointer is therefore cleared only
+its pointer and the word read ahead while it sees the request, and acknowledges one tclk cycle later, but never while
+it is in its own reset. The write side clears its pointer while it sees the acknowledge, lowers the request once the
+resets have ended, and writes again once the acknowledge has fallen. The read side reads again one cycle after it
+sees the request fall, and after a tclk reset only once it has seen a request after that reset and then its fall.
+Since the read side acknowledges only at an edge out of its reset at which it sees the request, that request cannot
+fall before the read side has seen it, at any ratio of the clocks, and the read side restarts after every reset.
+The write pointer is therefore cleared only
 after the read side has stopped reading, neither side moves its pointer until both are cleared, a count bit that its
 synchronizer resolves one edge late is covered by the read side's extra cycle, and a request begins only after the
 acknowledge of the one before it has fallen. A word that the port already offers stays offered until it is taken,
@@ -467,8 +470,10 @@ r12-reset-crossings-1-1``) it fails on 1,291 inputs, among them ``offered``, the
 packer's drop count and accumulator controls and the bridge's state and read data gates, and on the four flag flops
 set from logic. ``make r12-fifo-stress`` runs the FIFO with its reset synchronizers (``tests/fifo/``) under random
 clock periods, traffic, ``trace_ready`` and 300 reset pulses a seed, once with the block's synchronizer and once with
-a model whose first stage resolves an input that changed within 100 ps of the edge one edge late at random. ``make
-r12-reset-edges`` pulses ``trst_n`` and ``mrst_n`` 40 times each on the block's RTL, off the clocks' edges, and
+a model whose first stage resolves an input that changed within 100 ps of the edge one edge late at random; and for
+each seed a restart run with tclk from 500 to 9,000 ps and 100 pulses, which fails unless a word written after each
+pulse leaves before the next (``make r12-fifo-restart-bad`` shows it failing on a copy whose read side acknowledges
+during its own reset). ``make r12-reset-edges`` pulses ``trst_n`` and ``mrst_n`` 40 times each on the block's RTL, off the clocks' edges, and
 counts the edges at which mclk, tclk and dclk see each reset, cycle *R* begins, the clear request falls and mclk
 stops seeing the FIFO full, against the interface specification's figures for synchronizers that resolve on time;
 ``make r12-reset-edges-bad`` shows it failing on a copy whose mclk copy of ``trst_n`` passes three flops. The

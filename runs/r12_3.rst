@@ -1,7 +1,9 @@
 Run r12-3: release 1.2, make r12 from r12-2's routed database to sign-off
 ==========================================================================
 
-Run r12-3 is ``make r12`` in the working tree at commit 31aa5be, in the build folder of runs r12-1 and r12-2,
+Run r12-3 is ``make r12`` in the working tree at commit 31aa5be, whose ``crossing/rtl.patch`` lets the FIFO's read
+side acknowledge a clear request during its own reset (mended after this run, so this build does not hold 1.2's
+current sources), in the build folder of runs r12-1 and r12-2,
 whose stage stamps up to detailed route were unchanged (no input of those stages changed since 1cba84a). Commit
 8e8acfd had added ``crossing/eco_shift_pins.txt`` to the ECO stage's inputs, so make began at the ECO stage. It ran
 alone on the machine, the late stages on 14 threads, from 07:02 to 10:18 (about 3 h 16 min, 2 h 32 min of it the

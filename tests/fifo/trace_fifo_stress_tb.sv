@@ -4,9 +4,13 @@
 // random trace_ready and random pulses of mrst_n and trst_n: short and long, alone, overlapping and back to back.
 // Each written word carries a sequence number. The bench fails if the port offers a word that was never written,
 // offers a word twice or out of order, drops or changes an offered word before it is taken (other than by a tclk
-// reset), shows an unknown value, or, once the resets have stopped, loses a word or stops moving.
+// reset), shows an unknown value, or, once the resets have stopped, loses a word or stops moving. With +restart=1
+// every gap between reset pulses lasts at least 40 periods of each clock with traffic and trace_ready at 20% or
+// more, and the bench fails if no word written after a pulse's release has been taken by the end of its gap: the
+// read side must restart after every reset.
 //
-// Plusargs: +seed=N, +resets=N (reset pulses), +quiet_ns=N (traffic after the last reset).
+// Plusargs: +seed=N, +resets=N (reset pulses), +quiet_ns=N (traffic after the last reset), +tclk_min_ps=N and
+// +tclk_max_ps=N (range of the random tclk period, default 500 to 2500 ps), +restart=1.
 
 `timescale 1ps / 1ps
 
@@ -19,6 +23,9 @@ module trace_fifo_stress_tb;
   int          mclk_half;
   int          tclk_half;
   int          failures = 0;
+  int          tclk_min_ps = 500;
+  int          tclk_max_ps = 2500;
+  bit          restart_check = 1'b0;
 
   logic        mclk = 1'b0;
   logic        tclk = 1'b0;
@@ -67,12 +74,15 @@ module trace_fifo_stress_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($value$plusargs("resets=%d", reset_count));
     void'($value$plusargs("quiet_ns=%d", quiet_ns));
+    void'($value$plusargs("tclk_min_ps=%d", tclk_min_ps));
+    void'($value$plusargs("tclk_max_ps=%d", tclk_max_ps));
+    void'($value$plusargs("restart=%d", restart_check));
     random_state = seed;
     void'($urandom(random_state));
     mclk_half = 300 + $urandom_range(0, 500);
-    tclk_half = 250 + $urandom_range(0, 1000);
-    $display("seed %0d: mclk %0d ps, tclk %0d ps, %0d reset pulses", seed, 2 * mclk_half, 2 * tclk_half,
-             reset_count);
+    tclk_half = $urandom_range(tclk_min_ps / 2, tclk_max_ps / 2);
+    $display("seed %0d: mclk %0d ps, tclk %0d ps, %0d reset pulses%s", seed, 2 * mclk_half, 2 * tclk_half,
+             reset_count, restart_check ? ", restart checked after each" : "");
   end
 
   always #(mclk_half) mclk = ~mclk;
@@ -140,18 +150,40 @@ module trace_fifo_stress_tb;
 
   always @(negedge tclk) trace_ready <= ($urandom_range(0, 99) < ready_percent);
 
+  // Restart after each pulse: the last word written when the pulse was released, and whether a later one has been
+  // taken since
+  longint unsigned written_at_release = 0;
+  bit              restarted = 1'b1;
+
+  always @(posedge tclk) begin
+    if (trace_reset === 1'b0 && trace_valid === 1'b1 && trace_ready === 1'b1 && trace_data > written_at_release) begin
+      restarted = 1'b1;
+    end
+  end
+
   // Reset pulses: widths from a few ps to 40 ns, gaps from 0 to 300 ns, each of mrst_n, trst_n or both
   initial begin
     int kind;
     int width;
     int gap;
+    int restart_gap;
     #(20000);
     mrst_n = 1'b1;
     #($urandom_range(0, 3000));
     trst_n = 1'b1;
     for (int pulse = 0; pulse < reset_count; pulse++) begin
       gap = ($urandom_range(0, 3) == 0) ? $urandom_range(0, 5000) : $urandom_range(5000, 300000);
+      if (restart_check) begin
+        restart_gap = 80 * (mclk_half + tclk_half);
+        if (gap < restart_gap) gap = restart_gap;
+        write_percent = $urandom_range(20, 100);
+        ready_percent = $urandom_range(20, 100);
+      end
       #(gap);
+      if (restart_check && !restarted) begin
+        fail($sformatf("no word written after the reset released %0d ps ago was taken (last written %0d, taken %0d)",
+                       gap, last_written, last_taken));
+      end
       write_percent = $urandom_range(10, 100);
       ready_percent = $urandom_range(0, 100);
       kind = $urandom_range(0, 2);
@@ -165,6 +197,12 @@ module trace_fifo_stress_tb;
       mrst_n = 1'b1;
       #($urandom_range(0, 3000));
       trst_n = 1'b1;
+      if (restart_check) begin
+        write_percent = $urandom_range(20, 100);
+        ready_percent = $urandom_range(20, 100);
+      end
+      written_at_release = last_written;
+      restarted = 1'b0;
     end
     // Quiet: no more resets, steady traffic, then drain
     write_percent = 70;
@@ -175,7 +213,7 @@ module trace_fifo_stress_tb;
     #(longint'(quiet_ns) * 1000);
     write_percent = 0;
     ready_percent = 100;
-    #(400000);
+    #(400000 + 160 * tclk_half);
     if (first_quiet_word == 0) fail("no word was written after the resets stopped");
     else if (last_taken != last_written) fail($sformatf("the FIFO did not drain: last written %0d, last taken %0d",
                                                         last_written, last_taken));

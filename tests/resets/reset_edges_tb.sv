@@ -5,8 +5,10 @@
 // the figure of the interface specification, section Resets, for release 1.2 with synchronizers that resolve on
 // time (a zero-delay simulation cannot resolve one late):
 //   trst_n: mclk sees it (trace_down) from the 2nd mclk edge after it falls to the 4th after it rises; cycle R
-//           begins at that 4th edge; mclk sees the FIFO full from the cycle in which it sees the reset until the
-//           3rd mclk edge after the 3rd tclk edge after the 5th mclk edge after trst_n rises.
+//           begins at that 4th edge; tclk acknowledges the clear request at the 3rd tclk edge after trst_n rises,
+//           its first edge out of reset, and the request falls at the later of the 5th mclk edge after trst_n
+//           rises and the 3rd mclk edge after that tclk edge; mclk sees the FIFO full from the cycle in which it
+//           sees the reset until the 3rd mclk edge after the 3rd tclk edge after the request falls.
 //   mrst_n: mclk leaves reset at the 2nd mclk edge after it rises; dclk sees it from the 2nd dclk edge after it
 //           falls to the 4th after it rises; tclk sees the clear request from the 2nd tclk edge after the 1st mclk
 //           edge after it falls; the request falls at the 3rd mclk edge after mrst_n rises; mclk sees the FIFO
@@ -241,7 +243,12 @@ module reset_edges_tb;
       measured = first_value(RELEASE, rise_edge, 1'b1);
       expect_edge("trst_n rises: cycle R begins", measured, rise_edge + 3, rise_edge);
       fifth_edge = rise_edge + 4;
-      tclk_edge = first_after(TCLK, edge_time(MCLK, fifth_edge)) + 2;
+      tclk_edge = first_after(TCLK, rise_time) + 2;
+      request_edge = first_after(MCLK, edge_time(TCLK, tclk_edge)) + 2;
+      if (request_edge < fifth_edge) request_edge = fifth_edge;
+      measured = first_value(REQUEST, rise_edge, 1'b0);
+      expect_edge("trst_n rises: the clear request falls", measured, request_edge, rise_edge);
+      tclk_edge = first_after(TCLK, edge_time(MCLK, request_edge)) + 2;
       full_end = first_after(MCLK, edge_time(TCLK, tclk_edge)) + 2;
       measured = first_value(FULL, seen_edge, 1'b0);
       expect_edge("trst_n rises: mclk sees the FIFO full until", measured, full_end, rise_edge);

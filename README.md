@@ -89,7 +89,20 @@ At that commit `signoff run signoff/ste_1_2.toml -D build=build/r12/ste --releas
 SIGNOFF PASS ste-1.2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 ```
 
-**Release 1.2 is not released.** Its one open own target is the skew schedule: 1.2 is built and checked with the
+**Release 1.2's sources changed after run r12-3, and the changed sources have not been laid out.** With the patch
+that r12-3 builds (31aa5be), the FIFO's read side acknowledged a clear request even during its own reset, so that
+after a trace port reset, with tclk slower than about four mclk periods, the write side could lower the only request
+that would release the read side before the read side had left reset, and the port then stayed silent until the
+next reset (the stress bench's restart runs on the unmended copy stopped the port from 4.3 mclk periods a tclk
+period on, and never at tclk periods from 0.7 to 3.3 ns). The read side now acknowledges only out of its own
+reset (`crossing/rtl.patch`, plan section Trace FIFO). The locked bench, coverage and mutants pass on the mended
+sources (`signoff run signoff/ste_1_2.toml --only lock,design,bench,coverage,mutants`), and so do `make
+r12-fifo-stress`, whose restart runs (tclk from 500 to 9,000 ps, every reset followed by a check that words leave)
+fail on the unmended copy (`make r12-fifo-restart-bad`), and `make r12-reset-edges` with the moved `trst_n`
+figures (interface specification, Resets). The figures and sign-off lines above are of r12-3's build, not of the
+current sources; 1.2 needs a new layout run (`make r12`) and sign-off.
+
+**Release 1.2 is not released.** On r12-3's build its one open own target was the skew schedule: 1.2 is built and checked with the
 grade's schedule file, whose planned arrivals of the port groups come from the grade's own tree, and on 1.2's tree
 the 32 tap directory data registers arrive 22.3 to 23.3 ps and the 3 tap valid registers 41.1 to 41.4 ps ahead of
 those figures at SS (`signoff/pending-1.2`). Every port group lies within 20 ps of the -20 ps offset from 1.2's
@@ -101,7 +114,8 @@ at e99dbe8).
 
 Open or weak in 1.2 (r12-3):
 
-- The skew schedule target is open (above), and r12-3 is not a build from an empty folder.
+- The mended sources have not been laid out: every layout figure of 1.2 is r12-3's, of the sources before the
+  mend. The skew schedule target is open (above), and r12-3 is not a build from an empty folder.
 - Rebuilt with 1.2's settings after the run, synthesis repeated r12-1's netlist exactly but the tree stage's
   database did not repeat byte for byte (hold at FF 0.2 ps against 0.0 ps at that stage; `runs/r12_3.rst`).
 - The reset edges bench checks the edges of synchronizers that resolve on time; the figures where one resolves a
@@ -148,10 +162,10 @@ Open or weak in 1.0 and 1.1:
 
 Figures are from the sign-off report and own checks of the column's build unless a cell names another run (in full
 in `runs/release_1_0.rst` and `runs/release_1_1.rst`). The 1.2 column gives run r12-3's build (`runs/r12_3.rst`),
-which passes sign-off and is not released. The 2.0 column gives the grade's target where it differs, and the figures of run g12-5, the grade's best
+which passes sign-off, is not released and predates the FIFO restart mend of 1.2's sources. The 2.0 column gives the grade's target where it differs, and the figures of run g12-5, the grade's best
 routed build so far (`runs/g12_5.rst`), which is not a release.
 
-| target | specification | 1.0, route-11 | 1.1, eco-6 | 1.2, r12-3 | 2.0 |
+| target | specification | 1.0, route-11 | 1.1, eco-6 | 1.2, r12-3 (sources before the restart mend) | 2.0 |
 |---|---|---|---|---|---|---|
 | mclk setup at SS (0.63 V, 100 C) | 943 ps, slack >= 0 | +8.8 ps (+0.8 ps routed, before 14 SLVT swaps) | +8.5 ps, no swap | +30.6 ps, no swap | 833 ps: +35.3 ps (g12-5, no swap) |
 | hold, both modes | >= 0 | +7.6 ps at FF | +7.1 ps at FF | +4.8 ps at FF | +2.8 ps at FF (g12-5) |
@@ -185,7 +199,7 @@ routed build so far (`runs/g12_5.rst`), which is not a release.
 | `make r11` | release 1.1 in `build/r11`: 1.0 if absent, the ECO, its sign-off, own checks and views (eco-7: 6 h 2 min) |
 | `make r12` | release 1.2 in `build/r12`: 1.1's sources with `crossing/rtl.patch` built anew at 943 ps, its sign-off, own checks and views |
 | `make r12-reset-crossings`, `-1-1` | the reset crossing check on 1.2's synthesized netlist, and on 1.1's, where it fails |
-| `make r12-fifo-stress` | the trace FIFO under random clocks, traffic and reset pulses, with the block's synchronizer and a late-resolving one |
+| `make r12-fifo-stress`, `make r12-fifo-restart-bad` | the trace FIFO under random clocks, traffic and reset pulses, with the block's synchronizer and a late-resolving one, and restart runs at tclk up to 9 ns; and those runs failing on a copy whose read side acknowledges during its own reset |
 | `make r12-flag-paths` | worst setup paths at SS through 1.2's FIFO flags and from the foreign reset copies, at a stage (`R12_STAGE`, default `final`) |
 | `make r12-reset-edges`, `-bad` | the edges at which each domain sees `trst_n` and `mrst_n` on 1.2's RTL, against the interface's figures; and the bench failing on a copy with a three-flop `trst_n` copy |
 | `make grade-1200-src`, `-synth`, `-place`, `-cts`, `-grt`, `-route`, `-eco`, `-final`, `-gds` | release 2.0 in `build/g12` at 833 ps (`constraints/ste_1200_func.sdc`, sign-off `signoff/ste_1200.toml`) |
