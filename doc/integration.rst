@@ -557,11 +557,11 @@ and its skew schedule is open (below). For the top:
   502.1 ps with a mean of 468.8 ps (1.1: 343.7 ps). The top's trees must allow for 1.2's figures, which the views
   give. Sign-off's mclk port skew was 21.6 ps at SS, against its 47.15 ps window.
 - Skew schedule: the port registers are aimed 20 ps ahead of the flip-flops' mean, as in the grade, and the table
-  macros at 298 ps at SS. The achieved arrivals of r12-3 are ``runs/skew_schedule_achieved_1_2.csv``. The file that
-  1.2 is built with (``grade/skew_schedule.csv``) gives the port groups the grade's own planned arrivals, and
-  against those the 32 tap directory data and 3 tap valid registers arrive 22.3 to 41.4 ps early at SS. Against
-  1.2's own mean every port group lies between 24.0 and 10.6 ps ahead of it at SS. The own check lists this as open
-  (``signoff/pending-1.2``), since 1.2 has no planned port arrivals of its own yet.
+  macros at 298 ps at SS. The achieved arrivals of r12-3 are ``runs/skew_schedule_achieved_1_2.csv``. r12-3 was
+  built and checked with the grade's schedule file, whose planned arrivals of the port groups are the grade's own,
+  and against those its 32 tap directory data and 3 tap valid registers arrived 22.3 to 41.4 ps early at SS;
+  against 1.2's own mean every port group lay between 24.0 and 10.6 ps ahead of it at SS. 1.2's own schedule
+  (``crossing/skew_schedule.csv``) plans the port groups at r12-3's achieved group means, for the next build.
 - Scan: the chains are stitched anew, 16 chains and 6,524 flip-flops (1.1: 6,490), with the two-flop synchronizers
   on the chains of their clock and the reset synchronizers on none (section Scan above). The mclk chains hold 452
   or 453 flip-flops, the tclk chain 99 and the dclk chain 87. Every test pattern must be generated again. The

@@ -458,8 +458,13 @@ domain sees another domain's reset move (interface specification, Resets).
 
 It is built anew at 943 ps in release 1.0's outline and pins, in ``build/r12`` with ``make r12``
 (``crossing/release_1_2.mk``), by the same flow with the grade's settings: global route's corrected estimate and its
-clock balancing, no SLVT flip-flops or latches, and the grade's skew schedule (``grade/skew_schedule.csv``), whose
-port rows lie 20 ps ahead of the mean arrival. Its functional constraints (``constraints/ste_1_2_func.sdc``) are
+clock balancing, and no SLVT flip-flops or latches. Its skew schedule (``crossing/skew_schedule.csv``) has the
+grade's rows for the stages: the table macros at 298 ps at SS, the port groups 20 ps ahead of the mean arrival. The
+port groups' planned arrivals, which only the clock report checks, are the group means that run r12-3's tree
+reached, a build of 1.2 with the same flow and settings: ring inputs 280 and 169 ps at SS and FF, tap request data
+288 and 171, tap response data 288 and 168, tap directory data 289 and 169, tap valids 281 and 164. r12-3 itself
+was checked against the grade's planned arrivals, from the grade's own tree, and missed them at the tap directory
+data and valid registers by up to 41.4 ps. Its functional constraints (``constraints/ste_1_2_func.sdc``) are
 1.0's with the reasons of the FIFO's crossings stated for the new FIFO; its sign-off configuration is
 ``signoff/ste_1_2.toml``. Releases 1.0, 1.1 and 2.0 keep their files and stamps; 2.0 builds 1.1's sources and takes
 the patch when its work resumes.

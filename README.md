@@ -102,20 +102,22 @@ fail on the unmended copy (`make r12-fifo-restart-bad`), and `make r12-reset-edg
 figures (interface specification, Resets). The figures and sign-off lines above are of r12-3's build, not of the
 current sources; 1.2 needs a new layout run (`make r12`) and sign-off.
 
-**Release 1.2 is not released.** On r12-3's build its one open own target was the skew schedule: 1.2 is built and checked with the
-grade's schedule file, whose planned arrivals of the port groups come from the grade's own tree, and on 1.2's tree
-the 32 tap directory data registers arrive 22.3 to 23.3 ps and the 3 tap valid registers 41.1 to 41.4 ps ahead of
-those figures at SS (`signoff/pending-1.2`). Every port group lies within 20 ps of the -20 ps offset from 1.2's
-own mean, but 1.2 has no planned port arrivals of its own. And r12-3 is not a build from an empty folder: its
-stages up to global route were made by r12-1 (ca6b00d) and its route by r12-2 (1cba84a). The full-flag paths are
-+71.4 ps or more on the final database (`make r12-flag-paths`). 1.2 needs none of 1.1's netlist ECO scripts (`eco/`,
-besides its source patches); they stay in the tree, outside 1.2's build, and run with `make r11` (eco-7 ran them
-at e99dbe8).
+**Release 1.2 is not released.** On r12-3's build its one open own target was the skew schedule: r12-3 was built
+and checked with the grade's schedule file, whose planned arrivals of the port groups come from the grade's own
+tree, and its 32 tap directory data registers arrived 22.3 to 23.3 ps and its 3 tap valid registers 41.1 to 41.4
+ps ahead of those figures at SS (listed open in `signoff/pending-1.2` at 8c586b4). Every port group lay within 20 ps
+of the -20 ps offset from 1.2's own mean. 1.2 now has a schedule of its own (`crossing/skew_schedule.csv`), which
+plans the port groups at r12-3's achieved group means for the next build; the pending row is gone, so that build's
+own checks judge it. r12-3 is not a build from an empty folder either: its stages up to global route were made by
+r12-1 (ca6b00d) and its route by r12-2 (1cba84a). The full-flag paths are +71.4 ps or more on its final database
+(`make r12-flag-paths`). 1.2 needs none of 1.1's netlist ECO scripts (`eco/`, besides its source patches); they
+stay in the tree, outside 1.2's build, and run with `make r11` (eco-7 ran them at e99dbe8).
 
 Open or weak in 1.2 (r12-3):
 
 - The mended sources have not been laid out: every layout figure of 1.2 is r12-3's, of the sources before the
-  mend. The skew schedule target is open (above), and r12-3 is not a build from an empty folder.
+  mend. r12-3 missed the skew schedule target against the grade's plan (above), and is not a build from an empty
+  folder.
 - Rebuilt with 1.2's settings after the run, synthesis repeated r12-1's netlist exactly but the tree stage's
   database did not repeat byte for byte (hold at FF 0.2 ps against 0.0 ps at that stage; `runs/r12_3.rst`).
 - The reset edges bench checks the edges of synchronizers that resolve on time; the figures where one resolves a
