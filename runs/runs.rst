@@ -484,6 +484,16 @@ tree the clocks are ideal. A dash means the stage that gives the figure was not 
      - ECO: 2,237, 1,195, 1,153, 22, 5, 5, 0 in seven passes
      - 7,185
      - ``r12_3.rst``
+   * - r12-4 (release 1.2)
+     - f4010fd (FIFO restart mend, 1.2's own skew schedule); early stages on 8 threads
+     - make r12 from the floorplan on (synthesis already made); running in global route at the session's end
+     - +51.0 placed, +10.3 after the tree, -92.1 in global route's first round
+     - 0
+     - +5.6 after the tree (FF)
+     - -
+     - -
+     - 6,922 after the tree
+     - ``r12_4.rst``
 
 Other records
 -------------

@@ -1,0 +1,33 @@
+Run r12-4: release 1.2 with the FIFO restart mend, make r12 from synthesis (running at session end)
+====================================================================================================
+
+Run r12-4 is ``make r12`` in the working tree at commit f4010fd: 1.2's sources with the FIFO restart mend (the read
+side acknowledges a clear request only out of its own reset) and 1.2's own skew schedule
+(``crossing/skew_schedule.csv``). It started at 11:50 in r12-3's build folder; the mended RTL changed every stage's
+stamp from synthesis on (``make r12-reset-crossings`` had synthesized the mended sources just before, so synthesis
+itself was not repeated). It ran beside a CI run of the same commit for its first 15 minutes, with the early stages
+on 8 threads, as every build of 1.2.
+
+Stage reports so far, read from ``build/r12/r12-4.log``:
+
+::
+
+   place: worst setup slack at SS 51.0 ps, TNS 0.0 ps, utilization 57.7%, 49421 cells, SLVT 0.0%
+   cts: setup at SS: worst 10.3 ps, total 0.0 ps
+   cts: hold: worst 20.3 ps at SS, 5.6 ps at FF
+   cts: cells: 52403, 6921.7 um2, utilization 62.5% with macros
+   cts: hold buffers: 3131, 228.2 um2, 3.30% of cell area
+   cts: SLVT: 85 cells, 0.2% of cells
+   cts: mclk at SS: insertion 320.3 ps, skew 70.3 ps, mean 289.5 ps over 5643 flip-flops
+   cts: mclk at FF: insertion 187.2 ps, skew 39.1 ps, mean 169.2 ps over 5643 flip-flops
+   grt: round 1, worst setup -92.1 ps, worst hold -23.5 ps
+
+One changed gate in the FIFO gave a different placement: +51.0 ps placed against r12-1's +2.5 ps, 49,421 cells
+against 50,001, and a tree whose flip-flops' mean arrival at SS is 289.5 ps against r12-1's 304.6 ps at the same
+stage. The port groups' planned arrivals of 1.2's schedule come from r12-3's routed tree (mean 301.0 ps), so the
+earlier tree moves the port registers toward the lower edge of their 20 ps tolerance; the clock report after routing
+judges it.
+
+Not run yet: the end of global route, detailed route, the ECOs, the final stage, the GDS, sign-off, the own checks
+and the views. A session's end stops the run; its stages up to the last one finished keep their stamps, and ``make
+r12`` resumes from there.
