@@ -1,5 +1,5 @@
-Run r12-4: release 1.2 with the FIFO restart mend, make r12 from synthesis (running at session end)
-====================================================================================================
+Run r12-4: release 1.2 with the FIFO restart mend, make r12 from synthesis (stopped in global route)
+===================================================================================================
 
 Run r12-4 is ``make r12`` in the working tree at commit f4010fd: 1.2's sources with the FIFO restart mend (the read
 side acknowledges a clear request only out of its own reset) and 1.2's own skew schedule
@@ -21,6 +21,10 @@ Stage reports so far, read from ``build/r12/r12-4.log``:
    cts: mclk at SS: insertion 320.3 ps, skew 70.3 ps, mean 289.5 ps over 5643 flip-flops
    cts: mclk at FF: insertion 187.2 ps, skew 39.1 ps, mean 169.2 ps over 5643 flip-flops
    grt: round 1, worst setup -92.1 ps, worst hold -23.5 ps
+   [INFO RSZ-0094] Found 857 endpoints with setup violations.
+   [INFO RSZ-0099] Repairing 857 out of 857 (100.00%) violating endpoints...
+   [ERROR EST-0104] inconsistent parasitics state
+   Error: global_route.tcl, 264 EST-0104
 
 One changed gate in the FIFO gave a different placement: +51.0 ps placed against r12-1's +2.5 ps, 49,421 cells
 against 50,001, and a tree whose flip-flops' mean arrival at SS is 289.5 ps against r12-1's 304.6 ps at the same
@@ -28,6 +32,13 @@ stage. The port groups' planned arrivals of 1.2's schedule come from r12-3's rou
 earlier tree moves the port registers toward the lower edge of their 20 ps tolerance; the clock report after routing
 judges it.
 
-Not run yet: the end of global route, detailed route, the ECOs, the final stage, the GDS, sign-off, the own checks
-and the views. A session's end stops the run; its stages up to the last one finished keep their stamps, and ``make
-r12`` resumes from there.
+Global route stopped at 12:24 in its first repair round: ``repair_timing -setup`` in ``grade/global_route.tcl``
+refused to start with EST-0104, the resizer's check that no net's parasitics are left invalid from an earlier edit.
+The same script passed this point in runs r12-1 and g12-1 to g12-6. What differs here is the clock balancing just
+before it: its second pass moved the clock pin of ``register_file.filter[17].filter_gate_part2`` one buffer
+upstream (a skip), and the moved pin's old net may be left without loads, whose parasitics the global-route
+estimate does not rebuild. That cause is not confirmed. The stages up to the tree keep their stamps, so ``make r12``
+restarts at global route once the script is mended.
+
+Not run: global route's end, detailed route, the ECOs, the final stage, the GDS, sign-off, the own checks and the
+views.

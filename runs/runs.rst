@@ -486,7 +486,8 @@ tree the clocks are ideal. A dash means the stage that gives the figure was not 
      - ``r12_3.rst``
    * - r12-4 (release 1.2)
      - f4010fd (FIFO restart mend, 1.2's own skew schedule); early stages on 8 threads
-     - make r12 from the floorplan on (synthesis already made); running in global route at the session's end
+     - make r12 from the floorplan on (synthesis already made); global route stopped in its first repair round
+       with EST-0104 (inconsistent parasitics state) after the clock balancing
      - +51.0 placed, +10.3 after the tree, -92.1 in global route's first round
      - 0
      - +5.6 after the tree (FF)

@@ -101,7 +101,8 @@ r12-fifo-stress`, whose restart runs (tclk from 500 to 9,000 ps, every reset fol
 fail on the unmended copy (`make r12-fifo-restart-bad`), and `make r12-reset-edges` with the moved `trst_n`
 figures (interface specification, Resets). The figures and sign-off lines above are of r12-3's build, not of the
 current sources; 1.2 needs a new layout run (`make r12`) and sign-off. Run r12-4 (`runs/r12_4.rst`, `make r12`
-at f4010fd) began it and had reached global route when it was last read.
+at f4010fd) began it; global route stopped in its first repair round with EST-0104 (inconsistent parasitics state)
+after the clock balancing had moved one gate's clock pin, and the cause is not confirmed.
 
 **Release 1.2 is not released.** On r12-3's build its one open own target was the skew schedule: r12-3 was built
 and checked with the grade's schedule file, whose planned arrivals of the port groups come from the grade's own
