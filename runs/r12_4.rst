@@ -1,5 +1,5 @@
 Run r12-4: release 1.2 with the FIFO restart mend, make r12 from synthesis (stopped in global route)
-===================================================================================================
+====================================================================================================
 
 Run r12-4 is ``make r12`` in the working tree at commit f4010fd: 1.2's sources with the FIFO restart mend (the read
 side acknowledges a clear request only out of its own reset) and 1.2's own skew schedule
