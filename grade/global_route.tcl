@@ -246,6 +246,14 @@ foreach net [$block getNets] {
 }
 puts "grt: $held clock net drivers held from the repairs"
 
+# Estimate afresh before the repairs. The balancing moves clock pins in the database directly, outside the
+# resizer's incremental window, and a move can leave nets in the estimator's list of invalid parasitics that the
+# global-route estimate does not clear. repair_timing then refuses to start with EST-0104 (inconsistent parasitics
+# state), as in run r12-4, whose last balancing pass moved a clock pin and inserted no buffer. The placement
+# estimate empties that list; the global-route estimate after it sets every net's parasitics as before.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+
 # Repair what the routed wires moved, route the changed nets again, and repeat while anything fails
 set ss [sta::find_scene ss]
 set ff [sta::find_scene ff]
