@@ -33,12 +33,24 @@ earlier tree moves the port registers toward the lower edge of their 20 ps toler
 judges it.
 
 Global route stopped at 12:24 in its first repair round: ``repair_timing -setup`` in ``grade/global_route.tcl``
-refused to start with EST-0104, the resizer's check that no net's parasitics are left invalid from an earlier edit.
-The same script passed this point in runs r12-1 and g12-1 to g12-6. What differs here is the clock balancing just
-before it: its second pass moved the clock pin of ``register_file.filter[17].filter_gate_part2`` one buffer
-upstream (a skip), and the moved pin's old net may be left without loads, whose parasitics the global-route
-estimate does not rebuild. That cause is not confirmed. The stages up to the tree keep their stamps, so ``make r12``
-restarts at global route once the script is mended.
+refused to start with EST-0104, the estimator's check that no net is left in its list of invalid parasitics. The
+same script passed this point in runs r12-1 and g12-1 to g12-6. Three trials of the global route stage, each with a
+copy of the script in ``/tmp`` on r12-4's tree (the stages before it unchanged), narrowed it down:
+
+- ``estimate_parasitics -global_routing`` again before the round, and a retry outside the incremental window: the
+  same EST-0104 both times. The global-route estimate leaves the list as it is.
+- Buffers left driving nothing after the balancing's pin moves taken out (four in the first pass): the same
+  EST-0104. Such buffers, left by a move onto the net ahead of a one-load delay buffer, stand in r12-1's tree too,
+  where the repair ran.
+- ``estimate_parasitics -placement`` and then ``-global_routing`` before the round: the repair ran, and global
+  route ended at +45.0 ps setup and +4.9 ps hold after two rounds, 0 overflow, mclk insertion 330.9 ps at SS on
+  the corrected estimate.
+
+The balancing moves clock pins by editing the database directly, outside the resizer's incremental window. A likely
+reason why r12-1 passed, not confirmed: its last balancing pass inserted a buffer, whose own repair window may empty
+the list, where r12-4's last pass only moved a pin (``register_file.filter[17].filter_gate_part2``, one buffer
+upstream). Commit d71f3b1 puts the two estimates ahead of the repair rounds in the script, and run r12-5
+resumes ``make r12`` from global route with it.
 
 Not run: global route's end, detailed route, the ECOs, the final stage, the GDS, sign-off, the own checks and the
 views.

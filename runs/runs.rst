@@ -495,6 +495,16 @@ tree the clocks are ideal. A dash means the stage that gives the figure was not 
      - -
      - 6,922 after the tree
      - ``r12_4.rst``
+   * - r12-5 (release 1.2)
+     - d71f3b1 (r12-4's sources, the estimates ahead of global route's repairs); route on 14 threads
+     - make r12 from global route on r12-4's tree; running at the session's end
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r12_4.rst``
 
 Other records
 -------------
