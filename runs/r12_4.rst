@@ -52,5 +52,22 @@ the list, where r12-4's last pass only moved a pin (``register_file.filter[17].f
 upstream). Commit d71f3b1 puts the two estimates ahead of the repair rounds in the script, and run r12-5
 resumes ``make r12`` from global route with it.
 
-Not run: global route's end, detailed route, the ECOs, the final stage, the GDS, sign-off, the own checks and the
+Run r12-5 is that ``make r12`` at d71f3b1. It remade global route only, on 8 threads, and reached the same
+figures as the trial, line for line (``build/r12/r12-5.log``):
+
+::
+
+   grt: round 2, worst setup 45.0 ps, worst hold 4.9 ps
+   grt: overflow 0
+   grt func: worst setup 45.0 ps, worst hold 10.0 ps
+   grt: cells: 54573, 7132.1 um2, utilization 63.9% with macros
+   grt: hold buffers: 4936, 359.8 um2, 5.05% of cell area
+   grt: SLVT: 161 cells, 0.3% of cells
+   grt: mclk at SS: insertion 330.9 ps, skew 58.8 ps, mean 302.9 ps over 5643 flip-flops
+   grt: mclk at FF: insertion 194.4 ps, skew 35.8 ps, mean 177.3 ps over 5643 flip-flops
+
+It then began detailed route on 14 threads at about 13:38; a session's end stops it there, and ``make r12`` resumes at
+detailed route, whose stamp then holds global route's result.
+
+Not run for the mended sources: detailed route, the ECOs, the final stage, the GDS, sign-off, the own checks and the
 views.
