@@ -67,7 +67,7 @@ Release 1.2 mends the trace FIFO and the reset crossings of 1.1 (`doc/plan.rst`,
 bridge, Resets and Release 1.2). The FIFO's flags come from Gray counts passed through two-flop synchronizers, so
 every path through a flag is a timed register path; both pointers are cleared by a four-phase handshake; and mclk
 takes `trst_n`, dclk `mrst_n`, through a reset synchronizer and a two-flop synchronizer of its own clock. Its
-sources (`crossing/rtl.patch` on 1.1's, commit ca6b00d) pass the locked bench (17 of 17 runs), coverage and
+sources (`crossing/rtl.patch` on 1.1's, commit ca6b00d, with the restart mend of a071398) pass the locked bench (17 of 17 runs), coverage and
 mutants, the four-state check, `make r12-reset-crossings` (0 failures; 1,291 on 1.1's netlist), `make
 r12-fifo-stress` and `make r12-reset-edges` (40 pulses of each reset, every edge count as the interface gives it).
 Run r12-3 (`runs/r12_3.rst`, `make r12` at 31aa5be on the stages of runs r12-1 and r12-2, whose stamps were
@@ -134,6 +134,8 @@ Open or weak in 1.2 (r12-3):
 
 Open or weak in 2.0 (g12-5):
 
+- The grade's global route script gained two parasitic estimates ahead of its repairs after g12-5 (d71f3b1, for
+  EST-0104 in run r12-4); g12-5 and g12-6 ran without them, and no grade run has used them yet.
 - No clean-checkout `make grade-1200` of the release commit has run to its end (g12-6 was stopped in the hold ECO).
 - 2.0 builds 1.1's sources and so keeps 1.1's FIFO and reset crossing faults below; it takes `crossing/rtl.patch`
   when its work resumes.
