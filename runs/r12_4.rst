@@ -66,8 +66,11 @@ figures as the trial, line for line (``build/r12/r12-5.log``):
    grt: mclk at SS: insertion 330.9 ps, skew 58.8 ps, mean 302.9 ps over 5643 flip-flops
    grt: mclk at FF: insertion 194.4 ps, skew 35.8 ps, mean 177.3 ps over 5643 flip-flops
 
-It then began detailed route on 14 threads at about 13:38; a session's end stops it there, and ``make r12`` resumes at
-detailed route, whose stamp then holds global route's result.
+It then began detailed route on 14 threads at about 13:38; the machine's stop ended it in the first pass, 20% of
+the way through.
+
+Run r12-6 is ``make r12`` at d71f3b1 again, in the same build folder, started at 14:00 with the global route stamp
+unchanged: it resumed at detailed route (``build/r12/r12-6.log``).
 
 Not run for the mended sources: detailed route, the ECOs, the final stage, the GDS, sign-off, the own checks and the
 views.

@@ -497,14 +497,24 @@ tree the clocks are ideal. A dash means the stage that gives the figure was not 
      - ``r12_4.rst``
    * - r12-5 (release 1.2)
      - d71f3b1 (r12-4's sources, the estimates ahead of global route's repairs); route on 14 threads
-     - make r12 from global route on r12-4's tree; global route with 0 overflow, then detailed route, running at the
-       session's end
+     - make r12 from global route on r12-4's tree; global route with 0 overflow, then detailed route, stopped in
+       its first pass by the machine's stop
      - +45.0 at global route (corrected estimate, margin 45)
      - 0
      - +4.9 at global route (+10.0 after the mode repairs, FF)
      - 0
      - -
      - 7,132
+     - ``r12_4.rst``
+   * - r12-6 (release 1.2)
+     - d71f3b1 (r12-5's stage inputs); route and later stages on 14 threads
+     - make r12 from detailed route on r12-5's global route; running
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
      - ``r12_4.rst``
 
 Other records

@@ -103,7 +103,9 @@ figures (interface specification, Resets). The figures and sign-off lines above 
 current sources; 1.2 needs a new layout run (`make r12`) and sign-off. Run r12-4 (`runs/r12_4.rst`, `make r12`
 at f4010fd) began it; global route stopped in its first repair round with EST-0104 (inconsistent parasitics state)
 after the clock balancing had moved one gate's clock pin. Global route now estimates parasitics afresh before its
-repairs (d71f3b1), and run r12-5 (`make r12` at d71f3b1) resumed from global route.
+repairs (d71f3b1); run r12-5 (`make r12` at d71f3b1) remade global route (+45.0 ps setup, +4.9 ps hold, 0
+overflow) and was stopped in detailed route by the machine's stop, and run r12-6 (the same command) resumed at
+detailed route.
 
 **Release 1.2 is not released.** On r12-3's build its one open own target was the skew schedule: r12-3 was built
 and checked with the grade's schedule file, whose planned arrivals of the port groups come from the grade's own
