@@ -288,8 +288,12 @@ export ECO_HOLD_TRIGGER = 0
 # 1.0, 1.1 and the grade leave it empty, which leaves their commands and stamps as they were.
 HOLD_ECO_PINS_FILE ?=
 HOLD_ECO_PINS_INPUT = $(if $(HOLD_ECO_PINS_FILE), $(HOLD_ECO_PINS_FILE))
+# SLEW_ECO_SCRIPT, where a build sets it, names a slew ECO that runs on the routed database after the hold ECOs
+# (ECO_IN and ECO_OUT both the ECO stage's database); unset, the stage and its stamp are as before.
+SLEW_ECO_SCRIPT ?=
+SLEW_ECO_INPUT = $(if $(SLEW_ECO_SCRIPT), $(SLEW_ECO_SCRIPT) 'ROUTE_SLEW_MARGIN=$(ROUTE_SLEW_MARGIN)')
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/route.odb FORCE
-	@$(STAMP) $@ $< flow/eco.tcl flow/eco_hold.tcl $(SHIFT_SDC_FILE) $(BACKEND_INPUTS) $(RCX_RULES) $(call settings_of,ECO)$(HOLD_ECO_PINS_INPUT)
+	@$(STAMP) $@ $< flow/eco.tcl flow/eco_hold.tcl $(SHIFT_SDC_FILE) $(BACKEND_INPUTS) $(RCX_RULES) $(call settings_of,ECO)$(HOLD_ECO_PINS_INPUT)$(SLEW_ECO_INPUT)
 
 # Run the hold ECO of one mode: mode, input, output, constraints
 # The router can stop with DRT-1231 on a pin beside the new cells, so the ECO is run again, up to three times,
@@ -307,6 +311,7 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/eco.log flow/eco.tcl
 	$(call eco_hold,shift,$(BUILD_DIR)/route.odb,$(BUILD_DIR)/eco_shift.odb,$(SHIFT_SDC_FILE))
 	$(call eco_hold,func,$(BUILD_DIR)/eco_shift.odb,$@,$(SDC_FILE))
+	$(if $(SLEW_ECO_SCRIPT),ECO_IN=$@ ECO_OUT=$@ $(OPENROAD_RUN) -log $(BUILD_DIR)/eco_slew.log $(SLEW_ECO_SCRIPT))
 
 $(BUILD_DIR)/final.stamp: $(BUILD_DIR)/eco.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) flow/finish.tcl $(BACKEND_INPUTS) $(RCX_RULES)

@@ -16,7 +16,8 @@ R12_SDC = constraints/ste_1_2_func.sdc
 R12_SCHEDULE = crossing/skew_schedule.csv
 R12_FLOW = DESIGN_JSON=$(R12_SRC)/design.json BUILD_DIR=$(R12_BUILD) SDC_FILE=$(R12_SDC) SKEW_SCHEDULE=$(R12_SCHEDULE) \
   'FLOORPLAN_DIE_SIZE=178.2 89.1' 'DONT_USE_CELLS=$(G12_DONT_USE)' RC_FILE=grade/estimate_rc.tcl \
-  ROUTE_SETUP_MARGIN=45 GRT_SCRIPT=grade/global_route.tcl HOLD_ECO_PINS_FILE=crossing/eco_shift_pins.txt
+  ROUTE_SETUP_MARGIN=45 GRT_SCRIPT=grade/global_route.tcl HOLD_ECO_PINS_FILE=crossing/eco_shift_pins.txt \
+  SLEW_ECO_SCRIPT=crossing/eco_slew.tcl
 r12_make = $(MAKE) --no-print-directory $(1) $(R12_FLOW)
 
 .PHONY: r12-src r12-synth r12-place r12-cts r12-grt r12-route r12-eco r12-final r12-gds r12-ci \
