@@ -508,14 +508,26 @@ tree the clocks are ideal. A dash means the stage that gives the figure was not 
      - ``r12_4.rst``
    * - r12-6 (release 1.2)
      - d71f3b1 (r12-5's stage inputs); route and later stages on 14 threads
-     - make r12 from detailed route on r12-5's global route; running
+     - make r12 from detailed route on r12-5's global route; no ECO needed; sign-off fails on one pin's slew
+       (``scan_out[1]``'s port buffer, 0.76 ns at SS); own checks: skew schedule missed (109 of 715 pins); stopped
+       in the slew ECO that its views step began
+     - +18.0 final, +19.8 at sign-off
+     - 0
+     - +1.6 final, +2.5 at sign-off (FF)
+     - 0
+     - 23,384, 4,452, 3,976, 209, 0 in five passes
+     - 7,132
+     - ``r12_6.rst``
+   * - r12-7 (release 1.2)
+     - 548dd09 (the slew ECO at the end of the ECO stage); late stages on 14 threads
+     - make r12 from the ECO stage on r12-6's route; running
      - -
      - -
      - -
      - -
      - -
      - -
-     - ``r12_4.rst``
+     - ``r12_6.rst``
 
 Other records
 -------------

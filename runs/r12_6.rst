@@ -1,0 +1,101 @@
+Runs r12-6 and r12-7: release 1.2 with the FIFO restart mend, detailed route to sign-off
+========================================================================================
+
+Run r12-6: detailed route, ECO, sign-off
+----------------------------------------
+
+Run r12-6 is ``make r12`` at commit d71f3b1, in the build folder of runs r12-4 and r12-5, started at 14:00 with
+global route's stamp unchanged, so it resumed at detailed route on r12-5's global route (``build/r12/r12-6.log``).
+It ran alone on the machine, the late stages on 14 threads.
+
+Detailed route took 3 h 8 min in five passes (23,384, 4,452, 3,976, 209, then 0 violations), against nine passes
+and 3 h 7 min for r12-2. The ECO stage then found nothing to repair in either mode, so no ECO route ran:
+
+::
+
+   route: setup at SS: worst 18.0 ps, total 0.0 ps
+   route: hold: worst 20.5 ps at SS, 1.6 ps at FF
+   route: cells: 54573, 7132.1 um2, utilization 63.9% with macros
+   route: hold buffers: 4936, 359.8 um2, 5.05% of cell area
+   route: mclk at SS: insertion 317.4 ps, skew 60.6 ps, mean 285.6 ps over 5643 flip-flops
+   route: mclk at FF: insertion 187.2 ps, skew 35.7 ps, mean 167.2 ps over 5643 flip-flops
+   route: router violations: 0
+   route: antenna violations: 0
+   eco: 0 cells swapped to another threshold voltage
+   eco shift: worst hold 1.6 ps before the hold ECO
+   eco shift: 0 hold buffers
+   eco func: worst hold 1.6 ps before the hold ECO
+   eco func: 0 hold buffers
+   final: setup at SS: worst 18.0 ps, total 0.0 ps
+   final: scan_en: worst slew 108.6 ps at SS
+
+Sign-off inside ``make r12`` (``signoff run signoff/ste_1_2.toml -D build=build/r12/ste``):
+
+::
+
+   FAIL  electrical   7 of 13 items passed, 224 s
+           fail slew/func/SS: 1 pins over; worst output6728/A 0.7601 ns (at most 0.32)
+           fail slew/func/TT: 1 pins over; worst output6728/A 0.7009 ns (at most 0.32)
+           fail slew/func/FF: 1 pins over; worst output6728/A 0.6702 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst output6728/A 0.7601 ns (at most 0.32)
+           fail slew/shift/TT: 1 pins over; worst output6728/A 0.7009 ns (at most 0.32)
+           fail slew/shift/FF: 1 pins over; worst output6728/A 0.6702 ns (at most 0.32)
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL ste-1.2 (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other item passed, among them slack (setup +19.8 ps, hold +2.5 ps), the record against r12-3's row (within
+2%), lvs, drc, routing, ir, power (82.46 mW) and clocks.
+
+The failing pin is the input of ``scan_out[1]``'s port buffer. Its net starts at ``scan_out_gate_1``, the
+AND2x2 that the scan stitch (``flow/scan_stitch.tcl``) places at chain 1's last flip-flop, here
+``filter_bank.filter_limit[235]`` at (25.8, 32.7) um, and ends at the port buffer at (165.9, 2.2) um. In function
+``scan_mode`` is held at 0, so the net is constant there, and every repair of the flow (placement, global route,
+the ECOs) reads the functional constraints; the shift hold ECO reads the shift constraints but repairs only hold.
+No stage ever saw this net's slew. Sign-off found no pin over the limit in r12-3 or in releases 1.0 and 1.1; the
+stitch orders each chain by location, so a new placement can move a chain's end far from its port.
+
+The project's own checks (``scripts/own_checks.py``) passed every target but the skew schedule:
+
+::
+
+   mclk_insertion     | mclk insertion delay at SS     | 317.4 ps                             | <= 350 ps        | pass
+   mclk_skew          | mclk skew at SS and FF         | 60.6 ps SS, 35.7 ps FF               | <= 80 ps         | pass
+   skew_schedule      | scheduled pins against plan    | 109 of 715 pins off                  | within 20 ps     | MISS
+   scan_shift         | scan-sim                       | scan_sim: [  54.3 s] passed: 16 chains, 6524 flip-flops | exit 0           | pass
+   pins_as_1_0        | pin-check                      | pin_list: pass, outline and 1568 pin shapes equal grade/pins | exit 0           | pass
+
+The port groups' planned arrivals (``crossing/skew_schedule.csv``) were set from r12-3's tree. r12-6's tree, on the
+mended netlist placed anew, reaches its flip-flops 15.4 ps earlier on the mean at SS (285.6 ps against 301.0 ps),
+and the port groups moved with it: 53 of the 576 ring registers arrive 20.0 to 20.9 ps ahead of plan, the 32 tap
+directory data registers 22.7 to 23.9 ps and the 24 tap response data registers 24.5 to 25.7 ps, all at SS; at FF
+every pin is within 16 ps. The macros are within 13.2 ps at SS and 16.7 ps at FF. The stages aim the tree only at
+the macros' rows, so the port groups follow the tree's mean. The miss is listed in ``signoff/pending-1.2`` and
+stays open; the plan was not moved to the result.
+
+The slew ECO
+------------
+
+Commit 548dd09 ends 1.2's ECO stage with a slew ECO, ``crossing/eco_slew.tcl``: on the ECO stage's database and
+its extracted parasitics, with ``scan_mode`` and ``scan_en`` free, it lists the pins over their slew or
+capacitance limit, repairs only their nets (the resizer's single-net repair, along the net's Steiner tree with
+global route's 30% slew margin), adds buffers only, and routes the changed nets and their neighbours' again, as
+the hold ECO does. 1.0, 1.1 and the grade leave ``SLEW_ECO_SCRIPT`` empty, so their commands and stamps are as
+before. Two trials on r12-6's databases, in ``/tmp``, stopped before the route:
+
+- ``repair_design`` over the whole block, on the ECO stage's parasitics, found 26 nets over 70% of their limit and
+  added 31 buffers; on the final database, whose fillers leave no room, its detailed placement failed. The stage
+  therefore repairs only the nets over the limit.
+- The single-net repair found the one pin (760.98 ps at SS, as sign-off read), added two BUFx2 buffers on its net,
+  and took the wires off 3 changed nets and 167 nets of the new cells' neighbours.
+
+While r12-6 was in its own checks, the changed ``R12_FLOW`` reached its views step, whose sub-make reads the
+settings afresh: it found the ECO stage's stamp changed and began the ECO stage again, with a version of the
+script older than the one committed (the stamp held the hash of a still older one). It was stopped at 17:59 in the
+slew ECO's detailed route; make deleted the unfinished ECO database. r12-6 wrote no views.
+
+Run r12-7: the slew ECO to sign-off
+-----------------------------------
+
+Run r12-7 is ``make r12`` at commit 548dd09, in the same build folder, started at 18:00: the ECO stage's stamp had
+changed, so it began at the ECO stage on r12-6's route (``build/r12/r12-7.log``). It was running when this record was
+written.

@@ -105,7 +105,12 @@ at f4010fd) began it; global route stopped in its first repair round with EST-01
 after the clock balancing had moved one gate's clock pin. Global route now estimates parasitics afresh before its
 repairs (d71f3b1); run r12-5 (`make r12` at d71f3b1) remade global route (+45.0 ps setup, +4.9 ps hold, 0
 overflow) and was stopped in detailed route by the machine's stop, and run r12-6 (the same command) resumed at
-detailed route.
+detailed route (`runs/r12_6.rst`): routed clean, no ECO needed, setup +19.8 ps and hold +2.5 ps at sign-off, but
+sign-off failed on one pin's slew (0.76 ns at `scan_out[1]`'s port buffer, on a net that is constant in function
+and that no repair of the flow saw), and the own checks missed the skew schedule (109 of 715 pins, up to 25.7 ps
+early at SS, since the tree came out 15.4 ps earlier than r12-3's; listed in `signoff/pending-1.2`). 1.2's ECO
+stage now ends with a slew ECO (`crossing/eco_slew.tcl`, 548dd09), and run r12-7 (`make r12` at 548dd09) is
+running it on r12-6's route.
 
 **Release 1.2 is not released.** On r12-3's build its one open own target was the skew schedule: r12-3 was built
 and checked with the grade's schedule file, whose planned arrivals of the port groups come from the grade's own
