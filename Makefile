@@ -290,8 +290,11 @@ HOLD_ECO_PINS_FILE ?=
 HOLD_ECO_PINS_INPUT = $(if $(HOLD_ECO_PINS_FILE), $(HOLD_ECO_PINS_FILE))
 # SLEW_ECO_SCRIPT, where a build sets it, names a slew ECO that runs on the routed database after the hold ECOs
 # (ECO_IN and ECO_OUT both the ECO stage's database); unset, the stage and its stamp are as before.
+# SLEW_ECO_PINS_FILE holds the pins at which an earlier run of it stopped with DRT-1231, as HOLD_ECO_PINS_FILE does.
 SLEW_ECO_SCRIPT ?=
-SLEW_ECO_INPUT = $(if $(SLEW_ECO_SCRIPT), $(SLEW_ECO_SCRIPT) 'ROUTE_SLEW_MARGIN=$(ROUTE_SLEW_MARGIN)')
+SLEW_ECO_PINS_FILE ?=
+SLEW_ECO_INPUT = $(if $(SLEW_ECO_SCRIPT), $(SLEW_ECO_SCRIPT) 'ROUTE_SLEW_MARGIN=$(ROUTE_SLEW_MARGIN)'$(if \
+  $(SLEW_ECO_PINS_FILE), $(SLEW_ECO_PINS_FILE)))
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/route.odb FORCE
 	@$(STAMP) $@ $< flow/eco.tcl flow/eco_hold.tcl $(SHIFT_SDC_FILE) $(BACKEND_INPUTS) $(RCX_RULES) $(call settings_of,ECO)$(HOLD_ECO_PINS_INPUT)$(SLEW_ECO_INPUT)
 
@@ -307,11 +310,21 @@ eco_hold = pins=$(if $(and $(HOLD_ECO_PINS_FILE),$(filter shift,$(1))),$$(cat $(
 	  if [ -z "$$found" ] || [ $$attempt = 3 ]; then exit 1; fi; \
 	  echo "eco $(1): attempt $$attempt stopped on pins without access: $$found"; pins="$$pins $$found"; done
 
+# The slew ECO, with the same retries as the hold ECO
+eco_slew = pins="$(if $(SLEW_ECO_PINS_FILE),$$(cat $(SLEW_ECO_PINS_FILE)))"; \
+	for attempt in 1 2 3; do \
+	  ECO_IN=$@ ECO_OUT=$@ ECO_RETRY_PINS="$$pins" $(OPENROAD_RUN) -log $(BUILD_DIR)/eco_slew.log $(SLEW_ECO_SCRIPT) \
+	    >$(BUILD_DIR)/eco_slew.out 2>&1; \
+	  status=$$?; cat $(BUILD_DIR)/eco_slew.out; [ $$status = 0 ] && break; \
+	  found=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(BUILD_DIR)/eco_slew.out); \
+	  if [ -z "$$found" ] || [ $$attempt = 3 ]; then exit 1; fi; \
+	  echo "eco slew: attempt $$attempt stopped on pins without access: $$found"; pins="$$pins $$found"; done
+
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/eco.log flow/eco.tcl
 	$(call eco_hold,shift,$(BUILD_DIR)/route.odb,$(BUILD_DIR)/eco_shift.odb,$(SHIFT_SDC_FILE))
 	$(call eco_hold,func,$(BUILD_DIR)/eco_shift.odb,$@,$(SDC_FILE))
-	$(if $(SLEW_ECO_SCRIPT),ECO_IN=$@ ECO_OUT=$@ $(OPENROAD_RUN) -log $(BUILD_DIR)/eco_slew.log $(SLEW_ECO_SCRIPT))
+	$(if $(SLEW_ECO_SCRIPT),$(eco_slew))
 
 $(BUILD_DIR)/final.stamp: $(BUILD_DIR)/eco.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) flow/finish.tcl $(BACKEND_INPUTS) $(RCX_RULES)

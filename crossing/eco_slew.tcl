@@ -120,6 +120,16 @@ if {$violators > 0} {
       incr neighbours
     }
   }
+  # Take the wires off the nets of the pins that an earlier attempt's router left without an access point
+  # (ECO_RETRY_PINS, as in flow/eco_hold.tcl)
+  foreach name [regexp -all -inline {\S+} [expr {[info exists ::env(ECO_RETRY_PINS)] ? $::env(ECO_RETRY_PINS) : ""}]] {
+    set inst [$block findInst [file dirname $name]]
+    if {$inst eq "NULL" || [$inst findITerm [file tail $name]] eq "NULL"} continue
+    set net [[$inst findITerm [file tail $name]] getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    puts "eco slew: wires of [$net getName] taken off for $name"
+  }
   puts "eco slew: $added buffers, $changed nets to route again, and $neighbours nets of their neighbours"
   global_route -end_incremental -verbose
   global_connect

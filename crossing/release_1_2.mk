@@ -17,7 +17,7 @@ R12_SCHEDULE = crossing/skew_schedule.csv
 R12_FLOW = DESIGN_JSON=$(R12_SRC)/design.json BUILD_DIR=$(R12_BUILD) SDC_FILE=$(R12_SDC) SKEW_SCHEDULE=$(R12_SCHEDULE) \
   'FLOORPLAN_DIE_SIZE=178.2 89.1' 'DONT_USE_CELLS=$(G12_DONT_USE)' RC_FILE=grade/estimate_rc.tcl \
   ROUTE_SETUP_MARGIN=45 GRT_SCRIPT=grade/global_route.tcl HOLD_ECO_PINS_FILE=crossing/eco_shift_pins.txt \
-  SLEW_ECO_SCRIPT=crossing/eco_slew.tcl
+  SLEW_ECO_SCRIPT=crossing/eco_slew.tcl SLEW_ECO_PINS_FILE=crossing/eco_slew_pins.txt
 r12_make = $(MAKE) --no-print-directory $(1) $(R12_FLOW)
 
 .PHONY: r12-src r12-synth r12-place r12-cts r12-grt r12-route r12-eco r12-final r12-gds r12-ci \
@@ -35,6 +35,7 @@ $(R12_SRC)/.applied: $(R12_PATCHES) $(R11_SOURCES) $(R11_SRC)/.applied
 
 r12-src: $(R12_SRC)/.applied
 
+# crossing/eco_slew_pins.txt holds the pin at which run r12-7's slew ECO stopped with DRT-1231, in the same form.
 # crossing/eco_shift_pins.txt holds the pins at which run r12-2's shift hold ECO stopped with DRT-1231, one per
 # line, as the router named them; the ECO takes their wires off from its first attempt on (HOLD_ECO_PINS_FILE in
 # the Makefile).
