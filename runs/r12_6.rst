@@ -1,5 +1,5 @@
-Runs r12-6 and r12-7: release 1.2 with the FIFO restart mend, detailed route to sign-off
-========================================================================================
+Runs r12-6 to r12-8: release 1.2 with the FIFO restart mend, detailed route to sign-off
+=======================================================================================
 
 Run r12-6: detailed route, ECO, sign-off
 ----------------------------------------
@@ -97,5 +97,29 @@ Run r12-7: the slew ECO to sign-off
 -----------------------------------
 
 Run r12-7 is ``make r12`` at commit 548dd09, in the same build folder, started at 18:00: the ECO stage's stamp had
-changed, so it began at the ECO stage on r12-6's route (``build/r12/r12-7.log``). It was running when this record was
-written.
+changed, so it began at the ECO stage on r12-6's route (``build/r12/r12-7.log``). The setup and hold ECOs changed
+nothing, as in r12-6, and the slew ECO did what the trial did:
+
+::
+
+   eco slew: 1 pins over their slew or capacitance limit before the ECO
+   eco slew: repairing net6726
+   [INFO RSZ-0034] Found 1 slew violations.
+   [INFO RSZ-0055] Inserted 2 buffers in 1 nets.
+   eco slew: added wire12704 (BUFx2_ASAP7_75t_SL)
+   eco slew: added wire12705 (BUFx2_ASAP7_75t_SL)
+   eco slew: 2 buffers, 3 nets to route again, and 167 nets of their neighbours
+
+Its detailed route made passes over the whole block, as the hold ECO's did in r12-3: 2,146 violations after the
+first pass (32 min 39 s) and 1,224 after the second (32 min 41 s). In the third pass, at 19:31, the router stopped
+with ``DRT-1231`` (pin ``event_queue.entry\[0\].data\[55\]$_SDFF_PN0_/SI`` without an access point), and make
+deleted the unfinished ECO database. The slew ECO had no retry.
+
+Run r12-8
+---------
+
+Commit c8fbc3d gives the slew ECO the hold ECO's retry: the pins that a stopped attempt's router names lose their
+nets' wires in the next attempt, up to three attempts, and ``crossing/eco_slew_pins.txt`` seeds the pin that
+stopped r12-7. Run r12-8 is ``make r12`` at c8fbc3d, started at 19:41 in the same build folder; it begins at the ECO
+stage again (``build/r12/r12-8.log``). At about 35 minutes a pass it was not expected to reach sign-off before the
+machine's stop.

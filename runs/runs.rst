@@ -520,6 +520,17 @@ tree the clocks are ideal. A dash means the stage that gives the figure was not 
      - ``r12_6.rst``
    * - r12-7 (release 1.2)
      - 548dd09 (the slew ECO at the end of the ECO stage); late stages on 14 threads
+     - make r12 from the ECO stage on r12-6's route; the slew ECO's two buffers placed, its route stopped in the
+       third pass with DRT-1231
+     - -
+     - -
+     - -
+     - -
+     - ECO: 2,146, 1,224, then DRT-1231
+     - -
+     - ``r12_6.rst``
+   * - r12-8 (release 1.2)
+     - c8fbc3d (the slew ECO with retries and a seeded pin); late stages on 14 threads
      - make r12 from the ECO stage on r12-6's route; running
      - -
      - -
