@@ -541,8 +541,12 @@ section Resets above). It is built anew, not as an ECO. Run r12-3's build (``run
 command, and its views were built and read back (``make r12-views``: ``VIEWS PASS: 0 of 27 checks failed``), but it
 holds the sources from before the FIFO restart mend: the read side of the FIFO now acknowledges a clear request
 only out of its own reset, so that it restarts after every trace port reset at every ratio of the clocks, and the
-``trst_n`` edges of the clear moved (interface specification, Resets). The mended sources have not been laid out,
-so 1.2 is not released, and the figures below are r12-3's. That build was also not made from an empty build folder,
+``trst_n`` edges of the clear moved (interface specification, Resets). The mended sources were laid out in run
+r12-6 (``runs/r12_6.rst``), whose sign-off failed on the slew at ``scan_out[1]``'s port buffer (0.76 ns at SS),
+which 1.2's slew ECO mends but has not yet finished a run for, and whose port groups arrived up to 25.7 ps ahead of
+1.2's plan at SS. 1.2 is therefore not released, and the figures below are r12-3's; r12-6's tree is 15.4 ps earlier
+on the mean at SS than r12-3's (mclk insertion 317.4 ps, mean 285.6 ps), so the top must take 1.2's clock figures
+from the views of the build that is finally released. That build was also not made from an empty build folder,
 and its skew schedule is open (below). For the top:
 
 - Outline, pins, pin order and layers, supply pins and straps, and the macro row are release 1.0's. The own check
