@@ -144,8 +144,10 @@ Open or weak in 1.2 (r12-3 and r12-6 to r12-8):
 - One mutant of the FIFO's clear, "write pointer cleared at once on an mclk reset", survives `make
   r12-fifo-stress`: no test separates it from the design.
 - Detailed route took 3 h 20 min (r12-2) and 3 h 8 min (r12-6), and the shift hold ECO's incremental route 2 h 32
-  min (r12-3), on 14 threads, against 78 minutes for the grade's route of about the same size; an ECO's route
-  makes passes over the whole block (about 33 minutes each in r12-7, for two buffers); the cause is not found.
+  min (r12-3), on 14 threads, against 78 minutes for g12-5's route, whose passes had nearly the same violations
+  (23,788, 4,770, 3,911, 199 against r12-6's 23,384, 4,452, 3,976, 209) on the same thread count; the work is
+  the same, so a slower host is the likely cause, not confirmed. An ECO's route makes passes over the whole block
+  (about 33 minutes each in r12-7, for two buffers).
 - The function hold ECO reads the setup ECO's parasitics, which predate the shift ECO's five buffers; it read
   2.2 ps at FF and changed nothing, and sign-off, on the final extraction, read +4.8 ps.
 
