@@ -86,7 +86,11 @@ before. Two trials on r12-6's databases, in ``/tmp``, stopped before the route:
   added 31 buffers; on the final database, whose fillers leave no room, its detailed placement failed. The stage
   therefore repairs only the nets over the limit.
 - The single-net repair found the one pin (760.98 ps at SS, as sign-off read), added two BUFx2 buffers on its net,
-  and took the wires off 3 changed nets and 167 nets of the new cells' neighbours.
+  and took the wires off 3 changed nets and 167 nets of the new cells' neighbours. A third trial (after r12-7, on
+  the hold ECOs' database) then estimated every net from the placement: the slews at the three inputs of the
+  repaired chain were at most 86.6 ps at SS (``output6728/A`` 81.8 ps, ``wire12704/A`` 86.6 ps, ``wire12705/A``
+  41.9 ps), and no pin of the block was over its limit. Routed slews of these nets are read only by a finished
+  run.
 
 While r12-6 was in its own checks, the changed ``R12_FLOW`` reached its views step, whose sub-make reads the
 settings afresh: it found the ECO stage's stamp changed and began the ECO stage again, with a version of the
@@ -121,5 +125,6 @@ Run r12-8
 Commit c8fbc3d gives the slew ECO the hold ECO's retry: the pins that a stopped attempt's router names lose their
 nets' wires in the next attempt, up to three attempts, and ``crossing/eco_slew_pins.txt`` seeds the pin that
 stopped r12-7. Run r12-8 is ``make r12`` at c8fbc3d, started at 19:41 in the same build folder; it begins at the ECO
-stage again (``build/r12/r12-8.log``). At about 35 minutes a pass it was not expected to reach sign-off before the
+stage again (``build/r12/r12-8.log``); its slew ECO took the wires off ``net9096`` for the seeded pin. A CI run of
+c1c786c in a clean clone (``.ci/run`` with an empty HOME, 15 passed, 0 failed) ran beside it from 19:44 to 20:04. At about 35 minutes a pass it was not expected to reach sign-off before the
 machine's stop.
