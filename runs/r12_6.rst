@@ -126,5 +126,10 @@ Commit c8fbc3d gives the slew ECO the hold ECO's retry: the pins that a stopped 
 nets' wires in the next attempt, up to three attempts, and ``crossing/eco_slew_pins.txt`` seeds the pin that
 stopped r12-7. Run r12-8 is ``make r12`` at c8fbc3d, started at 19:41 in the same build folder; it begins at the ECO
 stage again (``build/r12/r12-8.log``); its slew ECO took the wires off ``net9096`` for the seeded pin. A CI run of
-c1c786c in a clean clone (``.ci/run`` with an empty HOME, 15 passed, 0 failed) ran beside it from 19:44 to 20:04. At about 35 minutes a pass it was not expected to reach sign-off before the
+c1c786c in a clean clone (``.ci/run`` with an empty HOME, 15 passed, 0 failed) ran beside it from 19:44 to 20:04.
+The slew ECO's first routing pass ended at 21:13 with 2,146 violations, as in r12-7 (38 min 28 s, slowed by the CI
+run and a one-thread trial beside it), and the second pass began; the machine's stop, due before its third pass
+ends, stops the run there. The next ``make r12`` in this folder begins at the ECO stage again: about 7 minutes of
+setup and hold ECOs, then the slew ECO's route (at least three passes of about 33 minutes), the finishing stage,
+the GDS and the sign-off. At about 35 minutes a pass it was not expected to reach sign-off before the
 machine's stop.

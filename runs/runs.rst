@@ -531,7 +531,8 @@ tree the clocks are ideal. A dash means the stage that gives the figure was not 
      - ``r12_6.rst``
    * - r12-8 (release 1.2)
      - c8fbc3d (the slew ECO with retries and a seeded pin); late stages on 14 threads
-     - make r12 from the ECO stage on r12-6's route; running
+     - make r12 from the ECO stage on r12-6's route; the slew ECO's route in its second pass (2,146 violations
+       after the first) at the machine's stop
      - -
      - -
      - -

@@ -111,8 +111,9 @@ and that no repair of the flow saw), and the own checks missed the skew schedule
 early at SS, since the tree came out 15.4 ps earlier than r12-3's; listed in `signoff/pending-1.2`). 1.2's ECO
 stage now ends with a slew ECO (`crossing/eco_slew.tcl`, 548dd09). Run r12-7 (`make r12` at 548dd09) placed its two
 buffers and stopped in the third pass of their route with DRT-1231 at a scan input nearby; the slew ECO now has the
-hold ECO's retries and that pin seeded (c8fbc3d), and run r12-8 (`make r12` at c8fbc3d) began the ECO stage again.
-Each pass of the ECO's route takes about 33 minutes on 14 threads here.
+hold ECO's retries and that pin seeded (c8fbc3d), and run r12-8 (`make r12` at c8fbc3d) began the ECO stage again;
+its route was in its second pass at the machine's stop. Each pass of the ECO's route takes about 33 minutes on 14
+threads here, so the next `make r12` needs about two and a half hours from the ECO stage to sign-off.
 
 **Release 1.2 is not released.** On r12-3's build its one open own target was the skew schedule: r12-3 was built
 and checked with the grade's schedule file, whose planned arrivals of the port groups come from the grade's own
