@@ -289,7 +289,7 @@ export ECO_HOLD_TRIGGER = 0
 HOLD_ECO_PINS_FILE ?=
 HOLD_ECO_PINS_INPUT = $(if $(HOLD_ECO_PINS_FILE), $(HOLD_ECO_PINS_FILE))
 # SLEW_ECO_SCRIPT, where a build sets it, names a slew ECO that runs on the routed database after the hold ECOs
-# (ECO_IN and ECO_OUT both the ECO stage's database); unset, the stage and its stamp are as before.
+# (ECO_IN the hold ECOs' database, ECO_OUT the ECO stage's); unset, the stage and its stamp are as before.
 # SLEW_ECO_PINS_FILE holds the pins at which an earlier run of it stopped with DRT-1231, as HOLD_ECO_PINS_FILE does.
 SLEW_ECO_SCRIPT ?=
 SLEW_ECO_PINS_FILE ?=
@@ -310,15 +310,19 @@ eco_hold = pins=$(if $(and $(HOLD_ECO_PINS_FILE),$(filter shift,$(1))),$$(cat $(
 	  if [ -z "$$found" ] || [ $$attempt = 3 ]; then exit 1; fi; \
 	  echo "eco $(1): attempt $$attempt stopped on pins without access: $$found"; pins="$$pins $$found"; done
 
-# The slew ECO, with the same retries as the hold ECO
-eco_slew = pins="$(if $(SLEW_ECO_PINS_FILE),$$(cat $(SLEW_ECO_PINS_FILE)))"; \
+# The slew ECO, with the same retries as the hold ECO. The hold ECOs' database is moved aside first and the
+# ECO's result is moved in last, so that a run stopped inside the slew ECO leaves no ECO database that make
+# would take as up to date.
+eco_slew = mv $@ $(BUILD_DIR)/eco_hold.odb; \
+	pins="$(if $(SLEW_ECO_PINS_FILE),$$(cat $(SLEW_ECO_PINS_FILE)))"; \
 	for attempt in 1 2 3; do \
-	  ECO_IN=$@ ECO_OUT=$@ ECO_RETRY_PINS="$$pins" $(OPENROAD_RUN) -log $(BUILD_DIR)/eco_slew.log $(SLEW_ECO_SCRIPT) \
-	    >$(BUILD_DIR)/eco_slew.out 2>&1; \
+	  ECO_IN=$(BUILD_DIR)/eco_hold.odb ECO_OUT=$@.part ECO_RETRY_PINS="$$pins" \
+	    $(OPENROAD_RUN) -log $(BUILD_DIR)/eco_slew.log $(SLEW_ECO_SCRIPT) >$(BUILD_DIR)/eco_slew.out 2>&1; \
 	  status=$$?; cat $(BUILD_DIR)/eco_slew.out; [ $$status = 0 ] && break; \
 	  found=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(BUILD_DIR)/eco_slew.out); \
 	  if [ -z "$$found" ] || [ $$attempt = 3 ]; then exit 1; fi; \
-	  echo "eco slew: attempt $$attempt stopped on pins without access: $$found"; pins="$$pins $$found"; done
+	  echo "eco slew: attempt $$attempt stopped on pins without access: $$found"; pins="$$pins $$found"; done; \
+	mv $@.part $@
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/eco.log flow/eco.tcl
