@@ -537,40 +537,36 @@ Release 1.2
 Release 1.2 is release 1.1's function with the trace FIFO and the reset crossings mended (the plan, sections Trace
 FIFO, Register bridge, Resets and Release 1.2). Registers, ports, packets and ``ID`` (``0x53540217``) are release
 1.1's. Only the edges at which a domain sees another domain's reset move (interface specification, Resets, and the
-section Resets above). It is built anew, not as an ECO. Run r12-3's build (``runs/r12_3.rst``) passes the sign-off
-command, and its views were built and read back (``make r12-views``: ``VIEWS PASS: 0 of 27 checks failed``), but it
-holds the sources from before the FIFO restart mend: the read side of the FIFO now acknowledges a clear request
-only out of its own reset, so that it restarts after every trace port reset at every ratio of the clocks, and the
-``trst_n`` edges of the clear moved (interface specification, Resets). The mended sources were laid out in run
-r12-6 (``runs/r12_6.rst``), whose sign-off failed on the slew at ``scan_out[1]``'s port buffer (0.76 ns at SS),
-which 1.2's slew ECO mends but has not yet finished a run for, and whose port groups arrived up to 25.7 ps ahead of
-1.2's plan at SS. 1.2 is therefore not released, and the figures below are r12-3's; r12-6's tree is 15.4 ps earlier
-on the mean at SS than r12-3's (mclk insertion 317.4 ps, mean 285.6 ps), so the top must take 1.2's clock figures
-from the views of the build that is finally released. That build was also not made from an empty build folder,
-and its skew schedule is open (below). For the top:
+section Resets above). It is built anew, not as an ECO. Release 1.2 is commit 4ac0a37, signed off on run r12-9's
+build (``runs/r12_6.rst``): ``SIGNOFF PASS`` with ``--release``, the own checks passed with the skew schedule open
+(below), and the views built and read back (``make r12-views``: ``VIEWS PASS: 0 of 27 checks failed``). The build
+was not made from an empty build folder (its stages up to detailed route come from runs r12-4 to r12-6 at the same
+stage inputs). For the top:
 
 - Outline, pins, pin order and layers, supply pins and straps, and the macro row are release 1.0's. The own check
-  ``pins_as_1_0`` compares every pin shape with route-11's, and r12-3's final database equals it. The abstract can
+  ``pins_as_1_0`` compares every pin shape with route-11's, and r12-9's final database equals it. The abstract can
   stand in 1.0's place. The netlist, the placement and every clock tree are new, so views, SPEF and netlist must
   all be release 1.2's (``make r12-views`` into ``build/r12/ste/views/``), written one corner to a session.
 - Constraints: the functional SDC is ``constraints/ste_1_2_func.sdc``, 1.0's with the reasons of the FIFO's
   crossings stated for the new FIFO; every port budget is 1.0's. Scan shift is ``constraints/ste_shift.sdc``,
   unchanged.
-- Clocks: 1.2's trees are later than 1.1's, most of all dclk's. In r12-3 mclk's insertion was 329.1 ps at SS with
-  a mean of 301.0 ps (1.1: 321.4 and 290.2 ps), tclk's 309.9 ps with a mean of 301.6 ps (1.1: 280.7 ps), and dclk's
-  502.1 ps with a mean of 468.8 ps (1.1: 343.7 ps). The top's trees must allow for 1.2's figures, which the views
-  give. Sign-off's mclk port skew was 21.6 ps at SS, against its 47.15 ps window.
-- Skew schedule: the port registers are aimed 20 ps ahead of the flip-flops' mean, as in the grade, and the table
-  macros at 298 ps at SS. The achieved arrivals of r12-3 are ``runs/skew_schedule_achieved_1_2.csv``. r12-3 was
-  built and checked with the grade's schedule file, whose planned arrivals of the port groups are the grade's own,
-  and against those its 32 tap directory data and 3 tap valid registers arrived 22.3 to 41.4 ps early at SS;
-  against 1.2's own mean every port group lay between 24.0 and 10.6 ps ahead of it at SS. 1.2's own schedule
-  (``crossing/skew_schedule.csv``) plans the port groups at r12-3's achieved group means, for the next build.
+- Clocks: in r12-9 mclk's insertion was 317.5 ps at SS with a mean of 285.7 ps (1.1: 321.4 and 290.2 ps), tclk's
+  280.6 ps with a mean of 273.4 ps (1.1: 280.7 ps), and dclk's 380.1 ps with a mean of 369.6 ps (1.1: 343.7 ps).
+  The top's trees must allow for 1.2's figures, which the views give. Sign-off's mclk port skew was 24.0 ps at SS,
+  against its 47.15 ps window.
+- Skew schedule: 1.2's plan (``crossing/skew_schedule.csv``) aims the table macros at 298 ps at SS and the port
+  groups at run r12-3's achieved group means, 20 ps ahead of r12-3's flip-flop mean. r12-9's tree is 15.3 ps earlier
+  on the mean, and 95 of its 715 scheduled pins arrive more than 20 ps ahead of plan at SS: 39 ring registers by
+  up to 20.7 ps, the 32 tap directory data registers by up to 23.8 ps and the 24 tap response data registers by up
+  to 25.6 ps; at FF every pin lies within 16.6 ps. This target is missed and open. The achieved arrivals are
+  ``runs/skew_schedule_achieved_1_2.csv``; the port registers' launch and capture times that the top sees are in
+  1.2's timing models.
 - Scan: the chains are stitched anew, 16 chains and 6,524 flip-flops (1.1: 6,490), with the two-flop synchronizers
   on the chains of their clock and the reset synchronizers on none (section Scan above). The mclk chains hold 452
   or 453 flip-flops, the tclk chain 99 and the dclk chain 87. Every test pattern must be generated again. The
-  shift simulation of r12-3's final netlist passed through all 16 chains.
-- Power: 81.94 mW at TT with the workload's activity, 1.240 mW of it leakage, and a static drop of 1.98% at the feed
+  shift simulation of r12-9's final netlist passed through all 16 chains. The scan-out ports' nets are constant
+  in function; chain 1's ends at a flip-flop 140 um from its port, and a slew ECO buffered that net after routing.
+- Power: 82.46 mW at TT with the workload's activity, 1.238 mW of it leakage, and a static drop of 1.99% at the feed
   points of 1.0's grid.
 
 .. list-table:: Release 1.2 against release 1.1, sign-off figures
@@ -578,49 +574,49 @@ and its skew schedule is open (below). For the top:
 
    * - Figure
      - Release 1.1 (eco-6)
-     - Release 1.2 (r12-3)
+     - Release 1.2 (r12-9)
    * - setup at SS in function
      - +8.5 ps
-     - +30.6 ps
+     - +16.0 ps
    * - hold at FF, function and shift
      - +7.1 ps, +7.1 ps
-     - +4.8 ps, +4.8 ps (``trace_fifo.memory.macro/wdata_in[49]``)
+     - +3.0 ps, +3.0 ps (``trace_fifo.memory.macro/wdata_in[44]``)
    * - hold at SS, function and shift
      - +18.5 ps, +11.9 ps
-     - +23.6 ps, +21.4 ps
+     - +20.3 ps, +20.3 ps
    * - mclk insertion and skew at SS (unscheduled flip-flops)
      - 321.4 ps, 61.8 ps
-     - 329.1 ps, 59.8 ps
+     - 317.5 ps, 60.6 ps
    * - mclk insertion and skew at FF
      - 186.2 ps, 35.2 ps
-     - 194.6 ps, 36.4 ps
+     - 187.5 ps, 36.0 ps
    * - mclk mean arrival at SS and FF
      - 290.2 ps, 169.2 ps
-     - 301.0 ps, 176.8 ps
+     - 285.7 ps, 167.3 ps
    * - tclk and dclk insertion at SS
      - 280.7 ps, 343.7 ps
-     - 309.9 ps, 502.1 ps
+     - 280.6 ps, 380.1 ps
    * - skew schedule: worst macro pin and port register against plan, SS
      - 13.0 ps, 17.1 ps
-     - 14.7 ps, 41.4 ps (against the grade's plan; open)
+     - 13.1 ps, 25.6 ps (missed, open)
    * - flip-flops on scan chains
      - 6,490
      - 6,524
    * - placed cells, cell area
      - 53,873, 7,013.5 um2
-     - 55,790, 7,184.7 um2
+     - 54,575, 7,132.3 um2
    * - hold buffers and delay cells
      - 4.57% of cell area
-     - 5.79% of cell area
+     - 5.05% of cell area
    * - power at TT with the workload's activity
      - 82.3 mW
-     - 81.9 mW
+     - 82.5 mW
    * - static IR drop at the feed points
      - 1.98%
-     - 1.98%
+     - 1.99%
 
-The release 1.2 figures come from the sign-off command, the own checks and ``make clock-report`` on run r12-3's
-build (``runs/r12_3.rst``), and the release 1.1 figures from the section above.
+The release 1.2 figures come from the sign-off command, the own checks and the clock report inside ``make r12`` on
+run r12-9's build (``runs/r12_6.rst``), and the release 1.1 figures from the section above.
 
 Release 2.0: the 1.2 GHz speed grade
 ------------------------------------

@@ -464,9 +464,13 @@ port groups' planned arrivals, which only the clock report checks, are the group
 reached, a build of 1.2 with the same flow and settings: ring inputs 280 and 169 ps at SS and FF, tap request data
 288 and 171, tap response data 288 and 168, tap directory data 289 and 169, tap valids 281 and 164. r12-3 itself
 was checked against the grade's planned arrivals, from the grade's own tree, and missed them at the tap directory
-data and valid registers by up to 41.4 ps. Its functional constraints (``constraints/ste_1_2_func.sdc``) are
+data and valid registers by up to 41.4 ps. The tree of the mended netlist, placed anew, came out 15.3 ps earlier
+on the mean at SS, and in run r12-9, release 1.2's build, 95 port registers arrive 20.0 to 25.6 ps ahead of these
+figures at SS, a miss that stays open. Its functional constraints (``constraints/ste_1_2_func.sdc``) are
 1.0's with the reasons of the FIFO's crossings stated for the new FIFO; its sign-off configuration is
-``signoff/ste_1_2.toml``. Releases 1.0, 1.1 and 2.0 keep their files and stamps; 2.0 builds 1.1's sources and takes
+``signoff/ste_1_2.toml``. Its ECO stage ends with a slew ECO (``crossing/eco_slew.tcl``), which repairs slew and
+capacitance with ``scan_mode`` and ``scan_en`` free and adds buffers only: the scan-out nets are constant in
+function, so no earlier repair of the flow sees them. Releases 1.0, 1.1 and 2.0 keep their files and stamps; 2.0 builds 1.1's sources and takes
 the patch when its work resumes.
 
 Besides the block's bench, three checks cover the mend. ``make r12-reset-crossings`` runs

@@ -1,5 +1,5 @@
-Runs r12-6 to r12-8: release 1.2 with the FIFO restart mend, detailed route to sign-off
-=======================================================================================
+Runs r12-6 to r12-9: release 1.2 with the FIFO restart mend, detailed route to release
+======================================================================================
 
 Run r12-6: detailed route, ECO, sign-off
 ----------------------------------------
@@ -128,8 +128,112 @@ stopped r12-7. Run r12-8 is ``make r12`` at c8fbc3d, started at 19:41 in the sam
 stage again (``build/r12/r12-8.log``); its slew ECO took the wires off ``net9096`` for the seeded pin. A CI run of
 c1c786c in a clean clone (``.ci/run`` with an empty HOME, 15 passed, 0 failed) ran beside it from 19:44 to 20:04.
 The slew ECO's first routing pass ended at 21:13 with 2,146 violations, as in r12-7 (38 min 28 s, slowed by the CI
-run and a one-thread trial beside it), and the second pass began; the machine's stop, due before its third pass
-ends, stops the run there. The next ``make r12`` in this folder begins at the ECO stage again: about 7 minutes of
-setup and hold ECOs, then the slew ECO's route (at least three passes of about 33 minutes), the finishing stage,
-the GDS and the sign-off. At about 35 minutes a pass it was not expected to reach sign-off before the
-machine's stop.
+run and a one-thread trial beside it), and the second pass began; the machine's stop ended the run there.
+
+Run r12-9: the slew ECO to sign-off and release
+-----------------------------------------------
+
+The machine's stop ended r12-8 inside the slew ECO, which then rewrote the ECO stage's database in place. The hold
+ECOs had already written that database, so it stood newer than its stamp, and its content equalled r12-6's ECO
+database (neither hold ECO changed anything), so the finishing stage's stamp was unchanged too. ``make r12`` at
+2bc4440, started at 23:01, therefore went straight to sign-off on r12-6's final database, and was stopped at 23:02.
+Commit ba32dc0 makes the slew ECO move the hold ECOs' database aside first (``eco_hold.odb``) and its own result in
+last, so that a stopped run leaves no ECO database behind; 1.0's commands are unchanged.
+
+Run r12-9 is ``make r12`` at ba32dc0, in the same build folder, with the left-over ECO database deleted by hand,
+started at 23:02:50 and ended at 01:49:06 (2 h 46 min) with exit status 0 (``build/r12/r12-9.log``). It ran alone
+on the machine, the late stages on 14 threads. The setup and hold ECOs changed nothing, as in r12-6, and the slew
+ECO repaired the one pin as in r12-7, with the seeded pin's net (``net9096``) taken off too:
+
+::
+
+   eco slew: 1 pins over their slew or capacitance limit before the ECO
+   eco slew: repairing net6726
+   eco slew: added wire12704 (BUFx2_ASAP7_75t_SL)
+   eco slew: added wire12705 (BUFx2_ASAP7_75t_SL)
+   eco slew: wires of net9096 taken off for event_queue.entry\[0\].data\[55\]$_SDFF_PN0_/SI
+   eco slew: 2 buffers, 3 nets to route again, and 167 nets of their neighbours
+   eco slew: 2 buffers
+   final: setup at SS: worst 14.3 ps, total 0.0 ps
+   final: hold: worst 20.0 ps at SS, 2.0 ps at FF
+   final: cells: 54575, 7132.3 um2, utilization 63.9% with macros
+   final: hold buffers: 4936, 359.8 um2, 5.05% of cell area
+   final: SLVT: 163 cells, 0.3% of cells
+   final: mclk at SS: insertion 317.5 ps, skew 60.6 ps, mean 285.7 ps over 5643 flip-flops
+   final: mclk at FF: insertion 187.5 ps, skew 36.0 ps, mean 167.3 ps over 5643 flip-flops
+   final: router violations: 0
+   final: scan_en: worst slew 109.2 ps at SS
+
+The slew ECO's detailed route took 1 h 59 min 48 s in six passes over the whole block: 2,146, 1,224, 1,209, 35,
+2 and 0 violations, in 29:44, 30:38, 26:21, 22:31, 7:51 and 0:38 minutes. The DRT-1231 that stopped r12-7 in its
+third pass did not recur, so the first attempt routed.
+
+Sign-off inside ``make r12`` (``signoff run signoff/ste_1_2.toml -D build=build/r12/ste``), with the record compared
+against r12-3's row of ``runs/signoff.csv``:
+
+::
+
+   PASS  electrical   13 of 13 items passed, 218 s
+   PASS  slack        39 of 39 items passed, 223 s
+   PASS  clocks       16 of 16 items passed, 1063 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ste-1.2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures: setup +16.0 ps at SS in function (``capture_request_data[37]`` to ``event_queue.request_selected``),
+hold +3.0 ps at FF in both modes (``fifo_word[44]`` to ``trace_fifo.memory.macro/wdata_in[44]``) and +20.3 ps at
+SS; worst slew 0.3033 ns at FF (``_76788_/B``) and capacitance 15.54 fF, no pin over; clock slew 26.4 ps at TT;
+mclk port skew 24.0 ps at SS against its 47.15 ps window; static drop 1.99% (VSS) and 1.93% (VDD); 82.46 mW at TT
+with the workload's activity, 1.238 mW of it leakage; 0 router violations and the drc, lvs and routing items
+passed. An OpenSTA session on sign-off's database and SS parasitics with the shift constraints read the routed
+slews of the repaired chain as 77.9 ps at ``output6728/A``, 71.4 ps at ``wire12704/A`` and 49.1 ps at
+``wire12705/A`` (the placement's estimate before the route: 81.8, 86.6 and 41.9 ps).
+
+The project's own checks (``scripts/own_checks.py``) passed every target but the skew schedule, which
+``signoff/pending-1.2`` lists as open:
+
+::
+
+   mclk_insertion     | mclk insertion delay at SS     | 317.5 ps                             | <= 350 ps        | pass
+   mclk_skew          | mclk skew at SS and FF         | 60.6 ps SS, 36.0 ps FF               | <= 80 ps         | pass
+   skew_schedule      | scheduled pins against plan    | 95 of 715 pins off                   | within 20 ps     | open
+   scan_shift         | scan-sim                       | scan_sim: [  69.0 s] passed: 16 chains, 6524 flip-flops | exit 0           | pass
+   pins_as_1_0        | pin-check                      | pin_list: pass, outline and 1568 pin shapes equal grade/pins | exit 0           | pass
+   own checks: passed, 1 open
+
+The 95 pins are 39 of the 576 ring registers (20.0 to 20.7 ps ahead of plan at SS), the 32 tap directory data
+registers (22.6 to 23.8 ps) and the 24 tap response data registers (24.3 to 25.6 ps); at FF every pin lies within
+16.6 ps, and the macros within 13.1 ps at SS. The tree is r12-6's, so the miss is r12-6's cause (above); after the
+slew ECO's route 14 ring registers fewer lie over 20 ps (r12-6: 53 of 109). The achieved arrivals are
+``runs/skew_schedule_achieved_1_2.csv``.
+
+``make r12-flag-paths`` on the final database with its extracted parasitics, setup at SS in function
+(``build/r12/ste/final_flag_paths.rpt``):
+
+::
+
+   full flag: write pointer            +83.2 ps  to trace_pipeline.packer.limits_after_previous[30]
+   full flag: read pointer seen       +126.2 ps  to trace_pipeline.packer.packet_after_reference[70]
+   full flag: clear state             +105.8 ps  to trace_pipeline.packer.packet_after_reference[70]
+   empty flag: read pointer           +781.1 ps  to trace_fifo.read_valid_gate/ENA
+   empty flag: write pointer seen     +768.7 ps  to trace_fifo.read_valid_gate/ENA
+   empty flag: clear state            +694.7 ps  to trace_fifo.read_valid_gate/ENA
+   trst_n in mclk                      +79.7 ps  to trace_pipeline.packer.packet_after_reference[70]
+   mrst_n in dclk                    +9385.0 ps  to register_bridge.read_data_gate/ENA
+
+The views step wrote 1.2's views in ``build/r12/ste/views/``, one corner to a session, and read them back:
+``check_views: [ 165.6 s] VIEWS PASS: 0 of 27 checks failed``.
+
+``runs/r12-9.png`` is the finishing stage's picture of the filled layout.
+
+Record and release
+------------------
+
+On the same build, ``signoff run signoff/ste_1_2.toml -D build=build/r12/ste --record`` (its own output folder)
+printed ``SIGNOFF PASS ste-1.2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`` and
+rewrote 1.2's row of ``runs/signoff.csv`` with r12-9's figures (setup 0.016013 ns, hold 0.002961 ns, 82.4649 mW,
+45,410 synthesized cells, 455,540 um of wire), committed as 4ac0a37. At that commit, with the tree clean,
+``signoff run signoff/ste_1_2.toml -D build=build/r12/ste --release`` printed:
+
+::
+
+   SIGNOFF PASS ste-1.2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -540,6 +540,18 @@ tree the clocks are ideal. A dash means the stage that gives the figure was not 
      - -
      - -
      - ``r12_6.rst``
+   * - r12-9 (release 1.2)
+     - ba32dc0 (the slew ECO's database moved in last); late stages on 14 threads
+     - make r12 from the ECO stage on r12-6's route; slew ECO of 2 buffers routed at its first attempt; SIGNOFF
+       PASS, with ``--release`` at 4ac0a37 (release 1.2); own checks: skew schedule missed (95 of 715 pins),
+       open; views pass
+     - +14.3 final, +16.0 at sign-off
+     - 0
+     - +2.0 final, +3.0 at sign-off (FF)
+     - 0
+     - ECO: 2,146, 1,224, 1,209, 35, 2, 0 in six passes
+     - 7,132
+     - ``r12_6.rst``
 
 Other records
 -------------
@@ -569,5 +581,5 @@ These records judge a build that the table already lists, or are not of one flow
 The data files beside the records are ``signoff.csv`` (the sign-off command's recorded figures, which the release
 bars compare), ``shift_hold_route_6.csv`` and ``shift_hold_route_11.csv`` (hold in scan shift at route-6's failing
 endpoints), ``skew_schedule_achieved.csv``, ``skew_schedule_achieved_1_1.csv`` and ``skew_schedule_achieved_1_2.csv`` (the
-achieved skew schedule of route-11, eco-6 and r12-3), and the layout pictures of runs place-5, route-6, route-11,
-eco-4, eco-6 and r12-3.
+achieved skew schedule of route-11, eco-6 and r12-9), and the layout pictures of runs place-5, route-6, route-11,
+eco-4, eco-6, g12-1 (placed and routed), g12-5, r12-3 and r12-9.

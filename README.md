@@ -65,81 +65,55 @@ released once `make grade-1200` on a clean checkout of the release commit repeat
 
 Release 1.2 mends the trace FIFO and the reset crossings of 1.1 (`doc/plan.rst`, sections Trace FIFO, Register
 bridge, Resets and Release 1.2). The FIFO's flags come from Gray counts passed through two-flop synchronizers, so
-every path through a flag is a timed register path; both pointers are cleared by a four-phase handshake; and mclk
-takes `trst_n`, dclk `mrst_n`, through a reset synchronizer and a two-flop synchronizer of its own clock. Its
-sources (`crossing/rtl.patch` on 1.1's, commit ca6b00d, with the restart mend of a071398) pass the locked bench (17 of 17 runs), coverage and
-mutants, the four-state check, `make r12-reset-crossings` (0 failures; 1,291 on 1.1's netlist), `make
-r12-fifo-stress` and `make r12-reset-edges` (40 pulses of each reset, every edge count as the interface gives it).
-Run r12-3 (`runs/r12_3.rst`, `make r12` at 31aa5be on the stages of runs r12-1 and r12-2, whose stamps were
-unchanged) took release 1.2 through both hold ECOs, the finishing stage and the GDS: setup +30.6 ps at SS, hold
-+4.8 ps at FF in both modes, mclk insertion 329.1 ps and skew 59.8 ps at SS, 0 router violations. On its build
-`signoff run signoff/ste_1_2.toml -D build=build/r12/ste --record` printed the line below and wrote 1.2's row of
-`runs/signoff.csv` (commit 3223bb9). The views printed the second line below. The own checks inside `make r12`
-failed on the skew schedule, and printed the third line once it was listed as open in `signoff/pending-1.2`:
+every path through a flag is a timed register path; both pointers are cleared by a four-phase handshake, whose read
+side acknowledges only out of its own reset; and mclk takes `trst_n`, dclk `mrst_n`, through a reset synchronizer
+and a two-flop synchronizer of its own clock. Its sources (`crossing/rtl.patch` on 1.1's, commit ca6b00d, with the
+restart mend of a071398) pass the locked bench (17 of 17 runs), coverage and mutants, the four-state check, `make
+r12-reset-crossings` (0 failures; 1,291 on 1.1's netlist), `make r12-fifo-stress` (whose restart runs fail on a
+copy without the restart mend, `make r12-fifo-restart-bad`) and `make r12-reset-edges` (40 pulses of each reset,
+every edge count as the interface gives it).
 
-```
-SIGNOFF PASS ste-1.2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-check_views: [ 147.8 s] VIEWS PASS: 0 of 27 checks failed
-own checks: passed, 1 open
-```
-
-At that commit `signoff run signoff/ste_1_2.toml -D build=build/r12/ste --release` on the same build printed:
+**Release 1.2 is commit 4ac0a37, signed off on run r12-9's build, with one target of the requirements missed: the
+skew schedule (below).** Run r12-9 (`runs/r12_6.rst`, `make r12` at ba32dc0) took the mended sources from run
+r12-6's route through the ECO stage, whose slew ECO (`crossing/eco_slew.tcl`) buffered the one scan-out net over
+its slew limit, the finishing stage, the GDS, sign-off, own checks and views: setup +16.0 ps at SS, hold +3.0 ps at
+FF in both modes, mclk insertion 317.5 ps and skew 60.6 ps at SS, 0 router violations (layout picture
+`runs/r12-9.png`). `make r12` printed the first three lines below; `signoff run signoff/ste_1_2.toml -D build=build/r12/ste --record` then wrote 1.2's row of
+`runs/signoff.csv` (commit 4ac0a37), and at that commit `signoff run signoff/ste_1_2.toml -D build=build/r12/ste
+--release` on the same build printed the last line:
 
 ```
 SIGNOFF PASS ste-1.2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+own checks: passed, 1 open
+check_views: [ 165.6 s] VIEWS PASS: 0 of 27 checks failed
+SIGNOFF PASS ste-1.2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 ```
 
-**Release 1.2's sources changed after run r12-3, and the changed sources have not been laid out.** With the patch
-that r12-3 builds (31aa5be), the FIFO's read side acknowledged a clear request even during its own reset, so that
-after a trace port reset, with tclk slower than about four mclk periods, the write side could lower the only request
-that would release the read side before the read side had left reset, and the port then stayed silent until the
-next reset (the stress bench's restart runs on the unmended copy stopped the port from 4.3 mclk periods a tclk
-period on, and never at tclk periods from 0.7 to 3.3 ns). The read side now acknowledges only out of its own
-reset (`crossing/rtl.patch`, plan section Trace FIFO). The locked bench, coverage and mutants pass on the mended
-sources (`signoff run signoff/ste_1_2.toml --only lock,design,bench,coverage,mutants`), and so do `make
-r12-fifo-stress`, whose restart runs (tclk from 500 to 9,000 ps, every reset followed by a check that words leave)
-fail on the unmended copy (`make r12-fifo-restart-bad`), and `make r12-reset-edges` with the moved `trst_n`
-figures (interface specification, Resets). The figures and sign-off lines above are of r12-3's build, not of the
-current sources; 1.2 needs a new layout run (`make r12`) and sign-off. Run r12-4 (`runs/r12_4.rst`, `make r12`
-at f4010fd) began it; global route stopped in its first repair round with EST-0104 (inconsistent parasitics state)
-after the clock balancing had moved one gate's clock pin. Global route now estimates parasitics afresh before its
-repairs (d71f3b1); run r12-5 (`make r12` at d71f3b1) remade global route (+45.0 ps setup, +4.9 ps hold, 0
-overflow) and was stopped in detailed route by the machine's stop, and run r12-6 (the same command) resumed at
-detailed route (`runs/r12_6.rst`): routed clean, no ECO needed, setup +19.8 ps and hold +2.5 ps at sign-off, but
-sign-off failed on one pin's slew (0.76 ns at `scan_out[1]`'s port buffer, on a net that is constant in function
-and that no repair of the flow saw), and the own checks missed the skew schedule (109 of 715 pins, up to 25.7 ps
-early at SS, since the tree came out 15.4 ps earlier than r12-3's; listed in `signoff/pending-1.2`). 1.2's ECO
-stage now ends with a slew ECO (`crossing/eco_slew.tcl`, 548dd09). Run r12-7 (`make r12` at 548dd09) placed its two
-buffers and stopped in the third pass of their route with DRT-1231 at a scan input nearby; the slew ECO now has the
-hold ECO's retries and that pin seeded (c8fbc3d), and run r12-8 (`make r12` at c8fbc3d) began the ECO stage again;
-its route was in its second pass at the machine's stop. Each pass of the ECO's route takes about 33 minutes on 14
-threads here, so the next `make r12` needs about two and a half hours from the ECO stage to sign-off.
+The open own target is the skew schedule: 95 of 715 scheduled pins arrive more than 20 ps ahead of 1.2's plan at
+SS (39 ring registers by up to 20.7 ps, the 32 tap directory data registers by 22.6 to 23.8 ps and the 24 tap
+response data registers by 24.3 to 25.6 ps; every pin within 16.6 ps at FF). The plan (`crossing/skew_schedule.csv`)
+set the port groups at run r12-3's achieved group means; the mended netlist, placed anew, has a tree 15.3 ps
+earlier on the mean at SS (285.7 ps against 301.0 ps), and the stages aim the tree only at the macros' rows, so the
+port groups followed the mean. It is listed open in `signoff/pending-1.2`; the plan was not moved to the result.
+r12-9 is not a build from an empty folder: its stages up to the tree were made by r12-4 (f4010fd), global route by
+r12-5 and detailed route by r12-6 (d71f3b1), each with the stamps that `make r12` at ba32dc0 found unchanged. The
+FIFO's full-flag paths are +83.2 ps or more on its final database, and the mclk paths from the `trst_n` copy +79.7
+ps (`make r12-flag-paths`). 1.2 needs none of 1.1's netlist ECO scripts (`eco/`, besides its source patches); they
+stay in the tree, outside 1.2's build, and run with `make r11` (eco-7 ran them at e99dbe8). Run r12-3
+(`runs/r12_3.rst`) signed off the sources before the restart mend; runs r12-4 to r12-8 (`runs/r12_4.rst`,
+`runs/r12_6.rst`) led to r12-9.
 
-**Release 1.2 is not released.** On r12-3's build its one open own target was the skew schedule: r12-3 was built
-and checked with the grade's schedule file, whose planned arrivals of the port groups come from the grade's own
-tree, and its 32 tap directory data registers arrived 22.3 to 23.3 ps and its 3 tap valid registers 41.1 to 41.4
-ps ahead of those figures at SS (listed open in `signoff/pending-1.2` at 8c586b4). Every port group lay within 20 ps
-of the -20 ps offset from 1.2's own mean. 1.2 now has a schedule of its own (`crossing/skew_schedule.csv`), which
-plans the port groups at r12-3's achieved group means; r12-6, the next build, missed it by up to 25.7 ps (above),
-and it is listed open in `signoff/pending-1.2` again, with r12-6's figures. r12-3 is not a build from an empty folder either: its stages up to global route were made by
-r12-1 (ca6b00d) and its route by r12-2 (1cba84a). The full-flag paths are +71.4 ps or more on its final database
-(`make r12-flag-paths`). 1.2 needs none of 1.1's netlist ECO scripts (`eco/`, besides its source patches); they
-stay in the tree, outside 1.2's build, and run with `make r11` (eco-7 ran them at e99dbe8).
+Open or weak in 1.2 (r12-9):
 
-Open or weak in 1.2 (r12-3 and r12-6 to r12-8):
-
-- The mended sources are laid out (r12-6) but not signed off: sign-off fails on the slew at `scan_out[1]`'s port
-  buffer until the slew ECO has run to the end (r12-8 was running). The flow's repairs before routing read only
-  the functional constraints, in which the scan-out nets are constant, so any such net is mended only after
-  routing, at the cost of another ECO route.
-- Skew schedule: r12-6's port groups arrive up to 25.7 ps ahead of the plan (109 of 715 pins over 20 ps at SS,
-  all within 16 ps at FF), since the plan of the port groups came from r12-3's tree and r12-6's tree is 15.4 ps
-  earlier on the mean; measured from r12-6's own mean every port group lies 9.2 to 26.5 ps ahead of it at SS,
-  within 20 ps of the -20 ps offset. Open in `signoff/pending-1.2`.
-- Neither r12-3 nor r12-6 is a build from an empty folder (r12-6's stages up to the tree were made by r12-4 and its
-  global route by r12-5, at the same sources).
-- Rebuilt with 1.2's settings after the run, synthesis repeated r12-1's netlist exactly but the tree stage's
+- Skew schedule missed (above), open in `signoff/pending-1.2`. A build that met it would need the tree stage to aim
+  the port groups at their planned arrivals, or a plan that follows the tree's mean; neither has been built.
+- r12-9 is not a build from an empty folder (above), and no `make r12` from an empty build folder has run.
+- Rebuilt with 1.2's settings after run r12-3, synthesis repeated r12-1's netlist exactly but the tree stage's
   database did not repeat byte for byte (hold at FF 0.2 ps against 0.0 ps at that stage; `runs/r12_3.rst`).
+- The flow's repairs before routing read only the functional constraints, in which the scan-out nets are
+  constant, so such a net is mended only after routing, by the slew ECO, at the cost of an ECO route (1 h 59 min
+  in r12-9). `crossing/eco_slew.tcl` repeats 7 to 11 lines of `flow/eco_hold.tcl`, whose flow files stay as
+  release 1.0 ran them.
 - The reset edges bench checks the edges of synchronizers that resolve on time; the figures where one resolves a
   clock late come from the RTL's structure and are not simulated.
 - One mutant of the FIFO's clear, "write pointer cleared at once on an mclk reset", survives `make
@@ -148,9 +122,9 @@ Open or weak in 1.2 (r12-3 and r12-6 to r12-8):
   min (r12-3), on 14 threads, against 78 minutes for g12-5's route, whose passes had nearly the same violations
   (23,788, 4,770, 3,911, 199 against r12-6's 23,384, 4,452, 3,976, 209) on the same thread count; the work is
   the same, so a slower host is the likely cause, not confirmed. An ECO's route makes passes over the whole block
-  (about 33 minutes each in r12-7, for two buffers).
-- The function hold ECO reads the setup ECO's parasitics, which predate the shift ECO's five buffers; it read
-  2.2 ps at FF and changed nothing, and sign-off, on the final extraction, read +4.8 ps.
+  (six passes, 2,146 violations after the first, for two buffers in r12-9).
+- The function hold ECO reads the setup ECO's parasitics, which predate the shift ECO's buffers; in r12-9 neither
+  hold ECO added a buffer, and sign-off, on the final extraction, read +3.0 ps at FF.
 
 Open or weak in 2.0 (g12-5):
 
@@ -175,7 +149,7 @@ Open or weak in 1.0 and 1.1:
   path into the packer and the read side is timed by nothing; an mclk reset asserted at a tclk edge can offer a
   taken word again or a mixed word; `trst_n` reaches the packer's drop count and the counters, and `mrst_n` the
   register bridge's gates, as data between edges. `make r12-reset-crossings-1-1` lists 1,291 such inputs and the
-  four flag flops. Release 1.2 mends them; it passes sign-off on run r12-3's build and is not released.
+  four flag flops. Release 1.2 mends them (commit 4ac0a37, run r12-9's build).
 - The drc deck ran on 36 of the die's 162 windows only, and the kit has no LVS deck.
 - The macros' Liberty is typical only, so paths through a macro, power and IR drop are estimates.
 - Global route's parasitic estimate is left uncorrected in 1.0's flow, with a 60 ps setup margin in its place.
@@ -188,36 +162,35 @@ Open or weak in 1.0 and 1.1:
 ## Targets and measured results
 
 Figures are from the sign-off report and own checks of the column's build unless a cell names another run (in full
-in `runs/release_1_0.rst` and `runs/release_1_1.rst`). The 1.2 column gives run r12-3's build (`runs/r12_3.rst`),
-which passes sign-off, is not released and predates the FIFO restart mend of 1.2's sources. The next column gives
-run r12-6's build of the mended sources at d71f3b1 (`runs/r12_6.rst`, sign-off and own checks inside `make r12`),
-which fails sign-off on one pin's slew; 1.2's slew ECO, which mends it, has not yet finished a run. The 2.0 column gives the grade's target where it differs, and the figures of run g12-5, the grade's best
-routed build so far (`runs/g12_5.rst`), which is not a release.
+in `runs/release_1_0.rst`, `runs/release_1_1.rst` and `runs/r12_6.rst`). The 1.2 column gives run r12-9's build
+(`make r12` at ba32dc0, sign-off and own checks inside it, the release run at 4ac0a37); the figures of the earlier
+1.2 builds r12-3 and r12-6 are in their run records. The 2.0 column gives the grade's target where it differs, and
+the figures of run g12-5, the grade's best routed build so far (`runs/g12_5.rst`), which is not a release.
 
-| target | specification | 1.0, route-11 | 1.1, eco-6 | 1.2, r12-3 (sources before the restart mend) | 1.2 mended, r12-6 (before the slew ECO) | 2.0 |
-|---|---|---|---|---|---|---|
-| mclk setup at SS (0.63 V, 100 C) | 943 ps, slack >= 0 | +8.8 ps (+0.8 ps routed, before 14 SLVT swaps) | +8.5 ps, no swap | +30.6 ps, no swap | +19.8 ps, no swap | 833 ps: +35.3 ps (g12-5, no swap) |
-| hold, both modes | >= 0 | +7.6 ps at FF | +7.1 ps at FF | +4.8 ps at FF | +2.5 ps at FF | +2.8 ps at FF (g12-5) |
-| uncertainty, OCV | setup 3%, hold 8 ps, OCV 5% (10% on SRAMs) | in the SDC, checks pass | as 1.0 | in the SDC, checks pass | in the SDC, checks pass | in the SDC, checks pass (g12-5) |
-| crossings | one mclk period, 943 ps | checks pass | as 1.0 | checks pass; FIFO flags are register paths, +71.4 ps | checks pass (flag paths not reported) | 833 ps: checks pass (g12-5) |
-| throughput | 1 event per mclk cycle | 1.0000, no drops, RTL and netlist | as 1.0 | 1.0000, RTL and netlist | bench and gatesim pass | 1.0000 at 943 ps, RTL and netlist (g12-5) |
-| ring | one mclk register stage | one, checked by the bench (132a89f) | as 1.0 | one, checked by the bench | one, checked by the bench | one, checked by the bench (g12-5) |
-| SLVT share | <= 28% of logic cells | 0.34% (184 of 53,845) | 0.34% (184 of 53,873) | 0.43% (239 of 55,790) | 0.30% (161 of 54,573) | 1.18% of logic cells (652 of 55,414, g12-5) |
-| mclk insertion, skew | <= 350 ps, <= 80 ps | 321.1 ps, 61.6 ps at SS | 321.4 ps, 61.8 ps at SS | 329.1 ps, 59.8 ps at SS | 317.4 ps, 60.6 ps at SS | 327.1 ps, 62.4 ps at SS (g12-5) |
-| skew schedule (715 pins) | <= 150 ps, achieved within 20 ps at SS and FF | within 17.2 ps (SS), 10.6 ps (FF) | within 17.1 ps, 10.5 ps | 35 pins off the grade's plan, up to 41.4 ps at SS: open | 109 pins off 1.2's plan, up to 25.7 ps early at SS: open | within 16.5 ps (SS), 11.7 ps (FF) (g12-5) |
-| hold buffers and delay cells | < 8% of cell area | 4.57% (4,393 cells) | 4.57% (4,393 cells) | 5.79% (5,702 cells) | 5.05% (4,936 cells) | 5.38% (5,295 cells, g12-5) |
-| static IR drop | <= 2.5% per rail, 1.5 mW per macro | 1.93% VDD, 1.98% VSS | 1.98% | 1.98% | 1.99% | 1.7 mW per macro: 2.05% (g12-5) |
-| clock slew | <= 60 ps | 42.8 ps at TT | as 1.0 | 25.8 ps at TT | 26.4 ps at TT | 58.8 ps at TT (g12-5; g12-1 missed with 80.6) |
-| slew, capacitance | 0.32 ns, 23.04 fF | 0 pins over (0.305 ns, 15.4 fF) | as 1.0 | 0 pins over (0.276 ns, 15.7 fF) | 1 pin over: 0.76 ns at SS (scan_out[1]), FAIL; 15.5 fF | electrical checks pass (g12-5) |
-| RTL against netlist | every register proved | rtl and equiv pass | rtl and equiv pass | rtl and equiv pass | rtl and equiv pass | rtl and equiv pass (g12-5) |
-| utilization, outline | 53% at start, 2:1, die <= 15,878 um2 | 52.5% (route-4), 178.20 x 89.10 um | as 1.0 | 1.0's outline and pins (pin check) | 1.0's outline and pins (pin check) | 1.0's outline and pins (pin check, g12-5) |
-| placed instances (estimate) | about 49,000 | 53,845 cells | 53,873 cells | 55,790 cells | 54,573 cells | 55,414 cells (g12-5) |
-| bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% of mutants | pass, 100%, 97.9%, 29 of 30, 19 of 20 | as 1.0 | pass, 100%, 98.0%, 29 of 30, 19 of 20 | pass, 100%, 98.0%, 29 of 30, 19 of 20 | pass (g12-5) |
-| scan chains | 16, flushed by simulation | 16, shift simulation passes | 16, 6,490 flip-flops, passes | 16, 6,524 flip-flops, passes | 16, 6,524 flip-flops, passes | 16, 6,490 flip-flops, passes (g12-5) |
-| routing, DRC, LVS | no violations | 0 router violations, checks pass | as 1.0 | 0 router violations, checks pass | 0 router violations, checks pass | 0 router violations, checks pass (g12-5) |
-| power at TT, workload | reported | 82.3 mW | 82.3 mW | 81.94 mW, leakage 1.240 mW | 82.46 mW, leakage 1.238 mW | 83.84 mW, leakage 1.246 mW (1.1: 1.237), workload at 943 ps (g12-5) |
-| ECO goals | from the plan | | met, 240 nets rerouted | |  | |
-| sign-off | SIGNOFF PASS | pass, 29 checks | pass, 30 checks (eco-7 the same) | PASS with --release, 29 checks (3223bb9); one own target open, not released | FAIL on electrical (the slew above), 28 passed | g12-5: PASS with --release, 28 passed; no clean-checkout build yet, not released |
+| target | specification | 1.0, route-11 | 1.1, eco-6 | 1.2, r12-9 | 2.0 |
+|---|---|---|---|---|---|
+| mclk setup at SS (0.63 V, 100 C) | 943 ps, slack >= 0 | +8.8 ps (+0.8 ps routed, before 14 SLVT swaps) | +8.5 ps, no swap | +16.0 ps, no swap | 833 ps: +35.3 ps (g12-5, no swap) |
+| hold, both modes | >= 0 | +7.6 ps at FF | +7.1 ps at FF | +3.0 ps at FF | +2.8 ps at FF (g12-5) |
+| uncertainty, OCV | setup 3%, hold 8 ps, OCV 5% (10% on SRAMs) | in the SDC, checks pass | as 1.0 | in the SDC, checks pass | in the SDC, checks pass (g12-5) |
+| crossings | one mclk period, 943 ps | checks pass | as 1.0 | checks pass; FIFO flags are register paths, +83.2 ps | 833 ps: checks pass (g12-5) |
+| throughput | 1 event per mclk cycle | 1.0000, no drops, RTL and netlist | as 1.0 | 1.0000, RTL and netlist | 1.0000 at 943 ps, RTL and netlist (g12-5) |
+| ring | one mclk register stage | one, checked by the bench (132a89f) | as 1.0 | one, checked by the bench | one, checked by the bench (g12-5) |
+| SLVT share | <= 28% of logic cells | 0.34% (184 of 53,845) | 0.34% (184 of 53,873) | 0.30% (163 of 54,575) | 1.18% of logic cells (652 of 55,414, g12-5) |
+| mclk insertion, skew | <= 350 ps, <= 80 ps | 321.1 ps, 61.6 ps at SS | 321.4 ps, 61.8 ps at SS | 317.5 ps, 60.6 ps at SS | 327.1 ps, 62.4 ps at SS (g12-5) |
+| skew schedule (715 pins) | <= 150 ps, achieved within 20 ps at SS and FF | within 17.2 ps (SS), 10.6 ps (FF) | within 17.1 ps, 10.5 ps | 95 pins off 1.2's plan, up to 25.6 ps early at SS: missed, open | within 16.5 ps (SS), 11.7 ps (FF) (g12-5) |
+| hold buffers and delay cells | < 8% of cell area | 4.57% (4,393 cells) | 4.57% (4,393 cells) | 5.05% (4,936 cells) | 5.38% (5,295 cells, g12-5) |
+| static IR drop | <= 2.5% per rail, 1.5 mW per macro | 1.93% VDD, 1.98% VSS | 1.98% | 1.99% | 1.7 mW per macro: 2.05% (g12-5) |
+| clock slew | <= 60 ps | 42.8 ps at TT | as 1.0 | 26.4 ps at TT | 58.8 ps at TT (g12-5; g12-1 missed with 80.6) |
+| slew, capacitance | 0.32 ns, 23.04 fF | 0 pins over (0.305 ns, 15.4 fF) | as 1.0 | 0 pins over (0.303 ns at FF, 15.5 fF) | electrical checks pass (g12-5) |
+| RTL against netlist | every register proved | rtl and equiv pass | rtl and equiv pass | rtl and equiv pass | rtl and equiv pass (g12-5) |
+| utilization, outline | 53% at start, 2:1, die <= 15,878 um2 | 52.5% (route-4), 178.20 x 89.10 um | as 1.0 | 1.0's outline and pins (pin check) | 1.0's outline and pins (pin check, g12-5) |
+| placed instances (estimate) | about 49,000 | 53,845 cells | 53,873 cells | 54,575 cells | 55,414 cells (g12-5) |
+| bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% of mutants | pass, 100%, 97.9%, 29 of 30, 19 of 20 | as 1.0 | pass, 100%, 98.0%, 29 of 30, 19 of 20 | pass (g12-5) |
+| scan chains | 16, flushed by simulation | 16, shift simulation passes | 16, 6,490 flip-flops, passes | 16, 6,524 flip-flops, passes | 16, 6,490 flip-flops, passes (g12-5) |
+| routing, DRC, LVS | no violations | 0 router violations, checks pass | as 1.0 | 0 router violations, checks pass | 0 router violations, checks pass (g12-5) |
+| power at TT, workload | reported | 82.3 mW | 82.3 mW | 82.46 mW, leakage 1.238 mW | 83.84 mW, leakage 1.246 mW (1.1: 1.237), workload at 943 ps (g12-5) |
+| ECO goals | from the plan |  | met, 240 nets rerouted | slew ECO: 2 buffers on `scan_out[1]`'s net |  |
+| sign-off | SIGNOFF PASS | pass, 29 checks | pass, 30 checks (eco-7 the same) | PASS with --release, 29 checks (4ac0a37); skew schedule open | g12-5: PASS with --release, 28 passed; no clean-checkout build yet, not released |
 
 ## Build and test
 
