@@ -88,6 +88,7 @@ r12-ci: $(R11_SRC)/.applied $(R12_SRC)/.applied
 	$(MAKE) --no-print-directory r12-reset-crossings
 	$(MAKE) --no-print-directory r12-fifo-stress r12-fifo-restart-bad R12_FIFO_SEEDS=30
 	$(MAKE) --no-print-directory r12-reset-edges r12-reset-edges-bad
+	$(MAKE) --no-print-directory r12-bridge-reset r12-bridge-reset-bad
 
 # Stress bench of release 1.2's trace FIFO: random clocks, traffic and reset pulses, run with the block's
 # synchronizer and with a model whose first stage resolves an input that changed within 100 ps of the edge one edge
@@ -165,6 +166,39 @@ r12-reset-edges-bad: $(R12_SRC)/.applied
 	head -5 $(R12_EDGES_DIR)/bad.log
 	grep -q "^RESET-EDGES FAIL" $(R12_EDGES_DIR)/bad.log
 	@echo "r12-reset-edges-bad: the bench fails on the copy with a three-flop trace_down_sync, as it must"
+
+# Register writes across short mclk resets on release 1.2's RTL (tests/resets/bridge_reset_tb.sv): 1,360 trials of
+# a write with an mrst_n pulse of 1 to 50 ns around its acknowledge, each access performed once and read back as
+# the interface specification's Resets section gives it; run with the block's synchronizer and with the model that
+# resolves an input changed within 100 ps of the edge one edge late at random (the bench's file comes first, so that
+# its timescale holds for the model). r12-bridge-reset-bad runs the bench with release 1.1's register bridge, and
+# passes only if the bench fails there.
+R12_BRIDGE_DIR = $(R12_DIR)/bridge_reset
+.PHONY: r12-bridge-reset r12-bridge-reset-bad
+r12-bridge-reset: $(R12_SRC)/.applied
+	@mkdir -p $(R12_BRIDGE_DIR)
+	rm -f $(R12_BRIDGE_DIR)/*.vvp
+	iverilog -g2012 -o $(R12_BRIDGE_DIR)/block.vvp -s bridge_reset_tb tests/resets/bridge_reset_tb.sv \
+	  $(r12_rtl_files) $(R12_SRC)/tb/macros/*.sv 2>&1 | grep -v "sorry: constant selects" || true
+	iverilog -g2012 -o $(R12_BRIDGE_DIR)/late.vvp -s bridge_reset_tb tests/resets/bridge_reset_tb.sv \
+	  $(filter-out %/rtl/synchronizer.sv,$(r12_rtl_files)) tests/fifo/synchronizer_late.sv $(R12_SRC)/tb/macros/*.sv \
+	  2>&1 | grep -v "sorry: constant selects" || true
+	@status=0; for model in block late; do \
+	  vvp -n $(R12_BRIDGE_DIR)/$$model.vvp >$(R12_BRIDGE_DIR)/$$model.log 2>&1; \
+	  grep -m 5 "FAIL" $(R12_BRIDGE_DIR)/$$model.log; \
+	  echo "r12-bridge-reset: $$model synchronizer: $$(grep -m 1 '^BRIDGE-RESET' $(R12_BRIDGE_DIR)/$$model.log || echo 'no verdict line')"; \
+	  grep -q "^BRIDGE-RESET PASS" $(R12_BRIDGE_DIR)/$$model.log || status=1; done; exit $$status
+
+r12-bridge-reset-bad: $(R12_SRC)/.applied $(R11_SRC)/.applied
+	@mkdir -p $(R12_BRIDGE_DIR)
+	rm -f $(R12_BRIDGE_DIR)/bad.vvp
+	iverilog -g2012 -o $(R12_BRIDGE_DIR)/bad.vvp -s bridge_reset_tb tests/resets/bridge_reset_tb.sv \
+	  $(filter-out %/rtl/register_bridge.sv,$(r12_rtl_files)) $(R11_SRC)/rtl/register_bridge.sv \
+	  $(R12_SRC)/tb/macros/*.sv 2>&1 | grep -v "sorry: constant selects" || true
+	vvp -n $(R12_BRIDGE_DIR)/bad.vvp >$(R12_BRIDGE_DIR)/bad.log 2>&1 || true
+	tail -n 2 $(R12_BRIDGE_DIR)/bad.log
+	grep -q "^BRIDGE-RESET FAIL" $(R12_BRIDGE_DIR)/bad.log
+	@echo "r12-bridge-reset-bad: the bench fails with release 1.1's register bridge, as it must"
 
 # Worst setup paths at SS through the FIFO's flags and from the foreign reset copies, at a stage of release 1.2
 # (R12_STAGE, default final), by grade/worst_classes.tcl with the classes of crossing/flag_classes.tcl

@@ -537,11 +537,13 @@ Release 1.2
 Release 1.2 is release 1.1's function with the trace FIFO and the reset crossings mended (the plan, sections Trace
 FIFO, Register bridge, Resets and Release 1.2). Registers, ports, packets and ``ID`` (``0x53540217``) are release
 1.1's. Only the edges at which a domain sees another domain's reset move (interface specification, Resets, and the
-section Resets above). It is built anew, not as an ECO. Release 1.2 is commit 4ac0a37, signed off on run r12-9's
-build (``runs/r12_6.rst``): ``SIGNOFF PASS`` with ``--release``, the own checks passed with the skew schedule open
-(below), and the views built and read back (``make r12-views``: ``VIEWS PASS: 0 of 27 checks failed``). The build
-was not made from an empty build folder (its stages up to detailed route come from runs r12-4 to r12-6 at the same
-stage inputs). For the top:
+section Resets above). It is built anew, not as an ECO. It is not released yet. Run r12-9's build
+(``runs/r12_6.rst``) passed sign-off with ``--release`` at 4ac0a37, the own checks with the skew schedule open
+(below), and its views were built and read back (``make r12-views``: ``VIEWS PASS: 0 of 27 checks failed``), but it
+holds the sources from before the register bridge mend (the plan, section Register bridge), which adds four mclk
+flip-flops and one crossing from dclk into mclk and has not been laid out. The figures below are r12-9's, and the
+top must take 1.2's views from the build that is finally released. r12-9 was not made from an empty build folder
+(its stages up to detailed route come from runs r12-4 to r12-6 at the same stage inputs). For the top:
 
 - Outline, pins, pin order and layers, supply pins and straps, and the macro row are release 1.0's. The own check
   ``pins_as_1_0`` compares every pin shape with route-11's, and r12-9's final database equals it. The abstract can

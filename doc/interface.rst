@@ -571,7 +571,9 @@ are release 1.2's where the releases differ.
        reset has the restart flag. While the register port sees mclk in reset it never acknowledges; an acknowledge
        that it gives at an earlier dclk edge answers an access that mclk performed before the reset. A request
        pending across the reset is performed once, after the reset ends, and its read data never comes from a
-       register in reset. The ring stage has no reset and keeps
+       register in reset. In release 1.2 mclk performs such a request only after the register port's view of the
+       reset has ended, at the fourth rising edge of dclk after ``mrst_n`` rises, and not as soon as mclk leaves
+       reset; every access is performed once, whatever the length of the reset. The ring stage has no reset and keeps
        forwarding.
    * - ``trst_n``
      - Empties the FIFO and lowers ``trace_valid``. The words in the FIFO and in the packer are lost. The FIFO's

@@ -222,7 +222,15 @@ reset clears and is captured in dclk when the synchronized acknowledge rises. Th
 the two levels and ``qualified`` for the held address, data and read data. The dclk side sees an mclk reset through a reset synchronizer of dclk
 and a two-flop synchronizer behind it (release 1.2), so that its state and read data gates take that reset only at
 dclk edges; it gives no acknowledge from the second or third dclk edge after ``mrst_n`` falls until the fourth after
-it rises.
+it rises. Before it sees the reset it can still acknowledge an access that mclk performed before the reset, while
+the reset has cleared mclk's record of that access. So in release 1.2 dclk's view of the reset passes back into mclk
+through a third two-flop synchronizer, and after its own reset mclk starts no access until it has seen that view
+rise and fall again: a request that dclk acknowledged before it saw the reset has fallen by then, and one that it
+had not is still raised and is performed once, after the reset. This relies on mclk leaving reset before dclk's
+view of the reset ends, which holds at the specified clocks, since mclk leaves it at its second edge after
+``mrst_n`` rises and dclk's view lasts to its fourth. ``make r12-bridge-reset`` checks it, and ``make
+r12-bridge-reset-bad`` shows that bench failing with release 1.1's bridge, which releases 1.0 and 1.1 and run
+r12-9's build of 1.2 hold.
 
 Resets
 ------

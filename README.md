@@ -73,8 +73,19 @@ r12-reset-crossings` (0 failures; 1,291 on 1.1's netlist), `make r12-fifo-stress
 copy without the restart mend, `make r12-fifo-restart-bad`) and `make r12-reset-edges` (40 pulses of each reset,
 every edge count as the interface gives it).
 
-**Release 1.2 is commit 4ac0a37, signed off on run r12-9's build, with one target of the requirements missed: the
-skew schedule (below).** Run r12-9 (`runs/r12_6.rst`, `make r12` at ba32dc0) took the mended sources from run
+**Release 1.2's sources changed after its sign-off, and the changed sources have not been laid out, so 1.2 is not
+released.** Run r12-9's build, of the sources before the register bridge mend below, passed sign-off with
+`--release` at 4ac0a37, with one target of the requirements missed, the skew schedule. The register bridge mend:
+dclk sees an mclk reset two or three dclk edges late, so after a short `mrst_n` it could still acknowledge a write
+that mclk had performed before the reset while mclk, out of reset and with its record of the access cleared,
+performed it a second time. After its own reset mclk now starts no access until it has seen dclk's view of the
+reset rise and fall (`crossing/rtl.patch`, plan section Register bridge). `make r12-bridge-reset` (1,360 writes
+with `mrst_n` pulses of 1 to 50 ns around the acknowledge, read back) passes on the mended sources with the block's
+synchronizer and the late-resolving model, and fails with release 1.1's bridge, which 1.2 kept until the mend
+(`make r12-bridge-reset-bad`: 284 errors); the locked bench, coverage and mutants pass on the mended sources. The
+next `make r12` lays them out from synthesis on.
+
+Run r12-9 (`runs/r12_6.rst`, `make r12` at ba32dc0) took the FIFO-mended sources from run
 r12-6's route through the ECO stage, whose slew ECO (`crossing/eco_slew.tcl`) buffered the one scan-out net over
 its slew limit, the finishing stage, the GDS, sign-off, own checks and views: setup +16.0 ps at SS, hold +3.0 ps at
 FF in both modes, mclk insertion 317.5 ps and skew 60.6 ps at SS, 0 router violations (layout picture
@@ -105,6 +116,12 @@ stay in the tree, outside 1.2's build, and run with `make r11` (eco-7 ran them a
 
 Open or weak in 1.2 (r12-9):
 
+- The register bridge mend is in 1.2's sources but not laid out or signed off; the figures of this section and of
+  the 1.2 column below are r12-9's, of the sources before it. The mend adds four flip-flops in mclk and a crossing
+  from dclk into mclk (`signoff/ste_1_2.toml`), which only a build's crossing check can judge.
+- The mend assumes that mclk leaves reset before dclk's view of the reset ends (true at the specified clocks); the
+  bridge bench runs the specified periods only, and at its fixed clock phases few synchronizer inputs change within
+  the late model's 100 ps window, so the late model adds little there.
 - Skew schedule missed (above), open in `signoff/pending-1.2`. A build that met it would need the tree stage to aim
   the port groups at their planned arrivals, or a plan that follows the tree's mean; neither has been built.
 - r12-9 is not a build from an empty folder (above), and no `make r12` from an empty build folder has run.
@@ -149,7 +166,7 @@ Open or weak in 1.0 and 1.1:
   path into the packer and the read side is timed by nothing; an mclk reset asserted at a tclk edge can offer a
   taken word again or a mixed word; `trst_n` reaches the packer's drop count and the counters, and `mrst_n` the
   register bridge's gates, as data between edges. `make r12-reset-crossings-1-1` lists 1,291 such inputs and the
-  four flag flops. Release 1.2 mends them (commit 4ac0a37, run r12-9's build).
+  four flag flops. Release 1.2 mends them (run r12-9's build, signed off at 4ac0a37, before the bridge mend).
 - The drc deck ran on 36 of the die's 162 windows only, and the kit has no LVS deck.
 - The macros' Liberty is typical only, so paths through a macro, power and IR drop are estimates.
 - Global route's parasitic estimate is left uncorrected in 1.0's flow, with a 60 ps setup margin in its place.
@@ -163,11 +180,12 @@ Open or weak in 1.0 and 1.1:
 
 Figures are from the sign-off report and own checks of the column's build unless a cell names another run (in full
 in `runs/release_1_0.rst`, `runs/release_1_1.rst` and `runs/r12_6.rst`). The 1.2 column gives run r12-9's build
-(`make r12` at ba32dc0, sign-off and own checks inside it, the release run at 4ac0a37); the figures of the earlier
+(`make r12` at ba32dc0, sign-off and own checks inside it, the release run at 4ac0a37), of 1.2's sources before the
+register bridge mend, which has not been laid out; the figures of the earlier
 1.2 builds r12-3 and r12-6 are in their run records. The 2.0 column gives the grade's target where it differs, and
 the figures of run g12-5, the grade's best routed build so far (`runs/g12_5.rst`), which is not a release.
 
-| target | specification | 1.0, route-11 | 1.1, eco-6 | 1.2, r12-9 | 2.0 |
+| target | specification | 1.0, route-11 | 1.1, eco-6 | 1.2, r12-9 (before the bridge mend) | 2.0 |
 |---|---|---|---|---|---|
 | mclk setup at SS (0.63 V, 100 C) | 943 ps, slack >= 0 | +8.8 ps (+0.8 ps routed, before 14 SLVT swaps) | +8.5 ps, no swap | +16.0 ps, no swap | 833 ps: +35.3 ps (g12-5, no swap) |
 | hold, both modes | >= 0 | +7.6 ps at FF | +7.1 ps at FF | +3.0 ps at FF | +2.8 ps at FF (g12-5) |
@@ -203,6 +221,7 @@ the figures of run g12-5, the grade's best routed build so far (`runs/g12_5.rst`
 | `make r12-reset-crossings`, `-1-1` | the reset crossing check on 1.2's synthesized netlist, and on 1.1's, where it fails |
 | `make r12-fifo-stress`, `make r12-fifo-restart-bad` | the trace FIFO under random clocks, traffic and reset pulses, with the block's synchronizer and a late-resolving one, and restart runs at tclk up to 9 ns; and those runs failing on a copy whose read side acknowledges during its own reset |
 | `make r12-flag-paths` | worst setup paths at SS through 1.2's FIFO flags and from the foreign reset copies, at a stage (`R12_STAGE`, default `final`) |
+| `make r12-bridge-reset`, `-bad` | register writes across mrst_n pulses of 1 to 50 ns on 1.2's RTL, each access performed once and read back; and the bench failing with release 1.1's register bridge |
 | `make r12-reset-edges`, `-bad` | the edges at which each domain sees `trst_n` and `mrst_n` on 1.2's RTL, against the interface's figures; and the bench failing on a copy with a three-flop `trst_n` copy |
 | `make grade-1200-src`, `-synth`, `-place`, `-cts`, `-grt`, `-route`, `-eco`, `-final`, `-gds` | release 2.0 in `build/g12` at 833 ps (`constraints/ste_1200_func.sdc`, sign-off `signoff/ste_1200.toml`) |
 | `make grade-1200-worst-paths` | the grade's worst paths by class at a stage (`G12_STAGE`, default `place`) |
