@@ -552,6 +552,17 @@ tree the clocks are ideal. A dash means the stage that gives the figure was not 
      - ECO: 2,146, 1,224, 1,209, 35, 2, 0 in six passes
      - 7,132
      - ``r12_6.rst``
+   * - r12-10 (release 1.2)
+     - 604effd (the register bridge mend); early stages on 8 threads, late on 14
+     - make r12 from the floorplan on (synthesis made by make r12-reset-crossings at the same stamp); placed,
+       then the tree stage, at the time of this record
+     - +56.1 placed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r12_10.rst``
 
 Other records
 -------------
