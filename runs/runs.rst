@@ -554,14 +554,14 @@ tree the clocks are ideal. A dash means the stage that gives the figure was not 
      - ``r12_6.rst``
    * - r12-10 (release 1.2)
      - 604effd (the register bridge mend); early stages on 8 threads, late on 14
-     - make r12 from the floorplan on (synthesis made by make r12-reset-crossings at the same stamp); placed,
-       then the tree stage, at the time of this record
-     - +56.1 placed
+     - make r12 from the floorplan on (synthesis made by make r12-reset-crossings at the same stamp); global route
+       with 0 overflow, then detailed route, which the machine's stop ends
+     - +45.5 global route
+     - 0
+     - +10.0 global route
+     - 0
      - -
-     - -
-     - -
-     - -
-     - -
+     - 7,115
      - ``r12_10.rst``
 
 Other records

@@ -83,9 +83,10 @@ reset rise and fall (`crossing/rtl.patch`, plan section Register bridge). `make 
 with `mrst_n` pulses of 1 to 50 ns around the acknowledge, read back) passes on the mended sources with the block's
 synchronizer and the late-resolving model, and fails with release 1.1's bridge, which 1.2 kept until the mend
 (`make r12-bridge-reset-bad`: 284 errors); the locked bench, coverage, mutants and the reset crossing check pass on
-the mended sources. Run r12-10 (`runs/r12_10.rst`, `make r12` at 604effd) began laying them out at 02:42 and was
-placed at 03:04 (setup +56.1 ps at SS); its route takes about three hours here, so its sign-off falls to the next
-`make r12` in the same folder, which resumes at the first stage whose inputs changed or whose database is missing.
+the mended sources. Run r12-10 (`runs/r12_10.rst`, `make r12` at 604effd) laid them out from the floorplan through
+global route (0 overflow, setup +45.5 ps at SS, hold +10.0 ps at FF, mclk mean 302.0 ps at the tree stage against
+r12-3's 301.0 ps) and began detailed route at 03:36; that takes about three hours here, so sign-off falls to the
+next `make r12` in the same folder, which resumes at detailed route.
 
 Run r12-9 (`runs/r12_6.rst`, `make r12` at ba32dc0) took the FIFO-mended sources from run
 r12-6's route through the ECO stage, whose slew ECO (`crossing/eco_slew.tcl`) buffered the one scan-out net over
