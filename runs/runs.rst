@@ -563,6 +563,17 @@ tree the clocks are ideal. A dash means the stage that gives the figure was not 
      - -
      - 7,115
      - ``r12_10.rst``
+   * - r12-11 (release 1.2)
+     - efea49e (604effd's sources and stage inputs); early stages on 8 threads, late on 14
+     - make r12 from an empty build folder; the same stage reports as r12-10 to global route (0 overflow), then
+       detailed route
+     - +45.5 global route
+     - 0
+     - +10.0 global route
+     - 0
+     - -
+     - 7,115
+     - ``r12_11.rst``
 
 Other records
 -------------

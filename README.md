@@ -14,178 +14,139 @@ cache ways west of the FIFO and the correlation banks east of it, and the ring c
 
 ## Status
 
-Release 1.0 is commit 9cc7d22, signed off on the build of run route-11 (RTL f5187a9, flow 32a14d1). Its release run
-on a clean checkout printed these lines in `make signoff`, and the same SIGNOFF PASS line in `signoff run
-signoff/ste.toml --release` (`runs/release_1_0.rst`):
+| release | what it is | release commit | build | sign-off |
+|---|---|---|---|---|
+| 1.0 | the block as specified | 9cc7d22 | route-11 (RTL f5187a9, flow 32a14d1), `runs/release_1_0.rst` | SIGNOFF PASS ste: 29 passed |
+| 1.1, the release for integration | 1.0 with per-channel trace switches in `CONTROL`, a functional ECO on 1.0's routed database (`eco/`) | a3e30ca | eco-6; eco-7 rebuilt it with `make r11` from a clean checkout of e99dbe8 (`runs/release_1_1.rst`, `runs/release_1_1_clean.rst`) | SIGNOFF PASS ste-1.1: 30 passed |
+| 1.2, not released | 1.1's function with the trace FIFO and the reset crossings mended, built anew in 1.0's outline (`make r12`) | none | r12-9's build is of the sources before the register bridge mend; r12-11 lays out the current sources | r12-9: SIGNOFF PASS ste-1.2 with `--release` at 4ac0a37 |
+| 2.0, not released | the 1.2 GHz speed grade (`mclk` at 833 ps) of 1.1's sources (`make grade-1200`) | none | g12-5 (`runs/g12_5.rst`), not a clean-checkout build | SIGNOFF PASS ste-2.0 with `--release` at 7cf0254 |
+
+The release 1.0 and 1.1 runs on a clean checkout printed these lines (1.0 in `make signoff`, 1.1 in `make r11`):
 
 ```
 SIGNOFF PASS ste: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 own checks: passed
 check_views: [  71.6 s] VIEWS PASS: 0 of 23 checks failed
-```
-
-Release 1.1 adds per-channel trace switches to `CONTROL` as a functional ECO on 1.0's final routed database. Its
-release commit is a3e30ca, signed off on run eco-6's build (`runs/release_1_1.rst`). Run eco-7, `make r11` from a
-clean checkout of e99dbe8, rebuilt 1.0 and the ECO to eco-6's final DEF (`runs/release_1_1_clean.rst`). Both printed:
-
-```
 SIGNOFF PASS ste-1.1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 own checks: passed
 check_views: VIEWS PASS: 0 of 27 checks failed
 ```
 
-Release 2.0, the 1.2 GHz speed grade (`mclk` at 833 ps), passes sign-off on run g12-5's build but is not released:
-the clean-checkout build of its commit has not run to its end. Run g12-6 (`runs/g12_6.rst`, `make grade-1200` in a
-fresh clone of f4178b4) routed to a report equal to g12-5's line for line and was stopped by the session's end in
-the shift-mode hold ECO's second attempt, after the first stopped on DRT-1231 at g12-5's pin. It builds release 1.1's
-sources anew in 1.0's outline with `make grade-1200` (`grade/`, `signoff/ste_1200.toml`), and its plan and review
-are in `doc/plan.rst` and `doc/design_review.rst`. Run g12-1 (`runs/g12_1.rst`, flow of 07be29b with 1.0's
-settings at 833 ps) was routed to GDS: setup +12.1 ps at SS and hold +6.6 ps at FF once extracted (flow's figures),
-1.33% SLVT, 5.71% hold cells, no ECO change. It misses mclk skew (85.1 ps against 80) and two schedule pins, both
-because the clock balancing moved 19 gates onto one upstream clock net. Run g12-2 (`runs/g12_2.rst`) added the
-review's fixes and the corrected estimate (`runs/estimate_correlation.rst`); its 28/10 ps balancing window broke the
-clock limits at global route (387.5 ps insertion, 108.0 ps skew), so it was not routed. Run g12-3
-(`runs/g12_3.rst`) balanced in two passes with at most three moves onto one net. Run g12-4 (`runs/g12_4.rst`,
-`make grade-1200` in a clean clone of 464ea64) planned the macros at the grade's own flip-flop mean (298 ps) and
-buffered the far loads of the dclk leaves behind g12-1's clock slew miss, but its repairs swapped 7 clock drivers
-to SLVT (skew 73.3 ps at global route). Run g12-5 (`runs/g12_5.rst`, g12-4's tree, commit 61eee73, which holds the
-clock drivers don't-touch after the balancing) was routed to GDS with 0 violations and a shift-mode hold ECO of 3
-buffers. On it `signoff run signoff/ste_1200.toml -D build=build/g12/ste --record` passed and wrote the grade's
-row of `runs/signoff.csv` (commit 7cf0254), then the release run at that commit printed:
+### Release 1.2
 
-```
-SIGNOFF PASS ste-2.0: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-own checks: passed
-check_views: [  63.0 s] VIEWS PASS: 0 of 27 checks failed
-```
+Release 1.2 is 1.1's sources with `crossing/rtl.patch` (plan, sections Trace FIFO, Register bridge, Resets and
+Release 1.2). It mends four faults of 1.0 and 1.1, which are listed under "Open or weak in 1.0 and 1.1" below:
 
-The lock item is not applicable there because the build's clone had no lock beside it; CI compares the lock. g12-5
-is not a clean-checkout build, since its tree came from g12-4's commit (the same inputs up to the tree); 2.0 is
-released once `make grade-1200` on a clean checkout of the release commit repeats it.
+- The trace FIFO's full and empty flags come from Gray counts passed through two-flop synchronizers, so every path
+  through a flag is a timed register path.
+- Both FIFO pointers are cleared by a four-phase handshake, whose read side acknowledges only out of its own reset,
+  so tclk sees `mrst_n` only through it.
+- mclk takes `trst_n`, and dclk `mrst_n`, through a reset synchronizer and a two-flop synchronizer of its own clock.
+- After its own reset the register bridge's mclk side starts no access until it has seen dclk's view of the reset
+  rise and fall, so an access that dclk acknowledged before it saw the reset is not performed again.
 
-Release 1.2 mends the trace FIFO and the reset crossings of 1.1 (`doc/plan.rst`, sections Trace FIFO, Register
-bridge, Resets and Release 1.2). The FIFO's flags come from Gray counts passed through two-flop synchronizers, so
-every path through a flag is a timed register path; both pointers are cleared by a four-phase handshake, whose read
-side acknowledges only out of its own reset; and mclk takes `trst_n`, dclk `mrst_n`, through a reset synchronizer
-and a two-flop synchronizer of its own clock. Its sources (`crossing/rtl.patch` on 1.1's, commit ca6b00d, with the
-restart mend of a071398) pass the locked bench (17 of 17 runs), coverage and mutants, the four-state check, `make
-r12-reset-crossings` (0 failures; 1,291 on 1.1's netlist), `make r12-fifo-stress` (whose restart runs fail on a
-copy without the restart mend, `make r12-fifo-restart-bad`) and `make r12-reset-edges` (40 pulses of each reset,
-every edge count as the interface gives it).
+The tests that show each mend fail without it and pass on 1.2's sources (all in `make r12-ci`):
+`make r12-reset-crossings` (0 failures over 7,889 inputs; `-1-1` lists 1,291 on 1.1's netlist), `make
+r12-fifo-stress` with `make r12-fifo-restart-bad`, `make r12-reset-edges` with `-bad`, and `make r12-bridge-reset`
+(1,360 writes across `mrst_n` pulses of 1 to 50 ns) with `-bad` (284 errors with 1.1's bridge). The locked bench
+(17 of 17 runs), coverage and mutants pass on the sources.
 
-**Release 1.2's sources changed after its sign-off, and the changed sources have not been laid out, so 1.2 is not
-released.** Run r12-9's build, of the sources before the register bridge mend below, passed sign-off with
-`--release` at 4ac0a37, with one target of the requirements missed, the skew schedule. The register bridge mend:
-dclk sees an mclk reset two or three dclk edges late, so after a short `mrst_n` it could still acknowledge a write
-that mclk had performed before the reset while mclk, out of reset and with its record of the access cleared,
-performed it a second time. After its own reset mclk now starts no access until it has seen dclk's view of the
-reset rise and fall (`crossing/rtl.patch`, plan section Register bridge). `make r12-bridge-reset` (1,360 writes
-with `mrst_n` pulses of 1 to 50 ns around the acknowledge, read back) passes on the mended sources with the block's
-synchronizer and the late-resolving model, and fails with release 1.1's bridge, which 1.2 kept until the mend
-(`make r12-bridge-reset-bad`: 284 errors); the locked bench, coverage, mutants and the reset crossing check pass on
-the mended sources. Run r12-10 (`runs/r12_10.rst`, `make r12` at 604effd) laid them out from the floorplan through
-global route (0 overflow, setup +45.5 ps at SS, hold +10.0 ps at FF, mclk mean 302.0 ps at the tree stage against
-r12-3's 301.0 ps) and began detailed route at 03:36; that takes about three hours here, so sign-off falls to the
-next `make r12` in the same folder, which resumes at detailed route.
+The current sources (commit 604effd on) are not laid out yet, so 1.2 is not released and 1.1 stays the release for
+integration. The last finished layout of 1.2 is run r12-9's (`runs/r12_6.rst`), `make r12` at ba32dc0 of the
+sources before the register bridge mend, signed off with `--release` at 4ac0a37; releasing it would deliver the
+register bridge fault. Run r12-11 (`runs/r12_11.rst`) is `make r12` at efea49e from an empty build folder: it
+repeated run r12-10's global route of the current sources exactly (0 overflow, setup +45.5 ps at SS, hold +10.0 ps
+at FF) and is in detailed route.
 
-Run r12-9 (`runs/r12_6.rst`, `make r12` at ba32dc0) took the FIFO-mended sources from run
-r12-6's route through the ECO stage, whose slew ECO (`crossing/eco_slew.tcl`) buffered the one scan-out net over
-its slew limit, the finishing stage, the GDS, sign-off, own checks and views: setup +16.0 ps at SS, hold +3.0 ps at
-FF in both modes, mclk insertion 317.5 ps and skew 60.6 ps at SS, 0 router violations (layout picture
-`runs/r12-9.png`). `make r12` printed the first three lines below; `signoff run signoff/ste_1_2.toml -D build=build/r12/ste --record` then wrote 1.2's row of
-`runs/signoff.csv` (commit 4ac0a37), and at that commit `signoff run signoff/ste_1_2.toml -D build=build/r12/ste
---release` on the same build printed the last line:
+### Release 2.0
 
-```
-SIGNOFF PASS ste-1.2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-own checks: passed, 1 open
-check_views: [ 165.6 s] VIEWS PASS: 0 of 27 checks failed
-SIGNOFF PASS ste-1.2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-```
+Release 2.0 builds 1.1's sources anew for `mclk` at 833 ps in 1.0's outline (`grade/`, `signoff/ste_1200.toml`,
+plan and review in `doc/plan.rst` and `doc/design_review.rst`). Run g12-5's build, routed to GDS with 0 violations,
+passed `signoff run signoff/ste_1200.toml --release` at 7cf0254 (`SIGNOFF PASS ste-2.0: 28 passed; not applicable:
+lock, frozen, antenna, rebuilt, levels, faults`; own checks passed; views 0 of 27 failed). The lock item is not
+applicable there because the build's clone had no lock beside it; CI compares the lock. 2.0 is released once `make
+grade-1200` on a clean checkout of the release commit repeats g12-5; g12-6 (`runs/g12_6.rst`, a fresh clone of
+f4178b4) routed to a report equal to g12-5's line for line and stopped in the shift-mode hold ECO. The earlier grade
+runs g12-1 to g12-4 are recorded in `runs/g12_1.rst` to `runs/g12_4.rst`.
 
-The open own target is the skew schedule: 95 of 715 scheduled pins arrive more than 20 ps ahead of 1.2's plan at
-SS (39 ring registers by up to 20.7 ps, the 32 tap directory data registers by 22.6 to 23.8 ps and the 24 tap
-response data registers by 24.3 to 25.6 ps; every pin within 16.6 ps at FF). The plan (`crossing/skew_schedule.csv`)
-set the port groups at run r12-3's achieved group means; the mended netlist, placed anew, has a tree 15.3 ps
-earlier on the mean at SS (285.7 ps against 301.0 ps), and the stages aim the tree only at the macros' rows, so the
-port groups followed the mean. It is listed open in `signoff/pending-1.2`; the plan was not moved to the result.
-r12-9 is not a build from an empty folder: its stages up to the tree were made by r12-4 (f4010fd), global route by
-r12-5 and detailed route by r12-6 (d71f3b1), each with the stamps that `make r12` at ba32dc0 found unchanged. The
-FIFO's full-flag paths are +83.2 ps or more on its final database, and the mclk paths from the `trst_n` copy +79.7
-ps (`make r12-flag-paths`). 1.2 needs none of 1.1's netlist ECO scripts (`eco/`, besides its source patches); they
-stay in the tree, outside 1.2's build, and run with `make r11` (eco-7 ran them at e99dbe8). Run r12-3
-(`runs/r12_3.rst`) signed off the sources before the restart mend; runs r12-4 to r12-8 (`runs/r12_4.rst`,
-`runs/r12_6.rst`) led to r12-9.
+### Open or weak
 
-Open or weak in 1.2 (r12-9):
+In 1.2:
 
-- The register bridge mend is in 1.2's sources but not laid out or signed off; the figures of this section and of
-  the 1.2 column below are r12-9's, of the sources before it. The mend adds four flip-flops in mclk and a crossing
-  from dclk into mclk (`signoff/ste_1_2.toml`), which only a build's crossing check can judge.
-- The mend assumes that mclk leaves reset before dclk's view of the reset ends (true at the specified clocks); the
-  bridge bench runs the specified periods only, and at its fixed clock phases few synchronizer inputs change within
-  the late model's 100 ps window, so the late model adds little there.
-- Skew schedule missed (above), open in `signoff/pending-1.2`. A build that met it would need the tree stage to aim
-  the port groups at their planned arrivals, or a plan that follows the tree's mean; neither has been built.
-- r12-9 is not a build from an empty folder (above), and no `make r12` from an empty build folder has run.
-- Rebuilt with 1.2's settings after run r12-3, synthesis repeated r12-1's netlist exactly but the tree stage's
-  database did not repeat byte for byte (hold at FF 0.2 ps against 0.0 ps at that stage; `runs/r12_3.rst`).
-- The flow's repairs before routing read only the functional constraints, in which the scan-out nets are
-  constant, so such a net is mended only after routing, by the slew ECO, at the cost of an ECO route (1 h 59 min
-  in r12-9). `crossing/eco_slew.tcl` repeats 7 to 11 lines of `flow/eco_hold.tcl`, whose flow files stay as
-  release 1.0 ran them.
+- The current sources are not laid out or signed off (above); the 1.2 column of the table below is r12-9's build,
+  of the sources before the register bridge mend, whose stages to detailed route were made by earlier runs at the
+  same stage inputs. The mend adds four mclk flip-flops and a crossing from dclk into
+  mclk (`signoff/ste_1_2.toml`), which only a routed build's crossing check judges.
+- The register bridge mend assumes that mclk leaves reset before dclk's view of the reset ends, which holds at the
+  specified clocks; the bridge bench runs the specified periods only, and at its fixed clock phases few
+  synchronizer inputs change within the late-resolving model's 100 ps window, so that model adds little there.
+- Skew schedule missed in r12-9 and open in `signoff/pending-1.2`: 95 of 715 scheduled pins arrive 20.0 to 25.6 ps
+  ahead of 1.2's plan at SS (within 16.6 ps at FF). The plan (`crossing/skew_schedule.csv`) sets the port groups at
+  run r12-3's achieved group means, and the stages aim the tree only at the macros' rows, so the port groups follow
+  the tree's mean, which was 15.3 ps earlier in r12-9 (285.7 against 301.0 ps at SS).
+- The flow's repairs before routing read only the functional constraints, in which the scan-out nets are constant,
+  so such a net is mended only after routing, by the slew ECO (`crossing/eco_slew.tcl`), at the cost of an ECO
+  route over the whole block (1 h 59 min in r12-9). `crossing/eco_slew.tcl` repeats 7 to 11 lines of
+  `flow/eco_hold.tcl`, whose flow files stay as release 1.0 ran them.
+- The function hold ECO reads the setup ECO's parasitics, which predate the shift ECO's buffers; sign-off reads the
+  final extraction.
 - The reset edges bench checks the edges of synchronizers that resolve on time; the figures where one resolves a
   clock late come from the RTL's structure and are not simulated.
 - One mutant of the FIFO's clear, "write pointer cleared at once on an mclk reset", survives `make
   r12-fifo-stress`: no test separates it from the design.
-- Detailed route took 3 h 20 min (r12-2) and 3 h 8 min (r12-6), and the shift hold ECO's incremental route 2 h 32
-  min (r12-3), on 14 threads, against 78 minutes for g12-5's route, whose passes had nearly the same violations
-  (23,788, 4,770, 3,911, 199 against r12-6's 23,384, 4,452, 3,976, 209) on the same thread count; the work is
-  the same, so a slower host is the likely cause, not confirmed. An ECO's route makes passes over the whole block
-  (six passes, 2,146 violations after the first, for two buffers in r12-9).
-- The function hold ECO reads the setup ECO's parasitics, which predate the shift ECO's buffers; in r12-9 neither
-  hold ECO added a buffer, and sign-off, on the final extraction, read +3.0 ps at FF.
+- The tree stage did not repeat byte for byte between two builds of the same inputs (hold at FF 0.2 against 0.0 ps
+  at that stage, `runs/r12_3.rst`), while r12-11 repeated r12-10's stage reports to global route.
+- Detailed route takes about 3 h on 14 threads here (3 h 8 min in r12-6), against 78 minutes for g12-5's route with
+  nearly the same violations per pass; a slower host is the likely cause, not confirmed.
 
-Open or weak in 2.0 (g12-5):
+In 2.0 (g12-5):
 
-- The grade's global route script gained two parasitic estimates ahead of its repairs after g12-5 (d71f3b1, for
-  EST-0104 in run r12-4); g12-5 and g12-6 ran without them, and no grade run has used them yet.
-- No clean-checkout `make grade-1200` of the release commit has run to its end (g12-6 was stopped in the hold ECO).
-- 2.0 builds 1.1's sources and so keeps 1.1's FIFO and reset crossing faults below; it takes `crossing/rtl.patch`
-  when its work resumes.
+- No clean-checkout `make grade-1200` of the release commit has run to its end.
+- 2.0 builds 1.1's sources and so keeps the four faults of 1.0 and 1.1 below; it takes `crossing/rtl.patch` when its
+  work resumes.
+- The grade's global route script gained two parasitic estimates ahead of its repairs after g12-5 (d71f3b1); no
+  grade run has used them yet.
 - Port skew at sign-off was 41.5 ps against a window of 41.65 ps, and clock slew 58.8 ps against 60 ps.
 - The bench runs mclk at 943 ps (the locked cases), so the 833 ps clock ratios are not simulated and the power's
   activity is the slower rate's (83.84 mW; about 93 mW scaled to 833 ps, an estimate).
-- The hold ECO's incremental route stopped twice on DRT-1231 (a pin without access point) before its third and last
-  attempt routed.
-- Global route's corrected estimate reads clock arrivals about 12 ps late (mean 310.2 ps against 297.5 routed).
+- The hold ECO's incremental route stopped twice on DRT-1231 (a pin without access point) before its third attempt
+  routed.
+- Global route's corrected estimate reads clock arrivals about 12 ps late (mean 310.2 ps against 297.5 ps routed).
 - The table macros' routed clocks arrive 1 to 6 ps before the flip-flops' mean, where the plan has no early launch.
 - `make stamps-unchanged` was not run after g12-3 (no 1.0 or 1.1 build on this machine); 1.0's and 1.1's 29 stamp
   commands are the same text as at 07c4dd8, where it passed, and no file they read changed (`runs/g12_5.rst`).
 
-Open or weak in 1.0 and 1.1:
+In 1.0 and 1.1:
 
-- The trace FIFO's full and empty flags are set through asynchronous sets from the pointer comparison, and that
-  path into the packer and the read side is timed by nothing; an mclk reset asserted at a tclk edge can offer a
-  taken word again or a mixed word; `trst_n` reaches the packer's drop count and the counters, and `mrst_n` the
-  register bridge's gates, as data between edges. `make r12-reset-crossings-1-1` lists 1,291 such inputs and the
-  four flag flops. Release 1.2 mends them (run r12-9's build, signed off at 4ac0a37, before the bridge mend).
+- Four faults of the trace FIFO and the reset crossings, mended in 1.2's sources (plan, section Release 1.2):
+  1. An mclk reset asserted near a tclk edge can make the trace port offer the taken word again, or a mixed word,
+     or leave `trace_valid` metastable: the reset's assertion reaches `offered`, `buffer_valid` and the output gate
+     of `trace_data` as data between tclk edges.
+  2. `trst_n` reaches the packer's drop count and the counters in mclk, and `mrst_n` the register bridge's gates in
+     dclk, as data between edges, so a count can load a mixed sum and the bridge can acknowledge with stale data or
+     perform an access twice. `make r12-reset-crossings-1-1` lists 1,291 such inputs of 1.1's netlist.
+  3. After a short `mrst_n` the register port can acknowledge a write that mclk performed before the reset and that
+     mclk then performs again (`make r12-bridge-reset-bad`).
+  4. The FIFO's full and empty flags are set through asynchronous sets from the pointer comparison, and the path
+     from that set into the packer and the memory's write (and on tclk into the read side) is timed by nothing: the
+     constraints bound only the paths into the set pins, and the timer leaves the preset and clear arcs off. Its
+     slack was never measured; the crossings row of the table lists it as a miss of 1.0 and 1.1.
 - The drc deck ran on 36 of the die's 162 windows only, and the kit has no LVS deck.
 - The macros' Liberty is typical only, so paths through a macro, power and IR drop are estimates.
 - Global route's parasitic estimate is left uncorrected in 1.0's flow, with a 60 ps setup margin in its place.
   Route-11's gap was 59.3 ps, so its routed design met setup by 0.8 ps only.
 - Slew is 0.305 ns at FF on logic nets, against the 0.32 ns limit.
 - 1.0's shift stages resolved their budgets on the kit's unmended clock gate Liberty (`runs/route_11_views.rst`).
-- Eco-6's route and ECO stamps were rewritten by hand after the stamp fix. Eco-7 shows `make r11` end to end
-  without that.
+- Eco-6's route and ECO stamps were rewritten by hand after the stamp fix; eco-7 shows `make r11` end to end without
+  that.
 
 ## Targets and measured results
 
 Figures are from the sign-off report and own checks of the column's build unless a cell names another run (in full
 in `runs/release_1_0.rst`, `runs/release_1_1.rst` and `runs/r12_6.rst`). The 1.2 column gives run r12-9's build
 (`make r12` at ba32dc0, sign-off and own checks inside it, the release run at 4ac0a37), of 1.2's sources before the
-register bridge mend, which has not been laid out; the figures of the earlier
-1.2 builds r12-3 and r12-6 are in their run records. The 2.0 column gives the grade's target where it differs, and
+register bridge mend; the current sources are not laid out yet. The figures of the earlier 1.2 builds r12-3 and
+r12-6 are in their run records. The 2.0 column gives the grade's target where it differs, and
 the figures of run g12-5, the grade's best routed build so far (`runs/g12_5.rst`), which is not a release.
 
 | target | specification | 1.0, route-11 | 1.1, eco-6 | 1.2, r12-9 (before the bridge mend) | 2.0 |
@@ -193,7 +154,7 @@ the figures of run g12-5, the grade's best routed build so far (`runs/g12_5.rst`
 | mclk setup at SS (0.63 V, 100 C) | 943 ps, slack >= 0 | +8.8 ps (+0.8 ps routed, before 14 SLVT swaps) | +8.5 ps, no swap | +16.0 ps, no swap | 833 ps: +35.3 ps (g12-5, no swap) |
 | hold, both modes | >= 0 | +7.6 ps at FF | +7.1 ps at FF | +3.0 ps at FF | +2.8 ps at FF (g12-5) |
 | uncertainty, OCV | setup 3%, hold 8 ps, OCV 5% (10% on SRAMs) | in the SDC, checks pass | as 1.0 | in the SDC, checks pass | in the SDC, checks pass (g12-5) |
-| crossings | one mclk period, 943 ps | checks pass | as 1.0 | checks pass; FIFO flags are register paths, +83.2 ps | 833 ps: checks pass (g12-5) |
+| crossings | one mclk period, 943 ps | sign-off's check passes; the FIFO flags' set paths into the packer and the read side are timed by nothing: missed, slack not measured | as 1.0: missed | checks pass; FIFO flags are register paths, +83.2 ps | 833 ps: checks pass (g12-5) |
 | throughput | 1 event per mclk cycle | 1.0000, no drops, RTL and netlist | as 1.0 | 1.0000, RTL and netlist | 1.0000 at 943 ps, RTL and netlist (g12-5) |
 | ring | one mclk register stage | one, checked by the bench (132a89f) | as 1.0 | one, checked by the bench | one, checked by the bench (g12-5) |
 | SLVT share | <= 28% of logic cells | 0.34% (184 of 53,845) | 0.34% (184 of 53,873) | 0.30% (163 of 54,575) | 1.18% of logic cells (652 of 55,414, g12-5) |
