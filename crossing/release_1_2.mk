@@ -17,7 +17,16 @@ R12_SCHEDULE = crossing/skew_schedule.csv
 R12_FLOW = DESIGN_JSON=$(R12_SRC)/design.json BUILD_DIR=$(R12_BUILD) SDC_FILE=$(R12_SDC) SKEW_SCHEDULE=$(R12_SCHEDULE) \
   'FLOORPLAN_DIE_SIZE=178.2 89.1' 'DONT_USE_CELLS=$(G12_DONT_USE)' RC_FILE=grade/estimate_rc.tcl \
   ROUTE_SETUP_MARGIN=45 GRT_SCRIPT=grade/global_route.tcl HOLD_ECO_PINS_FILE=crossing/eco_shift_pins.txt \
-  SLEW_ECO_SCRIPT=crossing/eco_slew.tcl SLEW_ECO_PINS_FILE=crossing/eco_slew_pins.txt
+  SLEW_ECO_SCRIPT=crossing/eco_slew.tcl SLEW_ECO_PINS_FILE=crossing/eco_slew_pins.txt \
+  ECO_HOLD_MARGIN=$(R12_ECO_HOLD_MARGIN) ECO_HOLD_TRIGGER=$(R12_ECO_HOLD_TRIGGER)
+# The hold ECO's margin and trigger (ps; the flow's are 3 and 0). In scan shift the input budgets count from dclk's
+# mean arrival as the sign-off command resolves it, and at the ring inputs its hold read 3.7 ps (SS, ring_in[4])
+# and 4.9 ps (FF, ring_in[57]) below the flow's timer on run r12-11's final database: 0.94 and 4.67 ps in the flow,
+# -2.75 and -0.24 ps at sign-off and in the views' check. The margin of 8 ps covers that gap. The trigger of 2 ps
+# starts the repair where an endpoint of the mode lies within 2 ps of a miss in the flow's timer; function, whose
+# sign-off hold read 6.6 ps (SS) and 1.5 ps (FF) above the flow's in r12-11, stays unrepaired at 2.4 ps.
+R12_ECO_HOLD_MARGIN = 8
+R12_ECO_HOLD_TRIGGER = 2
 r12_make = $(MAKE) --no-print-directory $(1) $(R12_FLOW)
 
 .PHONY: r12-src r12-synth r12-place r12-cts r12-grt r12-route r12-eco r12-final r12-gds r12-ci \
