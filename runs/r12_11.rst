@@ -19,4 +19,61 @@ Synthesis counted 45,741 cells and 6,538 flip-flops, and the placement stage end
    grt: hold buffers: 4904, 357.5 um2, 5.03% of cell area
    grt: overflow 0
 
-Global route ended at 14:40 and detailed route began on 14 threads.
+Global route ended at 14:28. Detailed route took 1 h 13 min (14:28 to 15:41) in six passes (21,385, 4,064, 3,231,
+102, 1, then 0 violations), against 3 h 8 min for r12-6 with nearly the same violations per pass on the same thread
+count. The ECO stage then read:
+
+::
+
+   route: setup at SS: worst 30.9 ps, total 0.0 ps
+   route: hold: worst 2.4 ps at SS, 3.7 ps at FF
+   route: mclk at SS: insertion 331.6 ps, skew 59.8 ps, mean 302.4 ps over 5647 flip-flops
+   eco: 0 cells swapped to another threshold voltage
+   eco shift: worst hold 1.0 ps before the hold ECO
+   eco shift: 0 hold buffers
+   eco func: worst hold 2.4 ps before the hold ECO
+   eco func: 0 hold buffers
+   eco slew: 2 pins over their slew or capacitance limit before the ECO
+   eco slew: 4 buffers, 6 nets to route again, and 251 nets of their neighbours
+
+The slew ECO buffered the nets of two scan-out gates (``output7090/A`` at 347 ps and ``output7092/A`` at 341 ps
+against 320 ps at SS, with ``scan_mode`` and ``scan_en`` free), and its route took 58 minutes in seven passes
+(1,818, 1,037, 1,024, 25, 6, 6, then 0 violations). The finishing stage read:
+
+::
+
+   final: setup at SS: worst 31.5 ps, total 0.0 ps
+   final: hold: worst 2.4 ps at SS, 3.5 ps at FF
+   final: cells: 54818, 7114.7 um2, utilization 63.8% with macros
+   final: hold buffers: 4904, 357.5 um2, 5.02% of cell area
+   final: mclk at SS: insertion 331.7 ps, skew 59.7 ps, mean 302.6 ps over 5647 flip-flops
+   final: router violations: 0
+
+The run ended at 17:08 with exit status 2, 3 h 6 min after it began. Sign-off inside ``make r12`` printed::
+
+   SIGNOFF FAIL ste-1.2 (not signed off): 27 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+- slack: hold in scan shift missed at two endpoints a corner, -2.7 ps at SS (``ring_in[4]`` to
+  ``ring_out[4]$_DFF_P_/D``) and -0.2 ps at FF (``ring_in[57]``). Every other item passed: setup +33.5 ps at SS,
+  hold in function +9.0 ps at SS and +5.0 ps at FF.
+- record: ``excepted_endpoints`` read 228 against 226 in 1.2's row of ``runs/signoff.csv``, which is r12-9's, of
+  the sources before the bridge mend. That row is rewritten with ``--record`` on the build that is released.
+- crossings passed with 110 crossings, among them the bridge mend's ``synchroniser/main_reset_debug_sync.data_out``
+  (1 crossing, dclk's view of the mclk reset into mclk) and ``reset/mrst_n`` (10).
+
+The own checks passed with the skew schedule open (39 of 715 pins off), and ``make r12-views`` failed 2 of 27
+checks, the shift SDC's hold at SS and FF, at the same two endpoints (-3.9 ps at ``ring_in[4]`` at SS, -0.6 ps at
+``ring_in[57]`` at FF).
+
+The cause of the hold miss is where the input budgets count from. An OpenSTA session on the final database with
+its parasitics and the shift constraints, as the flow's stages time them, read +0.94 ps at ``ring_out[4]`` at SS
+and +4.67 ps at ``ring_out[57]`` at FF, counting the input's arrival from dclk's mean arrival as a figure (383.3 ps
+at SS). Sign-off's report (``timing/shift/SS/hold.rpt``) counts it from the clock pin of a register near the mean,
+``register_bridge.hold_read_data[24]``, whose arrival the hold check reads on its early, derated clock path (378.1
+ps), so the input arrives about 5 ps sooner than in the flow. The flow's hold ECO repairs to 3 ps and runs only
+under 0 ps, so it left both endpoints alone. Commit f9f7130 raises 1.2's hold ECO margin to 8 ps and its trigger to
+2 ps (``crossing/release_1_2.mk``), and run r12-12 takes the build from the ECO stage again.
+
+The skew schedule's miss moved: the tree's mean is 302.6 ps at SS (r12-3's 301.0 ps, from which the plan's port
+groups come), and 39 of the 576 ring registers arrive 22.0 to 23.8 ps after their plan at SS (11.9 to 13.2 ps at
+FF); the tap groups lie within 17.2 ps and the macros within 11.2 ps.

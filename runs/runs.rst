@@ -565,14 +565,25 @@ tree the clocks are ideal. A dash means the stage that gives the figure was not 
      - ``r12_10.rst``
    * - r12-11 (release 1.2)
      - efea49e (604effd's sources and stage inputs); early stages on 8 threads, late on 14
-     - make r12 from an empty build folder; the same stage reports as r12-10 to global route (0 overflow), then
-       detailed route
-     - +45.5 global route
+     - make r12 from an empty build folder to sign-off (3 h 6 min); slew ECO of 4 buffers; SIGNOFF FAIL on hold
+       in scan shift at two ring inputs (-2.7 ps at SS, -0.2 ps at FF) and the record; views fail on the same
+       hold; own checks: skew schedule missed (39 of 715 pins), open
+     - +31.5 final, +33.5 at sign-off
      - 0
-     - +10.0 global route
+     - +3.5 final (FF), -2.7 at sign-off (shift, SS)
      - 0
-     - -
+     - route: 21,385, 4,064, 3,231, 102, 1, 0; ECO: 1,818, 1,037, 1,024, 25, 6, 6, 0
      - 7,115
+     - ``r12_11.rst``
+   * - r12-12 (release 1.2)
+     - f9f7130 (hold ECO margin 8 ps, trigger 2 ps); late stages on 14 threads
+     - make r12 from the ECO stage on r12-11's route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
      - ``r12_11.rst``
 
 Other records

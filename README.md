@@ -18,7 +18,7 @@ cache ways west of the FIFO and the correlation banks east of it, and the ring c
 |---|---|---|---|---|
 | 1.0 | the block as specified | 9cc7d22 | route-11 (RTL f5187a9, flow 32a14d1), `runs/release_1_0.rst` | SIGNOFF PASS ste: 29 passed |
 | 1.1, the release for integration | 1.0 with per-channel trace switches in `CONTROL`, a functional ECO on 1.0's routed database (`eco/`) | a3e30ca | eco-6; eco-7 rebuilt it with `make r11` from a clean checkout of e99dbe8 (`runs/release_1_1.rst`, `runs/release_1_1_clean.rst`) | SIGNOFF PASS ste-1.1: 30 passed |
-| 1.2, not released | 1.1's function with the trace FIFO and the reset crossings mended, built anew in 1.0's outline (`make r12`) | none | r12-9's build is of the sources before the register bridge mend; r12-11 lays out the current sources | r12-9: SIGNOFF PASS ste-1.2 with `--release` at 4ac0a37 |
+| 1.2, not released | 1.1's function with the trace FIFO and the reset crossings mended, built anew in 1.0's outline (`make r12`) | none | r12-9's build is of the sources before the register bridge mend; r12-11's, of the current sources, failed sign-off; r12-12 is in the ECO stage | r12-9: SIGNOFF PASS ste-1.2 with `--release` at 4ac0a37; r12-11: SIGNOFF FAIL (hold in shift) |
 | 2.0, not released | the 1.2 GHz speed grade (`mclk` at 833 ps) of 1.1's sources (`make grade-1200`) | none | g12-5 (`runs/g12_5.rst`), not a clean-checkout build | SIGNOFF PASS ste-2.0 with `--release` at 7cf0254 |
 
 The release 1.0 and 1.1 runs on a clean checkout printed these lines (1.0 in `make signoff`, 1.1 in `make r11`):
@@ -54,9 +54,12 @@ r12-fifo-stress` with `make r12-fifo-restart-bad`, `make r12-reset-edges` with `
 The current sources (commit 604effd on) are not laid out yet, so 1.2 is not released and 1.1 stays the release for
 integration. The last finished layout of 1.2 is run r12-9's (`runs/r12_6.rst`), `make r12` at ba32dc0 of the
 sources before the register bridge mend, signed off with `--release` at 4ac0a37; releasing it would deliver the
-register bridge fault. Run r12-11 (`runs/r12_11.rst`) is `make r12` at efea49e from an empty build folder: it
-repeated run r12-10's global route of the current sources exactly (0 overflow, setup +45.5 ps at SS, hold +10.0 ps
-at FF) and is in detailed route.
+register bridge fault. Run r12-11 (`runs/r12_11.rst`, `make r12` at efea49e from an empty build folder) laid
+out the current sources to GDS with 0 router violations and setup +33.5 ps at SS, but sign-off failed: hold in scan
+shift at two ring inputs, -2.7 ps at SS (`ring_in[4]`) and -0.2 ps at FF (`ring_in[57]`), where sign-off counts
+the input budgets from a reference register's early, derated clock arrival, about 5 ps before the figure that the
+flow's hold ECO counts from, so the ECO, at its 3 ps margin and 0 ps trigger, repaired nothing. Commit f9f7130
+sets 1.2's hold ECO to an 8 ps margin and a 2 ps trigger, and run r12-12 takes the build from the ECO stage again.
 
 ### Release 2.0
 
