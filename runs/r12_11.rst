@@ -77,3 +77,24 @@ under 0 ps, so it left both endpoints alone. Commit f9f7130 raises 1.2's hold EC
 The skew schedule's miss moved: the tree's mean is 302.6 ps at SS (r12-3's 301.0 ps, from which the plan's port
 groups come), and 39 of the 576 ring registers arrive 22.0 to 23.8 ps after their plan at SS (11.9 to 13.2 ps at
 FF); the tap groups lie within 17.2 ps and the macros within 11.2 ps.
+
+Run r12-12: the ECO stage again, with 1.2's hold ECO margin
+-----------------------------------------------------------
+
+Run r12-12 is ``make r12`` at commit f9f7130, in r12-11's build folder, started at 17:42. The ECO stage's stamp
+had changed with the hold ECO's settings, and every earlier stamp was unchanged, so it began at the ECO stage on
+r12-11's route. A CI run of f5193b8 in a clean clone (``.ci/run`` with an empty HOME, at the lowest priority)
+ran beside it: 15 passed, 0 failed.
+
+The setup ECO swapped no cell. The shift hold ECO, now under its 2 ps trigger at 1.0 ps (``ring_out[4]`` at SS),
+listed 23 endpoint corners under its 8 ps margin, among them ``ring_out[57]`` at 5.8 ps at FF and nine data inputs
+of the FIFO's macro at FF, and added 20 hold buffers; its route (40 nets and 1,794 of their neighbours) took 58
+minutes in seven passes (6,827, 1,331, 1,177, 37, 8, 8, then 0 violations):
+
+::
+
+   eco shift: worst hold 1.0 ps before the hold ECO
+   eco shift: 20 hold buffers, 40 nets to route again, and 1794 nets of their neighbours
+   eco shift: worst hold 8.2 ps after the hold ECO
+   eco func: worst hold 7.2 ps before the hold ECO
+   eco func: 0 hold buffers
