@@ -229,8 +229,7 @@ rise and fall again: a request that dclk acknowledged before it saw the reset ha
 had not is still raised and is performed once, after the reset. This relies on mclk leaving reset before dclk's
 view of the reset ends, which holds at the specified clocks, since mclk leaves it at its second edge after
 ``mrst_n`` rises and dclk's view lasts to its fourth. ``make r12-bridge-reset`` checks it, and ``make
-r12-bridge-reset-bad`` shows that bench failing with release 1.1's bridge, which releases 1.0 and 1.1 and run
-r12-9's build of 1.2 hold.
+r12-bridge-reset-bad`` shows that bench failing with release 1.1's bridge, which releases 1.0 and 1.1 hold.
 
 Resets
 ------
@@ -472,13 +471,17 @@ port groups' planned arrivals, which only the clock report checks, are the group
 reached, a build of 1.2 with the same flow and settings: ring inputs 280 and 169 ps at SS and FF, tap request data
 288 and 171, tap response data 288 and 168, tap directory data 289 and 169, tap valids 281 and 164. r12-3 itself
 was checked against the grade's planned arrivals, from the grade's own tree, and missed them at the tap directory
-data and valid registers by up to 41.4 ps. The tree of the mended netlist, placed anew, came out 15.3 ps earlier
-on the mean at SS, and in run r12-9, release 1.2's build, 95 port registers arrive 20.0 to 25.6 ps ahead of these
-figures at SS, a miss that stays open. Its functional constraints (``constraints/ste_1_2_func.sdc``) are
+data and valid registers by up to 41.4 ps. In run r12-12, release 1.2's build, the flip-flops' mean arrival is
+302.7 ps at SS, and 39 of the 576 ring registers arrive 22.0 to 23.8 ps after these figures at SS (11.9 to 13.1
+ps at FF), a miss that stays open: the stages aim the tree only at the macros' rows, so the
+port groups follow the tree. Its functional constraints (``constraints/ste_1_2_func.sdc``) are
 1.0's with the reasons of the FIFO's crossings stated for the new FIFO; its sign-off configuration is
 ``signoff/ste_1_2.toml``. Its ECO stage ends with a slew ECO (``crossing/eco_slew.tcl``), which repairs slew and
 capacitance with ``scan_mode`` and ``scan_en`` free and adds buffers only: the scan-out nets are constant in
-function, so no earlier repair of the flow sees them. Releases 1.0, 1.1 and 2.0 keep their files and stamps; 2.0 builds 1.1's sources and takes
+function, so no earlier repair of the flow sees them. Its hold ECO repairs to an 8 ps margin and runs where an
+endpoint lies under 2 ps (the flow's figures are 3 and 0 ps): in scan shift the sign-off command counts the input
+budgets from a reference register's early, derated clock arrival, about 5 ps before the figure that the flow's
+timer counts from, and at the ring inputs that gap made two endpoints a corner miss in run r12-11. Releases 1.0, 1.1 and 2.0 keep their files and stamps; 2.0 builds 1.1's sources and takes
 the patch when its work resumes.
 
 Besides the block's bench, three checks cover the mend. ``make r12-reset-crossings`` runs

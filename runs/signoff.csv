@@ -34,19 +34,19 @@ ste-1.1,wire_length_um,447384
 ste-1.2,bench_events_per_cycle,1
 ste-1.2,bench_traffic_end_ns,23246
 ste-1.2,bench_traffic_start_ns,3915
-ste-1.2,cell_area_um2,7132.26
+ste-1.2,cell_area_um2,7116.21
 ste-1.2,core_area_um2,14741.5
 ste-1.2,die_area_um2,15877.6
-ste-1.2,excepted_endpoints,226
+ste-1.2,excepted_endpoints,228
 ste-1.2,exceptions,15
-ste-1.2,hold_slack_ns,0.002961
+ste-1.2,hold_slack_ns,0.003637
 ste-1.2,max_delays_ns,0.943
 ste-1.2,period_ns,0.943
-ste-1.2,power_mw,82.4649
-ste-1.2,setup_slack_ns,0.016013
-ste-1.2,synth_cells,45410
-ste-1.2,timed_endpoints,29332
-ste-1.2,wire_length_um,455540
+ste-1.2,power_mw,81.8817
+ste-1.2,setup_slack_ns,0.035755
+ste-1.2,synth_cells,45732
+ste-1.2,timed_endpoints,29232
+ste-1.2,wire_length_um,453184
 ste-2.0,bench_events_per_cycle,1
 ste-2.0,bench_traffic_end_ns,23246
 ste-2.0,bench_traffic_start_ns,3915
