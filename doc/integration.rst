@@ -8,7 +8,10 @@ edge. These notes give what the top must provide to each instance and what you g
 behaviour are specified in "Interface of the snoop trace encoder" (the interface specification), and the structure
 and budgets in "Snoop trace encoder: specification and implementation plan" (the plan).
 
-The figures in these notes come from run route-11, the closing run, unless another run is named. Its sign-off
+Release 1.2 (commit d474667, run r12-12's build) is the release for integration. The sections below describe the
+block as release 1.0 built it; the section Release 1.2 gives what differs in release 1.2 and its figures, and
+those figures stand where the two differ. The figures in the other sections come from run route-11, release 1.0's
+closing run, unless another run is named. Its sign-off
 closed both modes at SS, TT and FF: setup +8.8 ps at SS, hold +7.6 ps at FF in function and in scan shift
 (``runs/route_10_11_closing.rst``). The release record (``runs/release_1_0.rst``) gives the verdict of the release
 build.
@@ -534,91 +537,86 @@ build, and the release 1.0 figures from route-11's, as in the sections above (``
 Release 1.2
 -----------
 
-Release 1.2 is release 1.1's function with the trace FIFO and the reset crossings mended (the plan, sections Trace
-FIFO, Register bridge, Resets and Release 1.2). Registers, ports, packets and ``ID`` (``0x53540217``) are release
-1.1's. Only the edges at which a domain sees another domain's reset move (interface specification, Resets, and the
-section Resets above). It is built anew, not as an ECO. It is not released yet. Run r12-9's build
-(``runs/r12_6.rst``) passed sign-off with ``--release`` at 4ac0a37, the own checks with the skew schedule open
-(below), and its views were built and read back (``make r12-views``: ``VIEWS PASS: 0 of 27 checks failed``), but it
-holds the sources from before the register bridge mend (the plan, section Register bridge), which adds four mclk
-flip-flops and one crossing from dclk into mclk and has not been laid out. The figures below are r12-9's, and the
-top must take 1.2's views from the build that is finally released. r12-9 was not made from an empty build folder
-(its stages up to detailed route come from runs r12-4 to r12-6 at the same stage inputs). For the top:
+Release 1.2 is the release for integration: commit d474667, signed off on the build of run r12-12
+(``runs/r12_11.rst``). It is release 1.1's function with the trace FIFO and the reset crossings mended (the plan,
+sections Trace FIFO, Register bridge, Resets and Release 1.2). Registers, ports, packets and ``ID``
+(``0x53540217``) are release 1.1's. Only the edges at which a domain sees another domain's reset move (interface
+specification, Resets, and the section Resets above). It is built anew, not as an ECO, and its release run
+printed ``SIGNOFF PASS ste-1.2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``. Its own checks passed with the skew schedule open (below), and its views were built and
+read back (``make r12-views``: ``VIEWS PASS: 0 of 27 checks failed``). For the top:
 
 - Outline, pins, pin order and layers, supply pins and straps, and the macro row are release 1.0's. The own check
-  ``pins_as_1_0`` compares every pin shape with route-11's, and r12-9's final database equals it. The abstract can
+  ``pins_as_1_0`` compares every pin shape with route-11's, and r12-12's final database equals it. The abstract can
   stand in 1.0's place. The netlist, the placement and every clock tree are new, so views, SPEF and netlist must
   all be release 1.2's (``make r12-views`` into ``build/r12/ste/views/``), written one corner to a session.
 - Constraints: the functional SDC is ``constraints/ste_1_2_func.sdc``, 1.0's with the reasons of the FIFO's
   crossings stated for the new FIFO; every port budget is 1.0's. Scan shift is ``constraints/ste_shift.sdc``,
   unchanged.
-- Clocks: in r12-9 mclk's insertion was 317.5 ps at SS with a mean of 285.7 ps (1.1: 321.4 and 290.2 ps), tclk's
-  280.6 ps with a mean of 273.4 ps (1.1: 280.7 ps), and dclk's 380.1 ps with a mean of 369.6 ps (1.1: 343.7 ps).
-  The top's trees must allow for 1.2's figures, which the views give. Sign-off's mclk port skew was 24.0 ps at SS,
+- Clocks: mclk's insertion is 331.6 ps at SS with a mean of 302.7 ps (1.1: 321.4 and 290.2 ps), tclk's 304.6 ps
+  with a mean of 298.3 ps (1.1: 280.7 ps), and dclk's 451.5 ps with a mean of 381.8 ps (1.1: 343.7 ps). The top's
+  trees must allow for 1.2's figures, which the views give. Sign-off's mclk port skew is 22.9 ps at SS,
   against its 47.15 ps window.
 - Skew schedule: 1.2's plan (``crossing/skew_schedule.csv``) aims the table macros at 298 ps at SS and the port
-  groups at run r12-3's achieved group means, 20 ps ahead of r12-3's flip-flop mean. r12-9's tree is 15.3 ps earlier
-  on the mean, and 95 of its 715 scheduled pins arrive more than 20 ps ahead of plan at SS: 39 ring registers by
-  up to 20.7 ps, the 32 tap directory data registers by up to 23.8 ps and the 24 tap response data registers by up
-  to 25.6 ps; at FF every pin lies within 16.6 ps. This target is missed and open. The achieved arrivals are
+  groups at run r12-3's achieved group means. The macros lie within 11.1 ps of plan and the tap groups within 17.2
+  ps, but 39 of the 576 ring registers arrive 22.0 to 23.8 ps after their plan at SS (11.9 to 13.1 ps at FF). This target is missed and open. The achieved arrivals are
   ``runs/skew_schedule_achieved_1_2.csv``; the port registers' launch and capture times that the top sees are in
   1.2's timing models.
-- Scan: the chains are stitched anew, 16 chains and 6,524 flip-flops (1.1: 6,490), with the two-flop synchronizers
-  on the chains of their clock and the reset synchronizers on none (section Scan above). The mclk chains hold 452
-  or 453 flip-flops, the tclk chain 99 and the dclk chain 87. Every test pattern must be generated again. The
-  shift simulation of r12-9's final netlist passed through all 16 chains. The scan-out ports' nets are constant
-  in function; chain 1's ends at a flip-flop 140 um from its port, and a slew ECO buffered that net after routing.
-- Power: 82.46 mW at TT with the workload's activity, 1.238 mW of it leakage, and a static drop of 1.99% at the feed
-  points of 1.0's grid.
+- Scan: the chains are stitched anew, 16 chains and 6,528 flip-flops (1.1: 6,490), with the two-flop synchronizers
+  on the chains of their clock and the reset synchronizers on none (section Scan above). The mclk chains hold 453
+  flip-flops each, the tclk chain 99 and the dclk chain 87. Every test pattern must be generated again. The shift
+  simulation of the final netlist passed through all 16 chains. The scan-out ports' nets are constant in function,
+  and the slew ECO buffered the two that were over the slew limit after routing.
+- Power: 81.88 mW at TT with the workload's activity, 1.239 mW of it leakage, and a static drop of 2.11% at the
+  feed points of 1.0's grid.
 
 .. list-table:: Release 1.2 against release 1.1, sign-off figures
    :header-rows: 1
 
    * - Figure
      - Release 1.1 (eco-6)
-     - Release 1.2 (r12-9)
+     - Release 1.2 (r12-12)
    * - setup at SS in function
      - +8.5 ps
-     - +16.0 ps
+     - +35.8 ps
    * - hold at FF, function and shift
      - +7.1 ps, +7.1 ps
-     - +3.0 ps, +3.0 ps (``trace_fifo.memory.macro/wdata_in[44]``)
+     - +7.8 ps, +3.6 ps (``ring_in[185]``)
    * - hold at SS, function and shift
      - +18.5 ps, +11.9 ps
-     - +20.3 ps, +20.3 ps
+     - +19.4 ps, +4.4 ps (``scan_in[14]``)
    * - mclk insertion and skew at SS (unscheduled flip-flops)
      - 321.4 ps, 61.8 ps
-     - 317.5 ps, 60.6 ps
+     - 331.6 ps, 59.0 ps
    * - mclk insertion and skew at FF
      - 186.2 ps, 35.2 ps
-     - 187.5 ps, 36.0 ps
+     - 200.3 ps, 39.7 ps
    * - mclk mean arrival at SS and FF
      - 290.2 ps, 169.2 ps
-     - 285.7 ps, 167.3 ps
+     - 302.7 ps, 178.3 ps
    * - tclk and dclk insertion at SS
      - 280.7 ps, 343.7 ps
-     - 280.6 ps, 380.1 ps
+     - 304.6 ps, 451.5 ps
    * - skew schedule: worst macro pin and port register against plan, SS
      - 13.0 ps, 17.1 ps
-     - 13.1 ps, 25.6 ps (missed, open)
+     - 11.1 ps, 23.8 ps (missed, open)
    * - flip-flops on scan chains
      - 6,490
-     - 6,524
+     - 6,528
    * - placed cells, cell area
      - 53,873, 7,013.5 um2
-     - 54,575, 7,132.3 um2
+     - 54,838, 7,116.2 um2
    * - hold buffers and delay cells
      - 4.57% of cell area
-     - 5.05% of cell area
+     - 5.04% of cell area
    * - power at TT with the workload's activity
      - 82.3 mW
-     - 82.5 mW
+     - 81.88 mW
    * - static IR drop at the feed points
      - 1.98%
-     - 1.99%
+     - 2.11%
 
 The release 1.2 figures come from the sign-off command, the own checks and the clock report inside ``make r12`` on
-run r12-9's build (``runs/r12_6.rst``), and the release 1.1 figures from the section above.
+run r12-12's build (``runs/r12_11.rst``), and the release 1.1 figures from the section above.
 
 Release 2.0: the 1.2 GHz speed grade
 ------------------------------------

@@ -577,13 +577,15 @@ tree the clocks are ideal. A dash means the stage that gives the figure was not 
      - ``r12_11.rst``
    * - r12-12 (release 1.2)
      - f9f7130 (hold ECO margin 8 ps, trigger 2 ps); late stages on 14 threads
-     - make r12 from the ECO stage on r12-11's route
-     - -
-     - -
-     - -
-     - -
-     - -
-     - -
+     - make r12 from the ECO stage on r12-11's route; shift hold ECO of 20 buffers, slew ECO of 4; SIGNOFF PASS
+       with ``--release`` at d474667 (release 1.2); own checks: skew schedule missed (39 of 715 pins), open;
+       views pass
+     - +33.7 final, +35.8 at sign-off
+     - 0
+     - +7.4 final, +3.6 at sign-off (shift, FF)
+     - 0
+     - shift ECO: 6,827, 1,331, 1,177, 37, 8, 8, 0; slew ECO: 1,434, 638, 622, 4, 3, 3, 0
+     - 7,116
      - ``r12_11.rst``
 
 Other records
@@ -614,5 +616,5 @@ These records judge a build that the table already lists, or are not of one flow
 The data files beside the records are ``signoff.csv`` (the sign-off command's recorded figures, which the release
 bars compare), ``shift_hold_route_6.csv`` and ``shift_hold_route_11.csv`` (hold in scan shift at route-6's failing
 endpoints), ``skew_schedule_achieved.csv``, ``skew_schedule_achieved_1_1.csv`` and ``skew_schedule_achieved_1_2.csv`` (the
-achieved skew schedule of route-11, eco-6 and r12-9), and the layout pictures of runs place-5, route-6, route-11,
-eco-4, eco-6, g12-1 (placed and routed), g12-5, r12-3 and r12-9.
+achieved skew schedule of route-11, eco-6 and r12-12), and the layout pictures of runs place-5, route-6, route-11,
+eco-4, eco-6, g12-1 (placed and routed), g12-5, r12-3, r12-9 and r12-12.

@@ -7,18 +7,18 @@ directory changes with their requests through a table of 512 outstanding IDs, sh
 passes through it with exactly one register stage. It is implemented flat on ASAP7 with nine SRAM macros, a
 1.06 GHz mesh clock (`mclk`), an 800 MHz trace clock (`tclk`), a 100 MHz debug clock (`dclk`) and full scan.
 
-![Routed block: the macro row along the south edge, the ring column at mid-width](runs/route-11.png)
+![Routed block: the macro row along the south edge, the ring column at mid-width](runs/r12-12.png)
 
-The picture is the routed and filled design of run route-11: the nine macros along the south edge, the address
-cache ways west of the FIFO and the correlation banks east of it, and the ring column at mid-width.
+The picture is the routed design of run r12-12, release 1.2's build: the nine macros along the south edge, the
+address cache ways west of the FIFO and the correlation banks east of it, and the ring column at mid-width.
 
 ## Status
 
 | release | what it is | release commit | build | sign-off |
 |---|---|---|---|---|
 | 1.0 | the block as specified | 9cc7d22 | route-11 (RTL f5187a9, flow 32a14d1), `runs/release_1_0.rst` | SIGNOFF PASS ste: 29 passed |
-| 1.1, the release for integration | 1.0 with per-channel trace switches in `CONTROL`, a functional ECO on 1.0's routed database (`eco/`) | a3e30ca | eco-6; eco-7 rebuilt it with `make r11` from a clean checkout of e99dbe8 (`runs/release_1_1.rst`, `runs/release_1_1_clean.rst`) | SIGNOFF PASS ste-1.1: 30 passed |
-| 1.2, not released | 1.1's function with the trace FIFO and the reset crossings mended, built anew in 1.0's outline (`make r12`) | none | r12-9's build is of the sources before the register bridge mend; r12-11's, of the current sources, failed sign-off; r12-12 is in the ECO stage | r12-9: SIGNOFF PASS ste-1.2 with `--release` at 4ac0a37; r12-11: SIGNOFF FAIL (hold in shift) |
+| 1.1 | 1.0 with per-channel trace switches in `CONTROL`, a functional ECO on 1.0's routed database (`eco/`) | a3e30ca | eco-6; eco-7 rebuilt it with `make r11` from a clean checkout of e99dbe8 (`runs/release_1_1.rst`, `runs/release_1_1_clean.rst`) | SIGNOFF PASS ste-1.1: 30 passed |
+| 1.2, **the release for integration** | 1.1's function with the trace FIFO and the reset crossings mended, built anew in 1.0's outline (`make r12`) | d474667 | r12-12 (`runs/r12_11.rst`) | SIGNOFF PASS ste-1.2: 29 passed, with `--release` at d474667 |
 | 2.0, not released | the 1.2 GHz speed grade (`mclk` at 833 ps) of 1.1's sources (`make grade-1200`) | none | g12-5 (`runs/g12_5.rst`), not a clean-checkout build | SIGNOFF PASS ste-2.0 with `--release` at 7cf0254 |
 
 The release 1.0 and 1.1 runs on a clean checkout printed these lines (1.0 in `make signoff`, 1.1 in `make r11`):
@@ -51,15 +51,28 @@ r12-fifo-stress` with `make r12-fifo-restart-bad`, `make r12-reset-edges` with `
 (1,360 writes across `mrst_n` pulses of 1 to 50 ns) with `-bad` (284 errors with 1.1's bridge). The locked bench
 (17 of 17 runs), coverage and mutants pass on the sources.
 
-The current sources (commit 604effd on) are not laid out yet, so 1.2 is not released and 1.1 stays the release for
-integration. The last finished layout of 1.2 is run r12-9's (`runs/r12_6.rst`), `make r12` at ba32dc0 of the
-sources before the register bridge mend, signed off with `--release` at 4ac0a37; releasing it would deliver the
-register bridge fault. Run r12-11 (`runs/r12_11.rst`, `make r12` at efea49e from an empty build folder) laid
-out the current sources to GDS with 0 router violations and setup +33.5 ps at SS, but sign-off failed: hold in scan
-shift at two ring inputs, -2.7 ps at SS (`ring_in[4]`) and -0.2 ps at FF (`ring_in[57]`), where sign-off counts
-the input budgets from a reference register's early, derated clock arrival, about 5 ps before the figure that the
-flow's hold ECO counts from, so the ECO, at its 3 ps margin and 0 ps trigger, repaired nothing. Commit f9f7130
-sets 1.2's hold ECO to an 8 ps margin and a 2 ps trigger, and run r12-12 takes the build from the ECO stage again.
+The release commit is d474667, and the build is run r12-12's (`runs/r12_11.rst`): run r12-11, `make r12` at efea49e
+from an empty build folder, made every stage to detailed route, and run r12-12, `make r12` at f9f7130, which sets
+1.2's hold ECO to an 8 ps margin and a 2 ps trigger, made the ECO stage and all after it, with the earlier stages'
+stamps unchanged. `make r12` printed the first three lines below; `signoff run signoff/ste_1_2.toml -D
+build=build/r12/ste --record` then wrote 1.2's row of `runs/signoff.csv`, and at the release commit d474667 `signoff
+run signoff/ste_1_2.toml -D build=build/r12/ste --release` on the same build printed the last line:
+
+```
+SIGNOFF FAIL ste-1.2 (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+own checks: passed, 1 open
+check_views: [  85.7 s] VIEWS PASS: 0 of 27 checks failed
+SIGNOFF PASS ste-1.2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+```
+
+The record item failed inside `make r12` only because 1.2's row of `runs/signoff.csv` was then r12-9's, of the
+sources before the bridge mend (228 excepted endpoints against 226, setup +35.8 ps against +16.0 ps). The crossings
+item judged 110 crossings, among them the bridge mend's from dclk into mclk
+(`synchroniser/main_reset_debug_sync.data_out`). The open own target is the skew schedule (below, and in
+`signoff/pending-1.2`). The FIFO's full-flag paths are +92.2 ps or more at SS on the final database, and the mclk
+paths from the `trst_n` copy +82.5 ps (`make r12-flag-paths`). 1.2 needs none of 1.1's netlist ECO scripts
+(`eco/`, besides its source patches); they stay in the tree, outside 1.2's build and CI, and run with `make r11`
+(eco-7 ran them at e99dbe8).
 
 ### Release 2.0
 
@@ -74,22 +87,25 @@ runs g12-1 to g12-4 are recorded in `runs/g12_1.rst` to `runs/g12_4.rst`.
 
 ### Open or weak
 
-In 1.2:
+In 1.2 (r12-12):
 
-- The current sources are not laid out or signed off (above); the 1.2 column of the table below is r12-9's build,
-  of the sources before the register bridge mend, whose stages to detailed route were made by earlier runs at the
-  same stage inputs. The mend adds four mclk flip-flops and a crossing from dclk into
-  mclk (`signoff/ste_1_2.toml`), which only a routed build's crossing check judges.
+- Skew schedule missed, open in `signoff/pending-1.2`: 39 of the 576 ring registers arrive 22.0 to 23.8 ps after
+  1.2's plan at SS (11.9 to 13.1 ps at FF); the other 676 scheduled pins meet it. The plan
+  (`crossing/skew_schedule.csv`) sets the port groups at run r12-3's achieved group means, and the stages aim the
+  tree only at the macros' rows, so the port groups follow the tree (mean 302.7 ps at SS against r12-3's 301.0).
+- The build was made by two runs: r12-11 from an empty build folder at efea49e to detailed route, and r12-12 at
+  f9f7130 from the ECO stage on, with the earlier stamps unchanged. No single `make r12` from an empty folder at
+  the release commit has run.
+- The sign-off command counts scan shift's input budgets from a reference register's early, derated clock arrival,
+  about 5 ps before the figure that the flow's timer uses. 1.2's hold ECO covers it with an 8 ps margin and a 2 ps
+  trigger (`crossing/release_1_2.mk`); the flow's stages before the ECO still read the flow's figure, and sign-off's
+  worst shift hold is +3.6 ps at FF (`ring_in[185]`).
 - The register bridge mend assumes that mclk leaves reset before dclk's view of the reset ends, which holds at the
   specified clocks; the bridge bench runs the specified periods only, and at its fixed clock phases few
   synchronizer inputs change within the late-resolving model's 100 ps window, so that model adds little there.
-- Skew schedule missed in r12-9 and open in `signoff/pending-1.2`: 95 of 715 scheduled pins arrive 20.0 to 25.6 ps
-  ahead of 1.2's plan at SS (within 16.6 ps at FF). The plan (`crossing/skew_schedule.csv`) sets the port groups at
-  run r12-3's achieved group means, and the stages aim the tree only at the macros' rows, so the port groups follow
-  the tree's mean, which was 15.3 ps earlier in r12-9 (285.7 against 301.0 ps at SS).
 - The flow's repairs before routing read only the functional constraints, in which the scan-out nets are constant,
   so such a net is mended only after routing, by the slew ECO (`crossing/eco_slew.tcl`), at the cost of an ECO
-  route over the whole block (1 h 59 min in r12-9). `crossing/eco_slew.tcl` repeats 7 to 11 lines of
+  route over the whole block (about 1 h in r12-12). `crossing/eco_slew.tcl` repeats 7 to 11 lines of
   `flow/eco_hold.tcl`, whose flow files stay as release 1.0 ran them.
 - The function hold ECO reads the setup ECO's parasitics, which predate the shift ECO's buffers; sign-off reads the
   final extraction.
@@ -97,10 +113,15 @@ In 1.2:
   clock late come from the RTL's structure and are not simulated.
 - One mutant of the FIFO's clear, "write pointer cleared at once on an mclk reset", survives `make
   r12-fifo-stress`: no test separates it from the design.
+- Two of the sign-off command's 20 control mutants survive the locked bench on 1.2's sources (18 of 20, against its
+  70% bar). Mutant 103 inverts the clear of the bridge's `request_stale`; `make r12-bridge-reset`'s bench, run by
+  hand on a copy with that change, failed from trial 41 on (a write acknowledged before the port saw the reset and
+  performed again after it), but no make target runs that copy. Mutant 96 holds address cache way 0's read enable
+  at 1; no test has been run against it.
 - The tree stage did not repeat byte for byte between two builds of the same inputs (hold at FF 0.2 against 0.0 ps
   at that stage, `runs/r12_3.rst`), while r12-11 repeated r12-10's stage reports to global route.
-- Detailed route takes about 3 h on 14 threads here (3 h 8 min in r12-6), against 78 minutes for g12-5's route with
-  nearly the same violations per pass; a slower host is the likely cause, not confirmed.
+- Detailed route took 1 h 13 min in r12-11 and 3 h 8 min in r12-6 with nearly the same violations per pass on 14
+  threads; the cause of the difference, likely the host, is not confirmed.
 
 In 2.0 (g12-5):
 
@@ -121,7 +142,7 @@ In 2.0 (g12-5):
 
 In 1.0 and 1.1:
 
-- Four faults of the trace FIFO and the reset crossings, mended in 1.2's sources (plan, section Release 1.2):
+- Four faults of the trace FIFO and the reset crossings, mended in release 1.2 (plan, section Release 1.2):
   1. An mclk reset asserted near a tclk edge can make the trace port offer the taken word again, or a mixed word,
      or leave `trace_valid` metastable: the reset's assertion reaches `offered`, `buffer_valid` and the output gate
      of `trace_data` as data between tclk edges.
@@ -146,36 +167,35 @@ In 1.0 and 1.1:
 ## Targets and measured results
 
 Figures are from the sign-off report and own checks of the column's build unless a cell names another run (in full
-in `runs/release_1_0.rst`, `runs/release_1_1.rst` and `runs/r12_6.rst`). The 1.2 column gives run r12-9's build
-(`make r12` at ba32dc0, sign-off and own checks inside it, the release run at 4ac0a37), of 1.2's sources before the
-register bridge mend; the current sources are not laid out yet. The figures of the earlier 1.2 builds r12-3 and
-r12-6 are in their run records. The 2.0 column gives the grade's target where it differs, and
-the figures of run g12-5, the grade's best routed build so far (`runs/g12_5.rst`), which is not a release.
+in `runs/release_1_0.rst`, `runs/release_1_1.rst` and `runs/r12_11.rst`). The 1.2 column gives run r12-12's build
+(sign-off and own checks inside `make r12` at f9f7130, the release run at d474667); the figures of the earlier 1.2
+builds r12-3, r12-9 and r12-11 are in their run records. The 2.0 column gives the grade's target where it differs,
+and the figures of run g12-5, the grade's best routed build so far (`runs/g12_5.rst`), which is not a release.
 
-| target | specification | 1.0, route-11 | 1.1, eco-6 | 1.2, r12-9 (before the bridge mend) | 2.0 |
+| target | specification | 1.0, route-11 | 1.1, eco-6 | 1.2, r12-12 | 2.0 |
 |---|---|---|---|---|---|
-| mclk setup at SS (0.63 V, 100 C) | 943 ps, slack >= 0 | +8.8 ps (+0.8 ps routed, before 14 SLVT swaps) | +8.5 ps, no swap | +16.0 ps, no swap | 833 ps: +35.3 ps (g12-5, no swap) |
-| hold, both modes | >= 0 | +7.6 ps at FF | +7.1 ps at FF | +3.0 ps at FF | +2.8 ps at FF (g12-5) |
+| mclk setup at SS (0.63 V, 100 C) | 943 ps, slack >= 0 | +8.8 ps (+0.8 ps routed, before 14 SLVT swaps) | +8.5 ps, no swap | +35.8 ps, no swap | 833 ps: +35.3 ps (g12-5, no swap) |
+| hold, both modes | >= 0 | +7.6 ps at FF | +7.1 ps at FF | +3.6 ps at FF (shift), +7.8 ps at FF (function) | +2.8 ps at FF (g12-5) |
 | uncertainty, OCV | setup 3%, hold 8 ps, OCV 5% (10% on SRAMs) | in the SDC, checks pass | as 1.0 | in the SDC, checks pass | in the SDC, checks pass (g12-5) |
-| crossings | one mclk period, 943 ps | sign-off's check passes; the FIFO flags' set paths into the packer and the read side are timed by nothing: missed, slack not measured | as 1.0: missed | checks pass; FIFO flags are register paths, +83.2 ps | 833 ps: checks pass (g12-5) |
+| crossings | one mclk period, 943 ps | sign-off's check passes; the FIFO flags' set paths into the packer and the read side are timed by nothing: missed, slack not measured | as 1.0: missed | checks pass, 110 crossings, the bridge mend's among them; FIFO flags are register paths, +92.2 ps | 833 ps: checks pass (g12-5) |
 | throughput | 1 event per mclk cycle | 1.0000, no drops, RTL and netlist | as 1.0 | 1.0000, RTL and netlist | 1.0000 at 943 ps, RTL and netlist (g12-5) |
 | ring | one mclk register stage | one, checked by the bench (132a89f) | as 1.0 | one, checked by the bench | one, checked by the bench (g12-5) |
-| SLVT share | <= 28% of logic cells | 0.34% (184 of 53,845) | 0.34% (184 of 53,873) | 0.30% (163 of 54,575) | 1.18% of logic cells (652 of 55,414, g12-5) |
-| mclk insertion, skew | <= 350 ps, <= 80 ps | 321.1 ps, 61.6 ps at SS | 321.4 ps, 61.8 ps at SS | 317.5 ps, 60.6 ps at SS | 327.1 ps, 62.4 ps at SS (g12-5) |
-| skew schedule (715 pins) | <= 150 ps, achieved within 20 ps at SS and FF | within 17.2 ps (SS), 10.6 ps (FF) | within 17.1 ps, 10.5 ps | 95 pins off 1.2's plan, up to 25.6 ps early at SS: missed, open | within 16.5 ps (SS), 11.7 ps (FF) (g12-5) |
-| hold buffers and delay cells | < 8% of cell area | 4.57% (4,393 cells) | 4.57% (4,393 cells) | 5.05% (4,936 cells) | 5.38% (5,295 cells, g12-5) |
-| static IR drop | <= 2.5% per rail, 1.5 mW per macro | 1.93% VDD, 1.98% VSS | 1.98% | 1.99% | 1.7 mW per macro: 2.05% (g12-5) |
-| clock slew | <= 60 ps | 42.8 ps at TT | as 1.0 | 26.4 ps at TT | 58.8 ps at TT (g12-5; g12-1 missed with 80.6) |
-| slew, capacitance | 0.32 ns, 23.04 fF | 0 pins over (0.305 ns, 15.4 fF) | as 1.0 | 0 pins over (0.303 ns at FF, 15.5 fF) | electrical checks pass (g12-5) |
+| SLVT share | <= 28% of logic cells | 0.34% (184 of 53,845) | 0.34% (184 of 53,873) | 0.52% (287 of 54,838) | 1.18% of logic cells (652 of 55,414, g12-5) |
+| mclk insertion, skew | <= 350 ps, <= 80 ps | 321.1 ps, 61.6 ps at SS | 321.4 ps, 61.8 ps at SS | 331.6 ps, 59.0 ps at SS | 327.1 ps, 62.4 ps at SS (g12-5) |
+| skew schedule (715 pins) | <= 150 ps, achieved within 20 ps at SS and FF | within 17.2 ps (SS), 10.6 ps (FF) | within 17.1 ps, 10.5 ps | 39 ring registers 22.0 to 23.8 ps late at SS, the rest within 20 ps: missed, open | within 16.5 ps (SS), 11.7 ps (FF) (g12-5) |
+| hold buffers and delay cells | < 8% of cell area | 4.57% (4,393 cells) | 4.57% (4,393 cells) | 5.04% (4,924 cells) | 5.38% (5,295 cells, g12-5) |
+| static IR drop | <= 2.5% per rail, 1.5 mW per macro | 1.93% VDD, 1.98% VSS | 1.98% | 1.93% VDD, 2.11% VSS | 1.7 mW per macro: 2.05% (g12-5) |
+| clock slew | <= 60 ps | 42.8 ps at TT | as 1.0 | 50.7 ps at TT | 58.8 ps at TT (g12-5; g12-1 missed with 80.6) |
+| slew, capacitance | 0.32 ns, 23.04 fF | 0 pins over (0.305 ns, 15.4 fF) | as 1.0 | 0 pins over (0.296 ns at SS, 15.0 fF) | electrical checks pass (g12-5) |
 | RTL against netlist | every register proved | rtl and equiv pass | rtl and equiv pass | rtl and equiv pass | rtl and equiv pass (g12-5) |
 | utilization, outline | 53% at start, 2:1, die <= 15,878 um2 | 52.5% (route-4), 178.20 x 89.10 um | as 1.0 | 1.0's outline and pins (pin check) | 1.0's outline and pins (pin check, g12-5) |
-| placed instances (estimate) | about 49,000 | 53,845 cells | 53,873 cells | 54,575 cells | 55,414 cells (g12-5) |
-| bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% of mutants | pass, 100%, 97.9%, 29 of 30, 19 of 20 | as 1.0 | pass, 100%, 98.0%, 29 of 30, 19 of 20 | pass (g12-5) |
-| scan chains | 16, flushed by simulation | 16, shift simulation passes | 16, 6,490 flip-flops, passes | 16, 6,524 flip-flops, passes | 16, 6,490 flip-flops, passes (g12-5) |
+| placed instances (estimate) | about 49,000 | 53,845 cells | 53,873 cells | 54,838 cells | 55,414 cells (g12-5) |
+| bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% of mutants | pass, 100%, 97.9%, 29 of 30, 19 of 20 | as 1.0 | pass, 100%, 98.1%, 29 of 30, 18 of 20 | pass (g12-5) |
+| scan chains | 16, flushed by simulation | 16, shift simulation passes | 16, 6,490 flip-flops, passes | 16, 6,528 flip-flops, passes | 16, 6,490 flip-flops, passes (g12-5) |
 | routing, DRC, LVS | no violations | 0 router violations, checks pass | as 1.0 | 0 router violations, checks pass | 0 router violations, checks pass (g12-5) |
-| power at TT, workload | reported | 82.3 mW | 82.3 mW | 82.46 mW, leakage 1.238 mW | 83.84 mW, leakage 1.246 mW (1.1: 1.237), workload at 943 ps (g12-5) |
-| ECO goals | from the plan |  | met, 240 nets rerouted | slew ECO: 2 buffers on `scan_out[1]`'s net |  |
-| sign-off | SIGNOFF PASS | pass, 29 checks | pass, 30 checks (eco-7 the same) | PASS with --release, 29 checks (4ac0a37); skew schedule open | g12-5: PASS with --release, 28 passed; no clean-checkout build yet, not released |
+| power at TT, workload | reported | 82.3 mW | 82.3 mW | 81.88 mW, leakage 1.239 mW | 83.84 mW, leakage 1.246 mW (1.1: 1.237), workload at 943 ps (g12-5) |
+| ECO goals | from the plan |  | met, 240 nets rerouted | shift hold ECO: 20 buffers; slew ECO: 4 buffers on two scan-out nets |  |
+| sign-off | SIGNOFF PASS | pass, 29 checks | pass, 30 checks (eco-7 the same) | PASS with --release, 29 checks (d474667); skew schedule open | g12-5: PASS with --release, 28 passed; no clean-checkout build yet, not released |
 
 ## Build and test
 
