@@ -97,7 +97,7 @@ r12-ci: $(R11_SRC)/.applied $(R12_SRC)/.applied
 	$(MAKE) --no-print-directory r12-reset-crossings
 	$(MAKE) --no-print-directory r12-fifo-stress r12-fifo-restart-bad R12_FIFO_SEEDS=30
 	$(MAKE) --no-print-directory r12-reset-edges r12-reset-edges-bad
-	$(MAKE) --no-print-directory r12-bridge-reset r12-bridge-reset-bad
+	$(MAKE) --no-print-directory r12-bridge-reset r12-bridge-reset-bad r12-bridge-reset-mutant
 
 # Stress bench of release 1.2's trace FIFO: random clocks, traffic and reset pulses, run with the block's
 # synchronizer and with a model whose first stage resolves an input that changed within 100 ps of the edge one edge
@@ -198,16 +198,33 @@ r12-bridge-reset: $(R12_SRC)/.applied
 	  echo "r12-bridge-reset: $$model synchronizer: $$(grep -m 1 '^BRIDGE-RESET' $(R12_BRIDGE_DIR)/$$model.log || echo 'no verdict line')"; \
 	  grep -q "^BRIDGE-RESET PASS" $(R12_BRIDGE_DIR)/$$model.log || status=1; done; exit $$status
 
+# The bridge bench with another register bridge in place of 1.2's: name, file; it succeeds only if the bench fails
+bridge_bench_fails = rm -f $(R12_BRIDGE_DIR)/$(1).vvp; \
+	iverilog -g2012 -o $(R12_BRIDGE_DIR)/$(1).vvp -s bridge_reset_tb tests/resets/bridge_reset_tb.sv \
+	  $(filter-out %/rtl/register_bridge.sv,$(r12_rtl_files)) $(2) \
+	  $(R12_SRC)/tb/macros/*.sv 2>&1 | grep -v "sorry: constant selects" || true; \
+	vvp -n $(R12_BRIDGE_DIR)/$(1).vvp >$(R12_BRIDGE_DIR)/$(1).log 2>&1 || true; \
+	tail -n 2 $(R12_BRIDGE_DIR)/$(1).log; \
+	grep -q "^BRIDGE-RESET FAIL" $(R12_BRIDGE_DIR)/$(1).log
 r12-bridge-reset-bad: $(R12_SRC)/.applied $(R11_SRC)/.applied
 	@mkdir -p $(R12_BRIDGE_DIR)
-	rm -f $(R12_BRIDGE_DIR)/bad.vvp
-	iverilog -g2012 -o $(R12_BRIDGE_DIR)/bad.vvp -s bridge_reset_tb tests/resets/bridge_reset_tb.sv \
-	  $(filter-out %/rtl/register_bridge.sv,$(r12_rtl_files)) $(R11_SRC)/rtl/register_bridge.sv \
-	  $(R12_SRC)/tb/macros/*.sv 2>&1 | grep -v "sorry: constant selects" || true
-	vvp -n $(R12_BRIDGE_DIR)/bad.vvp >$(R12_BRIDGE_DIR)/bad.log 2>&1 || true
-	tail -n 2 $(R12_BRIDGE_DIR)/bad.log
-	grep -q "^BRIDGE-RESET FAIL" $(R12_BRIDGE_DIR)/bad.log
+	$(call bridge_bench_fails,bad,$(R11_SRC)/rtl/register_bridge.sv)
 	@echo "r12-bridge-reset-bad: the bench fails with release 1.1's register bridge, as it must"
+
+# r12-bridge-reset-mutant runs the bench on a copy of 1.2's register bridge with the sign-off command's control
+# mutant 103, which survives the locked bench: the clear of request_stale inverted, so that mclk starts an access
+# at once after its reset. It passes only if the copy differs from the source in that one line and the bench fails.
+R12_BRIDGE_MUTANT = request_stale <= request_stale & ~(reset_viewed & ~reset_view_seen);
+.PHONY: r12-bridge-reset-mutant
+r12-bridge-reset-mutant: $(R12_SRC)/.applied
+	@mkdir -p $(R12_BRIDGE_DIR)/mutant
+	$(PYTHON) -c 'import sys; text = open(sys.argv[1]).read(); line = sys.argv[2]; \
+	  assert text.count(line) == 1, "the line of mutant 103 is not in the source once"; \
+	  open(sys.argv[3], "w").write(text.replace(line, line.replace("& ~(", "& (")))' \
+	  $(R12_SRC)/rtl/register_bridge.sv '$(R12_BRIDGE_MUTANT)' $(R12_BRIDGE_DIR)/mutant/register_bridge.sv
+	test "$$(diff $(R12_SRC)/rtl/register_bridge.sv $(R12_BRIDGE_DIR)/mutant/register_bridge.sv | grep -c '^>')" = 1
+	$(call bridge_bench_fails,mutant,$(R12_BRIDGE_DIR)/mutant/register_bridge.sv)
+	@echo "r12-bridge-reset-mutant: the bench fails on mutant 103 of the register bridge, as it must"
 
 # Worst setup paths at SS through the FIFO's flags and from the foreign reset copies, at a stage of release 1.2
 # (R12_STAGE, default final), by grade/worst_classes.tcl with the classes of crossing/flag_classes.tcl

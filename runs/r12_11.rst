@@ -147,8 +147,9 @@ Sign-off's figures on this build:
 - Mutants 29 of 30 and 18 of 20 control mutants caught. The control survivors are 96 (address cache way 0's read
   enable held at 1) and 103 (the clear of the bridge's ``request_stale`` inverted). ``make r12-bridge-reset``'s
   bench, compiled by hand with mutant 103's change in a copy of ``register_bridge.sv``, failed from trial 41 on
-  (``acknowledged ... before the port saw the reset, 1 writes before the reset and 1 after it``); mutant 96 was not
-  run against any test.
+  (``acknowledged ... before the port saw the reset, 1 writes before the reset and 1 after it``); ``make
+  r12-bridge-reset-mutant``, added to ``make r12-ci`` after this run, does the same (284 errors in 1,360 trials).
+  Mutant 96 was not run against any test.
 
 The own checks passed with the skew schedule open: 39 of the 576 ring registers arrive 22.0 to 23.8 ps after plan
 at SS (11.9 to 13.1 ps at FF), the tap registers within 17.2 ps and the macros within 11.1 ps; the mclk flip-flops'

@@ -45,11 +45,11 @@ Release 1.2). It mends four faults of 1.0 and 1.1, which are listed under "Open 
 - After its own reset the register bridge's mclk side starts no access until it has seen dclk's view of the reset
   rise and fall, so an access that dclk acknowledged before it saw the reset is not performed again.
 
-The tests that show each mend fail without it and pass on 1.2's sources (all in `make r12-ci`):
-`make r12-reset-crossings` (0 failures over 7,889 inputs; `-1-1` lists 1,291 on 1.1's netlist), `make
-r12-fifo-stress` with `make r12-fifo-restart-bad`, `make r12-reset-edges` with `-bad`, and `make r12-bridge-reset`
-(1,360 writes across `mrst_n` pulses of 1 to 50 ns) with `-bad` (284 errors with 1.1's bridge). The locked bench
-(17 of 17 runs), coverage and mutants pass on the sources.
+The tests that show each mend fail without it and pass on 1.2's sources (all in `make r12-ci`): `make
+r12-reset-crossings` (0 failures over 7,889 inputs; `-1-1` lists 1,291 on 1.1's netlist), `make r12-fifo-stress`
+with `make r12-fifo-restart-bad`, `make r12-reset-edges` with `-bad`, and `make r12-bridge-reset` (1,360 writes
+across `mrst_n` pulses of 1 to 50 ns) with `-bad` (284 errors with 1.1's bridge) and `-mutant`. The locked bench (17
+of 17 runs), coverage and mutants pass on the sources.
 
 The release commit is d474667, and the build is run r12-12's (`runs/r12_11.rst`): run r12-11, `make r12` at efea49e
 from an empty build folder, made every stage to detailed route, and run r12-12, `make r12` at f9f7130, which sets
@@ -114,10 +114,9 @@ In 1.2 (r12-12):
 - One mutant of the FIFO's clear, "write pointer cleared at once on an mclk reset", survives `make
   r12-fifo-stress`: no test separates it from the design.
 - Two of the sign-off command's 20 control mutants survive the locked bench on 1.2's sources (18 of 20, against its
-  70% bar). Mutant 103 inverts the clear of the bridge's `request_stale`; `make r12-bridge-reset`'s bench, run by
-  hand on a copy with that change, failed from trial 41 on (a write acknowledged before the port saw the reset and
-  performed again after it), but no make target runs that copy. Mutant 96 holds address cache way 0's read enable
-  at 1; no test has been run against it.
+  70% bar). Mutant 103 inverts the clear of the bridge's `request_stale`; the bridge bench fails on it (`make
+  r12-bridge-reset-mutant`: 284 errors in 1,360 trials). Mutant 96 holds address cache way 0's read enable at 1;
+  no test has been run against it.
 - The tree stage did not repeat byte for byte between two builds of the same inputs (hold at FF 0.2 against 0.0 ps
   at that stage, `runs/r12_3.rst`), while r12-11 repeated r12-10's stage reports to global route.
 - Detailed route took 1 h 13 min in r12-11 and 3 h 8 min in r12-6 with nearly the same violations per pass on 14
@@ -208,7 +207,7 @@ and the figures of run g12-5, the grade's best routed build so far (`runs/g12_5.
 | `make r12-reset-crossings`, `-1-1` | the reset crossing check on 1.2's synthesized netlist, and on 1.1's, where it fails |
 | `make r12-fifo-stress`, `make r12-fifo-restart-bad` | the trace FIFO under random clocks, traffic and reset pulses, with the block's synchronizer and a late-resolving one, and restart runs at tclk up to 9 ns; and those runs failing on a copy whose read side acknowledges during its own reset |
 | `make r12-flag-paths` | worst setup paths at SS through 1.2's FIFO flags and from the foreign reset copies, at a stage (`R12_STAGE`, default `final`) |
-| `make r12-bridge-reset`, `-bad` | register writes across mrst_n pulses of 1 to 50 ns on 1.2's RTL, each access performed once and read back; and the bench failing with release 1.1's register bridge |
+| `make r12-bridge-reset`, `-bad`, `-mutant` | register writes across mrst_n pulses of 1 to 50 ns on 1.2's RTL, each access performed once and read back; and the bench failing with release 1.1's register bridge, and on the sign-off command's control mutant 103 |
 | `make r12-reset-edges`, `-bad` | the edges at which each domain sees `trst_n` and `mrst_n` on 1.2's RTL, against the interface's figures; and the bench failing on a copy with a three-flop `trst_n` copy |
 | `make grade-1200-src`, `-synth`, `-place`, `-cts`, `-grt`, `-route`, `-eco`, `-final`, `-gds` | release 2.0 in `build/g12` at 833 ps (`constraints/ste_1200_func.sdc`, sign-off `signoff/ste_1200.toml`) |
 | `make grade-1200-worst-paths` | the grade's worst paths by class at a stage (`G12_STAGE`, default `place`) |
