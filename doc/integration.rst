@@ -539,11 +539,12 @@ Release 1.2
 
 Release 1.2 is the release for integration: commit d474667, signed off on the build of run r12-12
 (``runs/r12_11.rst``). It is release 1.1's function with the trace FIFO and the reset crossings mended (the plan,
-sections Trace FIFO, Register bridge, Resets and Release 1.2). Registers, ports, packets and ``ID``
-(``0x53540217``) are release 1.1's. Only the edges at which a domain sees another domain's reset move (interface
-specification, Resets, and the section Resets above). It is built anew, not as an ECO, and its release run
-printed ``SIGNOFF PASS ste-1.2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``. Its own checks passed with the skew schedule open (below), and its views were built and
-read back (``make r12-views``: ``VIEWS PASS: 0 of 27 checks failed``). For the top:
+sections Trace FIFO, Register bridge, Resets and Release 1.2). Registers, ports, packets and ``ID`` (``0x53540217``)
+are release 1.1's. Only the edges at which a domain sees another domain's reset move (interface specification,
+Resets, and the section Resets above). It is built anew, not as an ECO, and its release run printed ``SIGNOFF PASS
+ste-1.2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``. Its own checks passed with the skew
+schedule open (below), and its views were built and read back (``make r12-views``: ``VIEWS PASS: 0 of 27 checks
+failed``). For the top:
 
 - Outline, pins, pin order and layers, supply pins and straps, and the macro row are release 1.0's. The own check
   ``pins_as_1_0`` compares every pin shape with route-11's, and r12-12's final database equals it. The abstract can
@@ -558,9 +559,9 @@ read back (``make r12-views``: ``VIEWS PASS: 0 of 27 checks failed``). For the t
   against its 47.15 ps window.
 - Skew schedule: 1.2's plan (``crossing/skew_schedule.csv``) aims the table macros at 298 ps at SS and the port
   groups at run r12-3's achieved group means. The macros lie within 11.1 ps of plan and the tap groups within 17.2
-  ps, but 39 of the 576 ring registers arrive 22.0 to 23.8 ps after their plan at SS (11.9 to 13.1 ps at FF). This target is missed and open. The achieved arrivals are
-  ``runs/skew_schedule_achieved_1_2.csv``; the port registers' launch and capture times that the top sees are in
-  1.2's timing models.
+  ps, but 39 of the 576 ring registers arrive 22.0 to 23.8 ps after their plan at SS (11.9 to 13.1 ps at FF). This
+  target is missed and open. The achieved arrivals are ``runs/skew_schedule_achieved_1_2.csv``; the port registers'
+  launch and capture times that the top sees are in 1.2's timing models.
 - Scan: the chains are stitched anew, 16 chains and 6,528 flip-flops (1.1: 6,490), with the two-flop synchronizers
   on the chains of their clock and the reset synchronizers on none (section Scan above). The mclk chains hold 453
   flip-flops each, the tclk chain 99 and the dclk chain 87. Every test pattern must be generated again. The shift
