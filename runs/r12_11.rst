@@ -156,3 +156,6 @@ at SS (11.9 to 13.1 ps at FF), the tap registers within 17.2 ps and the macros w
 mean is 302.7 ps at SS. ``make r12-flag-paths`` on the final database read +92.2 ps on the full flag's paths
 (write pointer), +113.1 and +103.8 ps from the read pointer seen and the clear state, +739.5 ps or more on the
 empty flag's, and +82.5 ps from the ``trst_n`` copy in mclk.
+
+After the release, a CI run of 24db0f1 (which adds ``make r12-bridge-reset-mutant`` to ``make r12-ci``) in a clean
+clone, ``.ci/run`` with an empty HOME, passed: 15 passed, 0 failed.
