@@ -115,8 +115,9 @@ In 1.2 (r12-12):
   r12-fifo-stress`: no test separates it from the design.
 - Two of the sign-off command's 20 control mutants survive the locked bench on 1.2's sources (18 of 20, against its
   70% bar). Mutant 103 inverts the clear of the bridge's `request_stale`; the bridge bench fails on it (`make
-  r12-bridge-reset-mutant`: 284 errors in 1,360 trials). Mutant 96 holds address cache way 0's read enable at 1;
-  no test has been run against it.
+  r12-bridge-reset-mutant`: 284 errors in 1,360 trials). Mutant 96 drops `issue_valid` and the request kind from
+  address cache way 0's read enable, so that way reads whenever `issue_selected` is 1, also in cycles without a valid
+  request; no test has been run against it, and whether any sequence makes it visible at the ports was not worked out.
 - The tree stage did not repeat byte for byte between two builds of the same inputs (hold at FF 0.2 against 0.0 ps
   at that stage, `runs/r12_3.rst`), while r12-11 repeated r12-10's stage reports to global route.
 - Detailed route took 1 h 13 min in r12-11 and 3 h 8 min in r12-6 with nearly the same violations per pass on 14
